@@ -18,34 +18,34 @@ The numbers below are for ``LANES`` = 3 unless stated.
 The ports are listed below. Pin order on the south edge is given in the
 Integration Notes.
 
-=================  ===  =====  =====  ===============================================
-Port               Dir  Width  Clock  Function
-=================  ===  =====  =====  ===============================================
-``clk``            in   1             Core clock, 130 MHz
-``rst_n``          in   1             Core reset, asynchronous, active low
-``aclk``           in   1             Register clock, 65 MHz, asynchronous to ``clk``
-``aresetn``        in   1             Register reset, asynchronous, active low
-``test_mode``      in   1             0 in operation
-``scan_en``        in   1             0 in operation
-``scan_in``        in   16            Scan chain inputs
-``scan_out``       out  16            Scan chain outputs
-``in_valid``       in   1      clk    Beat valid
-``in_start``       in   1      clk    Beat 0 of an interferogram (with ``in_valid``)
-``in_dir``         in   1      clk    Scan direction, read with ``in_start``
-``in_tag``         in   16     clk    Pixel tag, read with ``in_start``
-``in_data``        in   64     clk    Samples 4j to 4j+3 of beat j
-``out_valid``      out  1      clk    Beat valid
-``out_ready``      in   1      clk    Beat taken when high with ``out_valid``
-``out_data``       out  128    clk    Header or four sums
-``out_lane``       out  2      clk    Lane of the beat
-``out_header``     out  1      clk    Beat is a bin header
-``out_last``       out  1      clk    Last sum beat of a bin
-``axi_aw*``        in   12+1   aclk   Write address channel (``axi_awready`` out)
-``axi_w*``         in   32+4+1 aclk   Write data channel (``axi_wready`` out)
-``axi_b*``         out  2+1    aclk   Write response channel (``axi_bready`` in)
-``axi_ar*``        in   12+1   aclk   Read address channel (``axi_arready`` out)
-``axi_r*``         out  32+2+1 aclk   Read data channel (``axi_rready`` in)
-=================  ===  =====  =====  ===============================================
+=================  ===  ======  =====  ===============================================
+Port               Dir  Width   Clock  Function
+=================  ===  ======  =====  ===============================================
+``clk``            in   1              Core clock, 130 MHz
+``rst_n``          in   1              Core reset, asynchronous, active low
+``aclk``           in   1              Register clock, 65 MHz, asynchronous to ``clk``
+``aresetn``        in   1              Register reset, asynchronous, active low
+``test_mode``      in   1              0 in operation
+``scan_en``        in   1              0 in operation
+``scan_in``        in   16             Scan chain inputs
+``scan_out``       out  16             Scan chain outputs
+``in_valid``       in   1       clk    Beat valid
+``in_start``       in   1       clk    Beat 0 of an interferogram (with ``in_valid``)
+``in_dir``         in   1       clk    Scan direction, read with ``in_start``
+``in_tag``         in   16      clk    Pixel tag, read with ``in_start``
+``in_data``        in   64      clk    Samples 4j to 4j+3 of beat j
+``out_valid``      out  1       clk    Beat valid
+``out_ready``      in   1       clk    Beat taken when high with ``out_valid``
+``out_data``       out  128     clk    Header or four sums
+``out_lane``       out  2       clk    Lane of the beat
+``out_header``     out  1       clk    Beat is a bin header
+``out_last``       out  1       clk    Last sum beat of a bin
+``axi_aw*``        in   12+1    aclk   Write address channel (``axi_awready`` out)
+``axi_w*``         in   32+4+1  aclk   Write data channel (``axi_wready`` out)
+``axi_b*``         out  2+1     aclk   Write response channel (``axi_bready`` in)
+``axi_ar*``        in   12+1    aclk   Read address channel (``axi_arready`` out)
+``axi_r*``         out  32+2+1  aclk   Read data channel (``axi_rready`` in)
+=================  ===  ======  =====  ===============================================
 
 2 Input stream
 ==============
@@ -76,18 +76,16 @@ Starts are taken while ``CONTROL.ENABLE`` is 1. Taken interferogram n goes
 to lane n mod LANES, counted from reset. The outcome of each case is given
 below.
 
-=============================================  =================================================
-Case                                           Outcome
-=============================================  =================================================
-Start while ``CONTROL.ENABLE`` is 0            Ignored with all its beats; nothing counted
-Start with the lane's two buffers in use       Dropped, ``OVERRUNS`` + 1, ``STATUS.OVERRUN``
-Window opens while the lane's registration     Dropped at that beat, ``OVERRUNS`` + 1,
-of the previous interferogram still runs       ``STATUS.OVERRUN``
-Start before beat 255 of the previous one      Previous one dropped, ``TRUNCATED`` + 1,
-                                               ``STATUS.TRUNCATED``; the start is taken
-Beat after beat 255, or before any start       Ignored, ``STRAY_BEATS`` + 1, ``STATUS.STRAY``
-Beat 255 of a taken interferogram              Accepted, ``INTERFEROGRAMS`` + 1
-=============================================  =================================================
+==========================================================================  ================================================================================
+Case                                                                        Outcome
+==========================================================================  ================================================================================
+Start while ``CONTROL.ENABLE`` is 0                                         Ignored with all its beats; nothing counted
+Start with the lane's two buffers in use                                    Dropped, ``OVERRUNS`` + 1, ``STATUS.OVERRUN``
+Window opens while the lane's registration of the previous one still runs   Dropped at that beat, ``OVERRUNS`` + 1, ``STATUS.OVERRUN``
+Start before beat 255 of the previous interferogram                         Previous one dropped, ``TRUNCATED`` + 1, ``STATUS.TRUNCATED``; the start is taken
+Beat after beat 255, or before any start                                    Ignored, ``STRAY_BEATS`` + 1, ``STATUS.STRAY``
+Beat 255 of a taken interferogram                                           Accepted, ``INTERFEROGRAMS`` + 1
+==========================================================================  ================================================================================
 
 A dropped interferogram still takes its lane's turn and its place in its
 bin (section 4.2).
@@ -113,10 +111,10 @@ the lowest L winning a tie. With a = c(P-1) - c(P+1) and
 b = c(P-1) - 2 c(P) + c(P+1), the fraction in 1/16 sample is
 
    q = 0 if P = -8, P = +8 or b = 0;
-   otherwise q = -sign(a) * floor((floor(16 |a| / |b|) + 1) / 2)
+   otherwise q = -sign(a) * floor((floor(16 \|a\| / \|b\|) + 1) / 2)
 
 which is 8 a / b rounded to the nearest integer, halves away from zero.
-The shift is S = 16 P + q, from -136 to +136. Its integer part is
+The shift is S = 16 P + q, from -128 to +128. Its integer part is
 s = floor(S / 16) and its phase f = S - 16 s (0 to 15).
 
 3.2 Interpolation
@@ -143,7 +141,7 @@ each y(i) is compared with the running mean
 
 where A(i) is the bin's sum for sample i so far and R(m) = round(65,536 /
 m): 65,536, 32,768, 21,845, 16,384, 13,107, 10,923, 9,362, 8,192, 7,282,
-6,554, 5,958, 5,461, 5,041, 4,681, 4,369. If |y(i) - mean(i)| is greater
+6,554, 5,958, 5,461, 5,041, 4,681, 4,369. If \|y(i) - mean(i)\| is greater
 than ``SPIKE_THRESHOLD``, the sample is replaced by mean(i) and counted as
 a spike. The bin's first added pixel is not tested.
 
@@ -172,19 +170,15 @@ A bin to which no pixel was added is not sent.
 4.2 Early closing
 -----------------
 
-=============================================  =================================================
-Case                                           Outcome
-=============================================  =================================================
-A lane's start with the other direction        The open bin closes; the start opens a new bin
-``CONTROL.FLUSH`` written with 1               Each lane's open bin closes after the
-                                               interferograms that started before the write;
-                                               later starts open a new bin
-A dropped interferogram                        Keeps its position; the bin is sent with fewer
-                                               pixels (header ``PIXELS``)
-``COADD_PIXELS`` written during a bin          Applies from the next bin
-``ZPD_NOMINAL``, ``SPIKE_THRESHOLD``,          Apply from the next start; an interferogram uses
-``REF_BANK`` written during traffic            the values read at its own start
-=============================================  =================================================
+=========================================================================  ===============================================================================================================
+Case                                                                       Outcome
+=========================================================================  ===============================================================================================================
+A lane's start with the other direction                                    The open bin closes; the start opens a new bin
+``CONTROL.FLUSH`` written with 1                                           Each lane's open bin closes after the interferograms that started before the write; later starts open a new bin
+A dropped interferogram                                                    Keeps its position; the bin is sent with fewer pixels (header ``PIXELS``)
+``COADD_PIXELS`` written during a bin                                      Applies from the next bin
+``ZPD_NOMINAL``, ``SPIKE_THRESHOLD``, ``REF_BANK`` written during traffic  Apply from the next start; an interferogram uses the values read at its own start
+=========================================================================  ===============================================================================================================
 
 5 Output stream
 ===============
@@ -241,32 +235,32 @@ through the clock-domain bridge.
 6.2 Map
 -------
 
-=========  ===================  ====  =========  ==============================================
-Address    Name                 Type  Reset      Function
-=========  ===================  ====  =========  ==============================================
-0x000      ``ID``               RO    0x434F4144 Identification
-0x004      ``RESET_STATUS``     RW    0          [0] core in reset (RO); [1] core reset seen,
-                                                 write 1 to clear; [11:8] LANES (RO)
-0x010      ``CONTROL``          RW    0          [0] ENABLE; [1] FLUSH, [2] CLEAR: write 1,
-                                                 read 0
-0x014      ``COADD_PIXELS``     RW    1          [4:0], 1 to 16; 0 is stored as 1, above 16
-                                                 as 16
-0x018      ``ZPD_NOMINAL``      RW    512        [9:0], bits 1:0 stored as 0, then limited to
-                                                 72 .. 952
-0x01C      ``SPIKE_THRESHOLD``  RW    0xFFFF     [15:0]
-0x020      ``REF_BANK``         RW    0          [1:0]
-0x024      ``STATUS``           W1C   0          [0] TRUNCATED, [1] STRAY, [2] OVERRUN
-0x028      ``LANE_BUSY``        RO    0          [k] lane k holds an interferogram or an unsent
-                                                 bin
-0x030      ``INTERFEROGRAMS``   RO    0          Accepted interferograms
-0x034      ``TRUNCATED``        RO    0          Truncated interferograms
-0x038      ``OVERRUNS``         RO    0          Interferograms dropped by a busy lane
-0x03C      ``STRAY_BEATS``      RO    0          Beats outside an interferogram
-0x040      ``BINS``             RO    0          Bins sent (headers)
-0x044      ``SPIKES``           RO    0          Samples replaced
-0x800      ``REFERENCE``        RW    undefined  0x800 + 8w + 4h: half h of reference word w,
- ..0xFFF                                         w = 0 to 255
-=========  ===================  ====  =========  ==============================================
+=========  ===================  ====  ==========  ==============================================
+Address    Name                 Type  Reset       Function
+=========  ===================  ====  ==========  ==============================================
+0x000      ``ID``               RO    0x434F4144  Identification
+0x004      ``RESET_STATUS``     RW    LANES << 8  [0] core in reset (RO); [1] core reset seen,
+                                                  write 1 to clear; [11:8] LANES (RO)
+0x010      ``CONTROL``          RW    0           [0] ENABLE; [1] FLUSH, [2] CLEAR: write 1,
+                                                  read 0
+0x014      ``COADD_PIXELS``     RW    1           [4:0], 1 to 16; 0 is stored as 1, above 16
+                                                  as 16
+0x018      ``ZPD_NOMINAL``      RW    512         [9:0], bits 1:0 stored as 0, then limited to
+                                                  72 .. 952
+0x01C      ``SPIKE_THRESHOLD``  RW    0xFFFF      [15:0]
+0x020      ``REF_BANK``         RW    0           [1:0]
+0x024      ``STATUS``           W1C   0           [0] TRUNCATED, [1] STRAY, [2] OVERRUN
+0x028      ``LANE_BUSY``        RO    0           [k] lane k holds an interferogram or an unsent
+                                                  bin
+0x030      ``INTERFEROGRAMS``   RO    0           Accepted interferograms
+0x034      ``TRUNCATED``        RO    0           Truncated interferograms
+0x038      ``OVERRUNS``         RO    0           Interferograms dropped by a busy lane
+0x03C      ``STRAY_BEATS``      RO    0           Beats outside an interferogram
+0x040      ``BINS``             RO    0           Bins sent (headers)
+0x044      ``SPIKES``           RO    0           Samples replaced
+0x800      ``REFERENCE``        RW    undefined   0x800 + 8w + 4h: half h of reference word w,
+                                                  w = 0 to 255, up to 0xFFF
+=========  ===================  ====  ==========  ==============================================
 
 Counters are 32 bits, wrap, and are cleared by ``CONTROL.CLEAR`` and by a
 core reset.
@@ -274,20 +268,16 @@ core reset.
 6.3 Requests that meet
 ----------------------
 
-=============================================  =================================================
-Case                                           Outcome
-=============================================  =================================================
-Write to ``REFERENCE`` while a lane's          Order free: the pass uses the old or the new
-correlation reads the same bank                word. Write the unused bank and switch
-                                               ``REF_BANK`` instead
-``CONTROL.FLUSH`` while a bin drains           No effect on that bin; it closes the open bin
-``CONTROL.CLEAR`` with an event in the         The counter reads 0 afterwards; the event is
-same cycle                                     lost
-``STATUS`` write 1 with the event in the       The bit stays set
-same cycle
-``CONTROL.ENABLE`` cleared during an           The interferogram in reception completes
-interferogram
-=============================================  =================================================
+=====================================================================  ===================================================================================
+Case                                                                   Outcome
+=====================================================================  ===================================================================================
+Write to ``REFERENCE`` while a lane's correlation reads the same bank  Order free: the pass uses the old or the new word; write the unused bank instead
+``CONTROL.FLUSH`` within 8 cycles of a start at the pins                Order free: the start goes to the closed bin or to the next one
+``CONTROL.FLUSH`` while a bin drains                                   No effect on that bin; it closes the open bin
+``CONTROL.CLEAR`` with an event in the same cycle                      The counter reads 0 afterwards; the event is lost
+``STATUS`` write 1 with the event in the same cycle                    The bit stays set
+``CONTROL.ENABLE`` cleared during an interferogram                     The interferogram in reception completes
+=====================================================================  ===================================================================================
 
 7 Resets
 ========

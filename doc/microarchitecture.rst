@@ -278,22 +278,22 @@ Signal              Dir  Width  Meaning
 ``lane_interp``, ``lane_spike``, ``lane_accum`` and ``lane_outbuf``.
 ``lane_ctrl`` starts a pass with these values, held for the pass:
 
-==================  =====  ===================================================
-Signal              Width  Meaning
-==================  =====  ===================================================
-``pass_start``      1      One-cycle pulse
-``pass_shift``      9      Signed shift in 1/16 sample
-``pass_input``      1      0 for a drain-only pass (no buffer is read)
-``pass_add``        1      Add to the sums; 0 writes the samples as they are
-``pass_drain``      1      Send the held bin: header first, then its sums
-``pass_mean_count`` 4      Pixels already in the bin (0: no spike test)
-``pass_threshold``  16     Spike threshold
-``pass_header``     128    Header beat of the bin being drained
-``pass_buf_sel``    1      Buffer to read
-``pass_busy``       1      From ``pass_start`` until the last write
-``pass_done``       1      One-cycle pulse
-``pass_spikes``     11     Samples replaced in this pass, valid at done
-==================  =====  ===================================================
+===================  =====  ===================================================
+Signal               Width  Meaning
+===================  =====  ===================================================
+``pass_start``       1      One-cycle pulse
+``pass_shift``       9      Signed shift in 1/16 sample
+``pass_input``       1      0 for a drain-only pass (no buffer is read)
+``pass_add``         1      Add to the sums; 0 writes the samples as they are
+``pass_drain``       1      Send the held bin: header first, then its sums
+``pass_mean_count``  4      Pixels already in the bin (0: no spike test)
+``pass_threshold``   16     Spike threshold
+``pass_header``      128    Header beat of the bin being drained
+``pass_buf_sel``     1      Buffer to read
+``pass_busy``        1      From ``pass_start`` until the last write
+``pass_done``        1      One-cycle pulse
+``pass_spikes``      11     Samples replaced in this pass, valid at done
+===================  =====  ===================================================
 
 Stage B stalls as a whole while ``lane_outbuf`` could not take the beat
 that its pipeline is making. ``lane_outbuf`` holds four beats and drives
