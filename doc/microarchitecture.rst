@@ -201,10 +201,12 @@ pulses.
 ``lane_ingest`` holds the ping and pong buffers (256x64) and the window
 (64x64), and multiplexes their ports:
 
-* Writes: each beat of an accepted interferogram goes to address
-  ``beat_index`` of the buffer that ``lane_ctrl`` names. A beat in the
-  window (``beat_index - (Z-72)/4`` from 0 to 35, Z sampled at the start)
-  also goes to that window address in the same cycle.
+* Writes: ``lane_ctrl`` gives ``buf_we``, ``buf_wsel``, ``win_we`` and
+  ``win_waddr``. Each beat of an accepted interferogram goes to address
+  ``beat_index`` of the named buffer. A beat in the window (beats (Z-72)/4
+  to (Z-72)/4 + 35, Z sampled at the start) also goes to the next window
+  address in the same cycle. Writes pass through launch registers beside
+  the macros.
 * Window read port for the correlator: ``win_re``, ``win_addr`` (6),
   ``win_rdata`` (64, the macro's output, valid from the cycle after the
   read).
