@@ -1,0 +1,34 @@
+# ============================================================================
+# tools.mk : tool names and command lines
+# ============================================================================
+
+# ---------------------------------------------------------------- tools
+GATESYN       ?= gatesyn
+LAYPNR        ?= laypnr
+POPPY         ?= poppy
+EQCHECK       ?= eqcheck
+SIGNOFF       ?= signoff
+
+# ---------------------------------------------------------------- threads
+SYNTH_THREADS ?= 8
+EQUIV_THREADS ?= 8
+SIGNOFF_CORES ?= 8
+
+# ---------------------------------------------------------------- synthesis
+# Writes the netlist, the stages for the equivalence check, the reference
+# of the RTL and the reports into SYNTH_DIR.
+SYNTHESIZE     = $(GATESYN) --run-record $(SYNTH_DIR)/run-record.json \
+                 tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(RTL_FILES)
+
+# A finished synthesis names its end and its self-proof in the log.
+SYNTH_CHECK    = grep -E 'FLOW-040|PROOF-001'
+
+# ---------------------------------------------------------------- equivalence
+# Proves a netlist (EQUIV_NETLIST) against the RTL in EQUIV_DIR.
+EQUIVALENCE    = python3 tools/equiv.py --netlist $(EQUIV_NETLIST) \
+                 --stages $(SYNTH_DIR)/stages --work $(EQUIV_DIR) \
+                 --lanes $(LANES) --threads $(EQUIV_THREADS) $(RTL_FILES)
+
+# ---------------------------------------------------------------- place and route
+# The layout scripts (flow/) are OpenROAD Tcl, which laypnr runs as it is.
+PNR           ?= $(LAYPNR) -no_splash -threads 8
