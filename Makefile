@@ -1,0 +1,90 @@
+# ============================================================================
+# Makefile : synthesis, layout and sign-off of coadd
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------- design
+DESIGN         := coadd
+LANES          ?= 3
+RTL_FILES      := rtl/coadd_pkg.sv $(filter-out rtl/coadd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC       := constraints/func.sdc
+SHIFT_SDC      := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# ---------------------------------------------------------------- build folders
+# build/ is a link to a cache outside the checkout.
+BUILD_DIR      := build/$(DESIGN)
+SYNTH_DIR      := $(BUILD_DIR)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
+EQUIV_DIR      := $(BUILD_DIR)/equiv
+EARLY_DIR      := $(BUILD_DIR)/early
+BENCH_DIR      := $(BUILD_DIR)/bench
+SIGNOFF_DIR    := $(BUILD_DIR)/signoff
+
+# The layout flow writes its final database here, where the sign-off
+# configuration reads it ([files] of signoff/coadd.toml).
+FINAL_DIR      ?= $(BUILD_DIR)/finish
+FINAL_DEF      ?= $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS      ?= $(FINAL_DIR)/$(DESIGN).gds
+
+# The layout flow may name a later netlist for the equivalence check and a
+# placed database for the early constraint check.
+EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+EARLY_DATABASE ?= $(SYNTH_NETLIST)
+
+# ---------------------------------------------------------------- tools
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final gds signoff early \
+        check-floorplan equiv bench ci clean-synth
+
+all: gds
+
+# ---------------------------------------------------------------- synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_CHECK) $(SYNTH_DIR)/synth.log
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# ---------------------------------------------------------------- layout
+# The floorplan, placement, clock tree, routing and GDS steps, and the check
+# of the floorplan against its targets, come from the layout flow.
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place cts route finish check-floorplan:
+	@echo "$@: flow/flow.mk is missing, so there is no layout flow" >&2
+	@exit 1
+else
+include flow/flow.mk
+endif
+
+final: finish
+
+gds: $(FINAL_GDS)
+
+# ---------------------------------------------------------------- equivalence
+equiv: $(EQUIV_NETLIST)
+	$(EQUIVALENCE)
+
+# ---------------------------------------------------------------- sign-off
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BENCH_DIR)
+
+early: $(EARLY_DATABASE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)
+
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+
+# ---------------------------------------------------------------- continuous integration
+CI_FLOW_TARGET ?= route
+
+ci: bench synth early equiv $(CI_FLOW_TARGET) check-floorplan

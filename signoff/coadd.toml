@@ -1,0 +1,138 @@
+# ============================================================================
+# coadd.toml : sign-off configuration of coadd
+# ============================================================================
+
+include = "signoff/coadd.limits.toml"
+design  = "design.json"
+
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/coadd/synth/coadd.v"
+def   = "build/coadd/finish/coadd.def"
+gds   = "build/coadd/finish/coadd.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- ports
+# The locked limits give the functional budgets. While the chains shift the
+# functional ports keep those budgets, and the clock, reset and test pins on
+# the west edge are driven like every other port.
+[[timing.port]]
+name     = "in_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.1]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.7]
+output_ns = [0.0, 7.7]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "aclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "aresetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "sg13g2_buf_4"
+
+# ---------------------------------------------------------------- memories
+# ping and pong buffers, reference
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# window
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# accumulator
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset within a word is not decoded"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the chains; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "test_mode makes each reset_sync pass its pin, so the tester drives the clear pins directly"
+
+# ---------------------------------------------------------------- register bridge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_axi.req_axi_q"]
+reason = "request of the four-phase handshake, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_axi.ack_core_q"]
+reason = "acknowledge of the four-phase handshake, into the register side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_core.u_sync.q"]
+modes  = ["func"]
+reason = "the released core reset, into the register side's two-flop synchronizer that flags a core in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi.hold_write_q", "u_axi.hold_addr_q", "u_axi.hold_wdata_q", "u_axi.hold_wstrb_q"]
+reason = "request holding registers, loaded only while the handshake is idle and read by the core only under its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi.read_hold_q"]
+reason = "read data holding register, loaded only while the acknowledge is low and read by the register side only under its synchronized acknowledge"
