@@ -59,13 +59,7 @@ of their budgets.
 
 Synthesis reports the clock met under its layout estimate, with a late
 derate of 5% on top of the constraints' own 5%, which was added after the
-first build:
-
-::
-
-   Note: [FLOW-040] 72909 cells, 9494 of them registers, area 2332821.3;
-   the clock of 7.69 ns is met with 0.04 ns to spare, by an estimate of the
-   layout (wires, clock tree, buffers at the ports)
+first build. Its closing lines are kept in ``tools/logs/synth_first.txt``.
 
 The change and its effect are listed below. The fan-out figures time the
 netlist with ideal clocks and wires by fan-out alone, before any repair.
