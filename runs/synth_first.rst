@@ -132,3 +132,29 @@ listed.
 No placement or clock tree exists yet, so setup with real wires, hold after
 the tree and the early SRAM clock are not measured. The testbench did not
 run on this netlist.
+
+4 Lane count
+============
+
+The lane count is the sizing parameter, set from this synthesis to come
+nearest the planned 115,000 cells within one sign-off level. The figures
+for each count are listed below, scaled from the measured lane (22,914
+cells) and shared logic (4,152 cells).
+
+======  =========  ==========  ================================================
+LANES   Cells      SRAM (mm2)  Floorplan at 62% utilization, 2:1
+======  =========  ==========  ================================================
+2       49,980     0.868       Fits
+3       72,909     1.254       Fits: core about 2.74 x 1.37 mm, three stacks of
+                               784.48 um with 390 um left for four strips
+4       95,808     1.641       Does not fit: core about 3.15 x 1.57 mm, while
+                               four stacks and five strips need at least
+                               4 x 784.48 + 5 x 70 = 3,488 um
+======  =========  ==========  ================================================
+
+Four lanes would come nearer 115,000 cells, but their SRAM stacks can't
+stand side by side along the north edge of a 2:1 core at 62% utilization,
+because every macro is 784.48 um wide and may only be placed R0 or MX.
+The block therefore keeps LANES = 3, the planned count, with 13 SRAMs, and
+the cell count stays 37% under the estimate. No function was added or
+removed to change it.
