@@ -79,11 +79,11 @@ below.
 ==========================================================================  ================================================================================
 Case                                                                        Outcome
 ==========================================================================  ================================================================================
-Start while ``CONTROL.ENABLE`` is 0                                         Ignored with all its beats; nothing counted
+Start while ``CONTROL.ENABLE`` is 0                                         Ignored with all its beats; one in reception is truncated
 Start with the lane's two buffers in use                                    Dropped, ``OVERRUNS`` + 1, ``STATUS.OVERRUN``
 Window opens while the lane's registration of the previous one still runs   Dropped at that beat, ``OVERRUNS`` + 1, ``STATUS.OVERRUN``
 Start before beat 255 of the previous interferogram                         Previous one dropped, ``TRUNCATED`` + 1, ``STATUS.TRUNCATED``; the start is taken
-Beat after beat 255, or before any start                                    Ignored, ``STRAY_BEATS`` + 1, ``STATUS.STRAY``
+Beat after beat 255, or before any start, while enabled                     Ignored, ``STRAY_BEATS`` + 1, ``STATUS.STRAY``
 Beat 255 of a taken interferogram                                           Accepted, ``INTERFEROGRAMS`` + 1
 ==========================================================================  ================================================================================
 
@@ -292,7 +292,9 @@ undefined afterwards, and software must load it again before setting
 ``CONTROL.ENABLE`` is set again. ``out_valid`` is low from its assertion.
 An access to a core register from AXI during the reset, or one that the
 reset cuts, ends with SLVERR, and a cut write may or may not have taken
-effect. ``RESET_STATUS`` shows the reset.
+effect. An access that arrives in the last 4 ``aclk`` cycles of the reset
+waits for its end and completes normally, so that an access in the first
+cycle after the release is not refused. ``RESET_STATUS`` shows the reset.
 
 7.2 Register reset (``aresetn``)
 --------------------------------
