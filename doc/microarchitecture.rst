@@ -24,10 +24,7 @@ Name                   Value    Meaning
 ``LANES``              3        Lanes (parameter of ``coadd``, 2 to 4)
 ``SAMPLES``            1024     Samples in an interferogram
 ``BEATS``              256      Input beats in an interferogram
-``WIN_SAMPLES``        144      Window length, samples Z-72 to Z+71
 ``WIN_WORDS``          36       Window length in 64-bit words
-``REF_SAMPLES``        128      Reference length per direction
-``LAGS``               17       Lags -8 to +8
 ``REF_LATENCY``        4        Cycles from a served reference slot to data
 =====================  =======  =============================================
 

@@ -7,10 +7,7 @@ package coadd_pkg;
   // ---------------------------------------------------------------- framing
   localparam int SAMPLES     = 1024;
   localparam int BEATS       = 256;
-  localparam int WIN_SAMPLES = 144;
   localparam int WIN_WORDS   = 36;
-  localparam int REF_SAMPLES = 128;
-  localparam int LAGS        = 17;
 
   // ---------------------------------------------------------------- reference
   localparam int REF_LATENCY = 4;
