@@ -1,0 +1,62 @@
+# ============================================================================
+# xstate.mk : four-state reset and scan shift simulations
+# ============================================================================
+
+POPPY         ?= poppy
+XSTATE_DIR    ?= build/coadd/xstate
+XSTATE_SEED   ?= 1
+XSTATE_BENCH  := tests/xstate_tb.sv
+
+# ---------------------------------------------------------------- sources
+# The RTL list comes from design.json, package first, or else from rtl/.
+XSTATE_RTL    := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/coadd_pkg.sv $(filter-out rtl/coadd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# Kit models, read in place. FUNCTIONAL selects the SRAM models without
+# timing checks.
+XSTATE_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+XSTATE_MODELS := $(XSTATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(XSTATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(XSTATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(XSTATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                 $(XSTATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(XSTATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# ---------------------------------------------------------------- run
+.PHONY: xstate
+
+xstate: $(XSTATE_DIR)/xstate.log
+
+$(XSTATE_DIR)/xstate.log: $(XSTATE_BENCH) $(XSTATE_RTL) $(wildcard design.json) tools/xstate.mk
+	@for file in $(XSTATE_RTL) $(XSTATE_MODELS); do \
+	  test -f $$file || { echo "xstate: missing $$file" >&2; exit 1; }; \
+	done
+	mkdir -p $(XSTATE_DIR)
+	printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(XSTATE_RTL) $(XSTATE_BENCH) \
+	  $(addprefix -v ,$(XSTATE_MODELS)) > $(XSTATE_DIR)/files.f
+	$(POPPY) sim -f $(XSTATE_DIR)/files.f --top xstate_tb --seed $(XSTATE_SEED) \
+	  > $(XSTATE_DIR)/run.log 2>&1 || { tail -40 $(XSTATE_DIR)/run.log; exit 1; }
+	grep '^xstate: PASS' $(XSTATE_DIR)/run.log
+	cp $(XSTATE_DIR)/run.log $@
+
+# ---------------------------------------------------------------- scan shift
+# The stitched netlist of the last layout stage and the chain list that the
+# placement stage writes.
+SCAN_DIR      ?= build/coadd/scan_shift
+SCAN_NETLIST  ?= build/coadd/finish/coadd.v
+SCAN_CHAINS   ?= build/coadd/place/scan_chains.rpt
+SCAN_SEED     ?= 1
+SCAN_BENCH    := tests/scan_shift_tb.sv
+
+.PHONY: scan-shift
+
+scan-shift:
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS) $(XSTATE_MODELS); do \
+	  test -f $$file || { echo "scan: missing $$file" >&2; exit 1; }; \
+	done
+	mkdir -p $(SCAN_DIR)
+	printf '%s\n' +define+FUNCTIONAL -nospecify --timescale 1ns/1ps $(SCAN_NETLIST) $(SCAN_BENCH) \
+	  $(addprefix -v ,$(XSTATE_MODELS)) > $(SCAN_DIR)/files.f
+	$(POPPY) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb --seed $(SCAN_SEED) \
+	  +chains=$(SCAN_CHAINS) +seed=$(SCAN_SEED) \
+	  > $(SCAN_DIR)/run.log 2>&1 || { tail -40 $(SCAN_DIR)/run.log; exit 1; }
+	grep '^scan: PASS' $(SCAN_DIR)/run.log
