@@ -1,0 +1,291 @@
+# ============================================================================
+# measure_clocks.tcl : insertion delay, skew, SRAM clock offset, utilization
+# ============================================================================
+
+set script_dir [file dirname [file normalize [info script]]]
+set flow_dir   [file normalize $script_dir/../flow]
+
+# ---------------------------------------------------------------- inputs
+# One corner a session, so that no figure mixes two corners.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set def_file    [setting CLOCKS_DEF    build/coadd/finish/coadd.def]
+set corner      [setting CLOCKS_CORNER slow]
+set sdc_file    [setting CLOCKS_SDC    constraints/func.sdc]
+set spef_file   [setting CLOCKS_SPEF   ""]
+set report_file [setting CLOCKS_REPORT "[file dirname $def_file]/clocks_$corner.rpt"]
+
+proc stop_check {message} {
+  global report_file
+  puts stderr "clocks: FAIL, $message"
+  catch {
+    file mkdir [file dirname $report_file]
+    set channel [open $report_file w]
+    puts $channel "clocks: FAIL, $message"
+    close $channel
+  }
+  exit 2
+}
+
+if {![info exists ::env(PDK_ROOT)]} {
+  stop_check "PDK_ROOT is not set"
+}
+if {![info exists ::env(FLOW_HOME)]} {
+  stop_check "FLOW_HOME is not set, so the layer resistance and capacitance are unknown"
+}
+if {[catch {source $flow_dir/settings.tcl} message]} {
+  stop_check "cannot read $flow_dir/settings.tcl: $message"
+}
+
+switch -- $corner {
+  slow {
+    set cell_lib    $cell_lib_slow
+    set sram_corner $sram_corner_slow
+  }
+  fast {
+    set cell_lib    $cell_lib_fast
+    set sram_corner $sram_corner_fast
+  }
+  default {
+    stop_check "unknown corner $corner (slow or fast)"
+  }
+}
+
+set lef_files [list $tech_lef $cell_lef]
+set lib_files [list $cell_lib]
+foreach master $sram_masters {
+  lappend lef_files $sram_dir/lef/$master.lef
+  lappend lib_files $sram_dir/lib/${master}_$sram_corner.lib
+}
+set inputs [concat $lef_files $lib_files [list $def_file $sdc_file]]
+if {$spef_file ne ""} {
+  lappend inputs $spef_file
+} else {
+  lappend inputs $layer_rc_file
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    stop_check "missing input $file"
+  }
+}
+
+# ---------------------------------------------------------------- read
+foreach file $lef_files {
+  read_lef $file
+}
+foreach file $lib_files {
+  read_liberty $file
+}
+if {[catch {read_def $def_file} message]} {
+  stop_check "cannot read $def_file: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  stop_check "$def_file holds no block"
+}
+set units [$block getDbUnitsPerMicron]
+
+# The mode's clocks and case analysis come from the SDC. Derates are taken
+# off, so the figures are the corner's own delays.
+if {[catch {read_sdc $sdc_file} message]} {
+  stop_check "cannot read $sdc_file: $message"
+}
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+if {$spef_file ne ""} {
+  if {[catch {read_spef $spef_file} message]} {
+    stop_check "cannot read $spef_file: $message"
+  }
+  set parasitics "extracted, $spef_file"
+} else {
+  source $layer_rc_file
+  estimate_parasitics -placement
+  set parasitics "estimated from placement (no SPEF given)"
+}
+
+# ---------------------------------------------------------------- register arrivals
+# The arrival is the latest rising clock edge at each register's clock pin,
+# from the clock's source at time zero.
+proc arrival_of {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+proc statistics {values} {
+  set count [llength $values]
+  set low   [tcl::mathfunc::min {*}$values]
+  set high  [tcl::mathfunc::max {*}$values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list $count $low $high [expr {$total / $count}] [expr {$high - $low}]]
+}
+
+# The SRAMs' views model them as registers, so they are taken out by master.
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macro_masters [lsort -unique $macro_masters]
+
+if {[llength [all_clocks]] == 0} {
+  stop_check "$sdc_file defines no clock"
+}
+set clock_rows {}
+set mean_arrival [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set values {}
+  set missing 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      continue
+    }
+    set value [arrival_of $pin]
+    if {$value eq ""} {
+      incr missing
+      continue
+    }
+    lappend values $value
+  }
+  if {[llength $values] == 0} {
+    stop_check "clock $name reaches no register with an arrival"
+  }
+  lassign [statistics $values] count low high mean skew
+  dict set mean_arrival $name $mean
+  lappend clock_rows [list $name $count $missing $low $high $mean $skew]
+}
+
+# ---------------------------------------------------------------- SRAM clock offset
+# A macro's clock pin is any input pin that carries a clock. Its offset is
+# its arrival minus the mean arrival at the registers of the same clock.
+set sram_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set value [arrival_of $pin]
+    if {$value eq ""} {
+      continue
+    }
+    set clock_name [get_name [lindex $clocks 0]]
+    set offset [expr {$value - [dict get $mean_arrival $clock_name]}]
+    lappend sram_rows [list [get_full_name $pin] [[$inst getMaster] getName] $clock_name $value $offset]
+  }
+}
+
+# ---------------------------------------------------------------- utilization
+# Standard cells and SRAMs over the core, without padding, fill, decap or
+# taps. The padding is reported on its own.
+set cell_area    0.0
+set macro_area   0.0
+set padded_cells 0
+set site_width   0
+foreach row [$block getRows] {
+  set site_width [[$row getSite] getWidth]
+  break
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins >= 5} {
+    incr padded_cells
+  }
+}
+set core      [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set row_height 0
+foreach row [$block getRows] {
+  set row_height [[$row getSite] getHeight]
+  break
+}
+set padding_area [expr {2.0 * $padded_cells * $site_width * $row_height}]
+set square [expr {double($units) * $units * 1e6}]
+
+# ================================================================ report
+file mkdir [file dirname $report_file]
+set channel [open $report_file w]
+puts $channel "Clock measurement of [$block getName] at the $corner corner"
+puts $channel ""
+puts $channel [format "%-12s %s" DEF $def_file]
+puts $channel [format "%-12s %s" Liberty [join $lib_files "\n             "]]
+puts $channel [format "%-12s %s" SDC $sdc_file]
+puts $channel [format "%-12s %s" parasitics $parasitics]
+puts $channel [format "%-12s %s" derates "none"]
+puts $channel ""
+puts $channel "Insertion delay and skew at the registers (ns, latest rising arrival):"
+puts $channel ""
+puts $channel [format "%-8s %9s %9s %9s %9s %9s %9s" clock registers unclocked min max mean skew]
+foreach row $clock_rows {
+  lassign $row name count missing low high mean skew
+  puts $channel [format "%-8s %9d %9d %9.3f %9.3f %9.3f %9.3f" $name $count $missing $low $high $mean $skew]
+}
+puts $channel ""
+puts $channel "SRAM clock offset (arrival at the SRAM clock pin minus the mean arrival at"
+puts $channel "the registers of its clock, ns):"
+puts $channel ""
+if {[llength $sram_rows] == 0} {
+  puts $channel "  no SRAM clock pin carries a clock"
+} else {
+  puts $channel [format "%-64s %-6s %9s %9s" pin clock arrival offset]
+  set offsets {}
+  foreach row [lsort -index 0 $sram_rows] {
+    lassign $row pin master clock_name value offset
+    puts $channel [format "%-64s %-6s %9.3f %9.3f" $pin $clock_name $value $offset]
+    lappend offsets $offset
+  }
+  lassign [statistics $offsets] count low high mean spread
+  puts $channel ""
+  puts $channel [format "%d SRAM clock pins, offset min %.3f max %.3f mean %.3f ns" $count $low $high $mean]
+}
+puts $channel ""
+puts $channel "Utilization (standard cells and SRAMs over the core, without padding, fill or taps):"
+puts $channel ""
+puts $channel [format "%-24s %10.4f mm2" "standard cells" [expr {$cell_area / $square}]]
+puts $channel [format "%-24s %10.4f mm2" "SRAMs" [expr {$macro_area / $square}]]
+puts $channel [format "%-24s %10.4f mm2" "core" [expr {$core_area / $square}]]
+puts $channel [format "%-24s %10.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $channel [format "%-24s %10.4f mm2 (%d cells, one site each side)" "padding" \
+  [expr {$padding_area / $square}] $padded_cells]
+puts $channel [format "%-24s %10.2f %%" "with padding" \
+  [expr {100.0 * ($cell_area + $macro_area + $padding_area) / $core_area}]]
+puts $channel ""
+puts $channel "clocks: measured"
+close $channel
+
+puts [exec cat $report_file]
+exit 0
