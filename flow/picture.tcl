@@ -1,0 +1,19 @@
+# ============================================================================
+# picture.tcl : layout picture of a stage from its DEF
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# supply wiring hides the cells at this scale
+save_image -resolution 1.6 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE)

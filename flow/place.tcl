@@ -1,0 +1,39 @@
+# ============================================================================
+# place.tcl : placement, scan stitching, repair at the slow corner
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/setup.tcl
+load_stage grid
+
+# ---------------------------------------------------------------- first placement
+global_placement -density $place_density
+
+# ---------------------------------------------------------------- scan chains
+set chains [scan_stitch]
+file mkdir $build_dir/place
+set report [open $build_dir/place/scan_chains.rpt w]
+puts $report $chains
+close $report
+puts $chains
+scan_enable_tree $scan_enable_buffer $scan_enable_fanout
+
+# ---------------------------------------------------------------- reset trees
+foreach net [reset_nets $reset_tree_least] {
+  buffer_tree $net $reset_tree_buffer $reset_tree_fanout reset_tree_[$net getId]
+}
+
+# ---------------------------------------------------------------- timing-driven placement
+global_placement -incremental -timing_driven -density $place_density
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- report
+estimate_parasitics -placement
+report_stage place
+save_stage place

@@ -1,0 +1,35 @@
+# ============================================================================
+# route.tcl : global routing, antenna repair, detailed routing
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/setup.tcl
+load_stage cts
+
+# ---------------------------------------------------------------- global routing
+# Metal2 and Metal3 are crowded by pin access, so they are planned lighter.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build_dir/groute
+global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
+
+repair_antennas
+check_placement -verbose
+report_stage groute
+save_stage groute
+
+# ---------------------------------------------------------------- detailed routing
+file mkdir $build_dir/route
+detailed_route \
+  -output_drc $build_dir/route/drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]
+check_antennas -report_file $build_dir/route/antenna.rpt
+save_stage route

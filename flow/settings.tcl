@@ -1,0 +1,117 @@
+# ============================================================================
+# settings.tcl : layout settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+set design_name           coadd
+set thread_count          8
+set clock_port            clk
+set axi_clock_port        aclk
+
+# ---------------------------------------------------------------- kit
+set kit_dir               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef              $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef              $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow         $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast         $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_dir              $kit_dir/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set sram_corner_slow      slow_1p08V_125C
+set sram_corner_fast      fast_1p32V_m55C
+set layer_rc_file         $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site_name             CoreSite
+set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ---------------------------------------------------------------- tracks
+# Pitches follow the cell grid, not the technology LEF's default pitches.
+set track_pitch_x         0.48
+set track_pitch_y         0.42
+set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Every fourth Metal5 track, counted from the die origin, belongs to the chip.
+set reserved_layer        Metal5
+set reserved_period       4
+set reserved_width        0.20
+
+# ---------------------------------------------------------------- floorplan
+set core_utilization      0.62
+set die_aspect            0.5
+set utilization_band      {0.60 0.70}
+set core_margin           11.34
+set signal_layers         Metal2-Metal5
+set clock_layers          Metal4-Metal5
+
+# ---------------------------------------------------------------- macros
+set lane_count            3
+set pin_channel           140.0
+set stack_gap             7.56
+set reference_gap         7.56
+set macro_halo_x          2.0
+set macro_halo_y          1.0
+
+# ---------------------------------------------------------------- pins
+set pin_layer_south       Metal2
+set pin_layer_west        Metal3
+set pin_pitch_south       2.88
+set pin_pitch_west        4.20
+set pin_size_south        {0.20 1.00}
+set pin_size_west         {1.00 0.20}
+set input_bus_start       60.0
+set output_bus_margin     60.0
+set west_group_start      {scan 0.03 clock 0.35 register 0.55}
+
+# ---------------------------------------------------------------- grid
+set rail_width            0.44
+set strap_layer           TopMetal1
+set strap_width           3.20
+set strap_pitch           50.40
+set strap_offset          12.00
+set macro_strap_layer     Metal5
+set macro_strap_width     1.00
+set macro_strap_pitch     20.16
+set stack_cut_columns     5
+set stack_top_columns     3
+
+# ---------------------------------------------------------------- scan
+set scan_chain_count      16
+set scan_axi_chain        15
+set scan_sync_first       {*.meta_q*}
+set scan_enable_port      scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_enable_buffer    sg13g2_buf_4
+set scan_enable_fanout    8
+
+# ---------------------------------------------------------------- placement
+set place_density         0.70
+set padding_pin_count     5
+set padding_sites         1
+set reset_pin             RESET_B
+set reset_tree_least      64
+set reset_tree_buffer     sg13g2_buf_4
+set reset_tree_fanout     8
+
+# ---------------------------------------------------------------- clock tree
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       sg13g2_buf_16
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_trunk_rule        clock_trunk
+set sram_clock_advance    1.0
+set sram_clock_buffer     sg13g2_buf_8
+set sram_buffer_delay     0.15
+set sram_tap_cost_per_mm  0.2
+set sram_clock_rounds     6
+set sram_clock_tolerance  0.1
+set hold_margin           0.10
+
+# ---------------------------------------------------------------- routing
+set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ---------------------------------------------------------------- finish
+set fill_cells            {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set extraction_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -1,0 +1,212 @@
+# ============================================================================
+# setup.tcl : libraries, corners and stage database handling
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/scan.tcl
+
+set build_dir $::env(FLOW_BUILD)
+set sdc_file  $::env(FLOW_SDC)
+set_thread_count $thread_count
+
+# ---------------------------------------------------------------- views
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $cell_lib_slow
+read_liberty -corner fast $cell_lib_fast
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_dir/lib/${master}_$sram_corner_slow.lib
+  read_liberty -corner fast $sram_dir/lib/${master}_$sram_corner_fast.lib
+}
+
+# ---------------------------------------------------------------- units
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {units} {
+  return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ---------------------------------------------------------------- tracks
+# The reserved Metal5 tracks are left out of the grid, so the router never
+# plans a wire on them. Their blockages are added with the power grid.
+proc make_flow_tracks {} {
+  global track_layers track_pitch_x track_pitch_y reserved_layer reserved_period
+  set block [ord::get_db_block]
+  make_tracks
+  foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+  }
+
+  set layer  [[[ord::get_db] getTech] findLayer $reserved_layer]
+  set die    [$block getDieArea]
+  set step   [dbu $track_pitch_x]
+  set pitch  [dbu $track_pitch_y]
+  set period [expr {$reserved_period * $pitch}]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+  set grid [odb::dbTrackGrid_create $block $layer]
+  $grid addGridPatternX 0 [expr {[$die xMax] / $step + 1}] $step
+  for {set track 1} {$track < $reserved_period} {incr track} {
+    set count [expr {([$die yMax] - $track * $pitch) / $period + 1}]
+    $grid addGridPatternY [expr {$track * $pitch}] $count $period
+  }
+}
+
+# ---------------------------------------------------------------- timing
+# The scan enable is left free, so that the chain paths (held in shift mode
+# only) get their hold repair too. Sign-off times each mode on its own.
+proc setup_timing {} {
+  global sdc_file layer_rc_file dont_use_cells scan_enable_port
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports $scan_enable_port]
+  source $layer_rc_file
+  set_dont_use $dont_use_cells
+}
+
+# ---------------------------------------------------------------- stages
+# The constraints read ::clock_tree_built to tell ideal from built clocks.
+set ::clock_tree_built 0
+
+proc load_stage {stage} {
+  global build_dir design_name
+  read_db $build_dir/$stage/$design_name.odb
+  apply_padding
+  if {$stage in {cts route finish}} {
+    set ::clock_tree_built 1
+  }
+  setup_timing
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+  global build_dir design_name
+  file mkdir $build_dir/$stage
+  write_db  $build_dir/$stage/$design_name.odb
+  write_def $build_dir/$stage/$design_name.def
+  write_verilog $build_dir/$stage/$design_name.v
+}
+
+# ---------------------------------------------------------------- padding
+# One site each side of every cell with five or more signal pins. The
+# setting is not kept in the database, so every stage that legalizes sets it.
+proc apply_padding {} {
+  global padding_pin_count padding_sites
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isBlock] && [llength [master_pins $master]] >= $padding_pin_count} {
+        lappend padded [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
+  return $padded
+}
+
+# ---------------------------------------------------------------- buffer trees
+# A net with many sinks over the die (scan enable, resets) is split by
+# location into groups of at most the fanout limit, one buffer a group, and
+# the buffers are grouped again until the root drives few enough. The tree's
+# cells are kept from later repairs, which else rebuild such nets as chains.
+proc split_group {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set middle [expr {[llength $sinks] / 2}]
+  return [concat [split_group [lrange $sinks 0 [expr {$middle - 1}]] $limit] \
+    [split_group [lrange $sinks $middle end] $limit]]
+}
+
+proc buffer_tree {root buffer_name fanout prefix} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set sinks  {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  set level 0
+  set cells {}
+  while {[llength $sinks] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [split_group $sinks $fanout] {
+      set name   "${prefix}_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net    [odb::dbNet_create $block "${name}_net"]
+      set x 0
+      set y 0
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $root
+      lappend next [list [$buffer findITerm A] $x $y]
+      lappend cells $name
+      incr index
+    }
+    set sinks $next
+    incr level
+  }
+  if {[llength $cells]} {
+    set_dont_touch [get_cells $cells]
+  }
+  puts "tree: [$root getName] with $level levels of $buffer_name"
+}
+
+# Nets that reach many asynchronous reset pins.
+proc reset_nets {least} {
+  global reset_pin
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq $reset_pin} {
+        incr count
+      }
+    }
+    if {$count >= $least} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# ---------------------------------------------------------------- reports
+proc report_stage {stage} {
+  global build_dir
+  set report $build_dir/$stage/timing.rpt
+  report_worst_slack -max -digits 3 > $report
+  report_tns -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_checks -path_delay max -corner slow -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -corner fast -digits 3 >> $report
+  report_design_area >> $report
+  puts [exec cat $report]
+}
