@@ -37,9 +37,10 @@ EARLY_DATABASE ?= $(SYNTH_NETLIST)
 
 # ---------------------------------------------------------------- tools
 include tools/tools.mk
+include tools/xstate.mk
 
 .PHONY: all synth floorplan place cts route final gds signoff early \
-        check-floorplan equiv bench ci clean-synth
+        check-floorplan equiv bench ci clean-synth rules clocks own-checks
 
 all: gds
 
@@ -81,8 +82,23 @@ bench:
 early: $(EARLY_DATABASE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)
 
-signoff: gds
+signoff: gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+
+# ---------------------------------------------------------------- own checks
+# The manufacturability rules, the clock figures at each corner, the
+# four-state reset run and the scan shift through every chain.
+rules: $(FINAL_DEF)
+	RULES_DEF=$(FINAL_DEF) RULES_REPORT=$(FINAL_DIR)/rules.rpt $(PNR) -exit scripts/check_rules.tcl
+
+clocks: $(FINAL_DEF)
+	for corner in slow fast; do \
+	  CLOCKS_DEF=$(FINAL_DEF) CLOCKS_CORNER=$$corner \
+	  CLOCKS_SPEF=$(FINAL_DIR)/coadd.spef CLOCKS_REPORT=$(FINAL_DIR)/clocks_$$corner.rpt \
+	  $(PNR) -exit scripts/measure_clocks.tcl; \
+	done
+
+own-checks: rules clocks xstate scan-shift
 
 # ---------------------------------------------------------------- continuous integration
 CI_FLOW_TARGET ?= route
