@@ -6,17 +6,19 @@ module lag_unit (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        enable,
-  input  logic        first,
+  input  logic        clear,
   input  logic [15:0] sample,
   input  logic [7:0]  booth_neg,
   input  logic [7:0]  booth_one,
   input  logic [7:0]  booth_two,
-  output logic [39:0] acc
+  output logic [39:0] acc,
+  output logic [2:0]  acc_pending
 );
 
   // The partial products are biased to unsigned rows, which adds the
-  // constant -0x5555_0000 to every product. The accumulator starts at 128
-  // times that constant instead of 0, so no correction is added per term.
+  // constant -0x5555_0000 to every product. The accumulator is cleared to
+  // 128 times that constant instead of 0, so no correction is added per
+  // term. The clear comes with the edge that takes the first product.
   localparam logic [39:0] ACC_INIT = 40'hD5_5580_0000;
 
   // ---------------------------------------------------------------- clock gate
@@ -105,20 +107,37 @@ module lag_unit (
   assign carry_row = {carry_q[27:2], 1'b0, carry_q[1], 1'b0, carry_q[0], 2'b00};
 
   // ---------------------------------------------------------------- accumulate
-  logic [39:0] acc_base;
+  // The adder is cut into four 10-bit segments, and the carry out of the
+  // lower three is kept in acc_pending and added in the next cycle. The sum
+  // is acc plus these carries at bits 10, 20 and 30; the correlator adds
+  // them when it takes the sum over.
   logic [39:0] acc_sum;
   logic [39:0] acc_carry;
+  logic [10:0] seg_total [3];
+  logic [9:0]  top_total;
+  logic [2:0]  seg_carry;
 
   always_comb begin
-    acc_base  = first ? ACC_INIT : acc;
-    acc_sum   = acc_base ^ {8'd0, sum_row} ^ {8'd0, carry_row};
-    acc_carry = ((acc_base & {8'd0, sum_row})
-               | (acc_base & {8'd0, carry_row})
+    acc_sum   = acc ^ {8'd0, sum_row} ^ {8'd0, carry_row};
+    acc_carry = ((acc & {8'd0, sum_row})
+               | (acc & {8'd0, carry_row})
                | ({8'd0, sum_row} & {8'd0, carry_row})) << 1;
+    for (int g = 0; g < 3; g++) begin
+      seg_total[g] = {1'b0, acc_sum[10 * g +: 10]} + {1'b0, acc_carry[10 * g +: 10]}
+                   + {10'd0, (g == 0) ? 1'b0 : acc_pending[g - 1]};
+      seg_carry[g] = seg_total[g][10];
+    end
+    top_total = acc_sum[39:30] + acc_carry[39:30] + {9'd0, acc_pending[2]};
   end
 
   always_ff @(posedge gclk) begin
-    acc <= acc_sum + acc_carry;
+    if (clear) begin
+      acc         <= ACC_INIT;
+      acc_pending <= '0;
+    end else begin
+      acc         <= {top_total, seg_total[2][9:0], seg_total[1][9:0], seg_total[0][9:0]};
+      acc_pending <= seg_carry;
+    end
   end
 
 endmodule

@@ -115,7 +115,7 @@ module lane_correlator #(
   logic       pass_tail;
   logic       unit_next;
   logic       unit_upper_next;
-  logic       first_next;
+  logic       clear_next;
   logic       hand_next;
   logic [1:0] hand_unit;
 
@@ -136,7 +136,7 @@ module lane_correlator #(
   assign unit_next       = running && ((pass_work && (pass_q <= 3'(LAST_PASS))) || pass_tail);
   assign unit_upper_next = running
                         && ((pass_work && (pass_q < 3'(LAST_PASS))) || (pass_tail && (pass_q <= 3'(LAST_PASS))));
-  assign first_next      = reading && (phase_q == WORK_FIRST + 8'd1);
+  assign clear_next      = reading && (phase_q == WORK_FIRST);
 
   // sums of the previous pass leave one unit a cycle
   assign hand_next = running
@@ -149,7 +149,6 @@ module lane_correlator #(
   // ---------------------------------------------------------------- requests and unit enables
   logic       unit0_en_q;
   logic       upper_en_q;
-  logic       first_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,13 +158,11 @@ module lane_correlator #(
       win_addr   <= '0;
       unit0_en_q <= 1'b0;
       upper_en_q <= 1'b0;
-      first_q    <= 1'b0;
     end else begin
       ref_req    <= ref_next && !reg_abort;
       win_re     <= win_next && !reg_abort;
       unit0_en_q <= unit_next && !reg_abort;
       upper_en_q <= unit_upper_next && !reg_abort;
-      first_q    <= first_next;
       if (ref_next) begin
         ref_addr <= reg_ref_base + {3'd0, phase_q[6:2]};
       end
@@ -226,33 +223,83 @@ module lane_correlator #(
 
   // ---------------------------------------------------------------- lag units
   logic [39:0] unit_acc [4];
+  logic [2:0]  unit_pending [4];
 
+  // each unit has its own copy of clear, which reaches 43 bits there
   for (genvar j = 0; j < 4; j++) begin : g_lag
+    logic clear_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clear_q <= 1'b0;
+      end else begin
+        clear_q <= clear_next;
+      end
+    end
+
     lag_unit u_lag (
-      .clk       (clk),
-      .scan_en   (scan_en),
-      .enable    ((j == 0) ? unit0_en_q : upper_en_q),
-      .first     (first_q),
-      .sample    (window_q[j]),
-      .booth_neg (booth_neg_q),
-      .booth_one (booth_one_q),
-      .booth_two (booth_two_q),
-      .acc       (unit_acc[j])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .enable      ((j == 0) ? unit0_en_q : upper_en_q),
+      .clear       (clear_q),
+      .sample      (window_q[j]),
+      .booth_neg   (booth_neg_q),
+      .booth_one   (booth_one_q),
+      .booth_two   (booth_two_q),
+      .acc         (unit_acc[j]),
+      .acc_pending (unit_pending[j])
     );
   end
 
   // ---------------------------------------------------------------- hand-over
+  // Three cycles add the pending carries of the unit, one 10-bit segment
+  // each: bits 19:10, then 29:20, then 39:30. A carry still to be added
+  // (0 to 2) is kept with the bits that are not yet final.
+  logic        pick_q;
+  logic        settle_q;
+  logic [39:0] pick_acc;
+  logic [2:0]  pick_pending;
+  logic [10:0] pick_total;
+  logic [19:0] pick_low_q;
+  logic [19:0] pick_high_q;
+  logic [1:0]  pick_carry_q;
+  logic        pick_top_q;
+  logic [10:0] settle_total;
+  logic [29:0] settle_low_q;
+  logic [9:0]  settle_high_q;
+  logic [1:0]  settle_carry_q;
+
+  assign pick_acc     = unit_acc[hand_unit];
+  assign pick_pending = unit_pending[hand_unit];
+  assign pick_total   = {1'b0, pick_acc[19:10]} + {10'd0, pick_pending[0]};
+  assign settle_total = {1'b0, pick_high_q[9:0]} + {9'd0, pick_carry_q};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pick_q     <= 1'b0;
+      settle_q   <= 1'b0;
       corr_valid <= 1'b0;
     end else begin
-      corr_valid <= hand_next && !reg_abort;
+      pick_q     <= hand_next && !reg_abort;
+      settle_q   <= pick_q && !reg_abort;
+      corr_valid <= settle_q && !reg_abort;
     end
   end
 
   always_ff @(posedge clk) begin
     if (hand_next) begin
-      corr_value <= unit_acc[hand_unit];
+      pick_low_q   <= {pick_total[9:0], pick_acc[9:0]};
+      pick_high_q  <= pick_acc[39:20];
+      pick_carry_q <= {1'b0, pick_total[10]} + {1'b0, pick_pending[1]};
+      pick_top_q   <= pick_pending[2];
+    end
+    if (pick_q) begin
+      settle_low_q   <= {settle_total[9:0], pick_low_q};
+      settle_high_q  <= pick_high_q[19:10];
+      settle_carry_q <= {1'b0, settle_total[10]} + {1'b0, pick_top_q};
+    end
+    if (settle_q) begin
+      corr_value <= {settle_high_q + {8'd0, settle_carry_q}, settle_low_q};
     end
   end
 
