@@ -101,6 +101,11 @@ clocks: $(FINAL_DEF)
 own-checks: rules clocks xstate scan-shift
 
 # ---------------------------------------------------------------- continuous integration
-CI_FLOW_TARGET ?= route
+# The CI steps, each counted as passed or failed (scripts/ci.sh).
+.PHONY: check-route
 
-ci: bench synth early equiv $(CI_FLOW_TARGET) check-floorplan
+check-route: finish
+	$(PNR) -exit scripts/check_route.tcl
+
+ci:
+	scripts/ci.sh
