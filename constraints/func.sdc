@@ -60,6 +60,22 @@ set_output_delay {*}$register_clock -max 7.7 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
 # ---------------------------------------------------------------- scan ports
+# The chains keep the tester's budget in this mode too: chains 0 to 14 on
+# clk and chain 15 on aclk, 10 ns each way.
+set core_scan_inputs      [get_ports {scan_in[14:0]}]
+set core_scan_outputs     [get_ports {scan_out[14:0]}]
+set register_scan_inputs  [get_ports {scan_in[15]}]
+set register_scan_outputs [get_ports {scan_out[15]}]
+
+set_input_delay  {*}$core_clock     -max 10.0 $core_scan_inputs
+set_input_delay  {*}$core_clock     -min 0.0  $core_scan_inputs
+set_output_delay {*}$core_clock     -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_clock     -min 0.0  $core_scan_outputs
+set_input_delay  {*}$register_clock -max 10.0 $register_scan_inputs
+set_input_delay  {*}$register_clock -min 0.0  $register_scan_inputs
+set_output_delay {*}$register_clock -max 10.0 $register_scan_outputs
+set_output_delay {*}$register_clock -min 0.0  $register_scan_outputs
+
 # scan_in is read only while scan_en is high, which shift mode times.
 set_false_path -from [get_ports scan_in*]
 # scan_out carries data only in shift mode, which times it.

@@ -47,6 +47,22 @@ output_ns = [0.0, 7.7]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
+# The scan ports keep the tester's budget in functional mode, where they
+# carry no data.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 10.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 [[timing.port]]
 name   = "clk"
 driver = "sg13g2_buf_4"
