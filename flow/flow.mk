@@ -47,9 +47,64 @@ $(FLOW_BUILD)/route/coadd.v $(FLOW_BUILD)/route/coadd.odb: flow/route.tcl $(FLOW
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/route.log flow/route.tcl
 
-$(FLOW_BUILD)/finish/coadd.odb: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route/coadd.odb
+$(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb &: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route/coadd.odb
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/finish.log flow/finish.tcl
+
+# ---------------------------------------------------------------- GDS
+# The final DEF is streamed with the kit's cell and SRAM layouts, read where
+# the kit keeps them.
+KIT_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS  = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                RM_IHPSG13_1P_512x64_c2_bm_bist
+STREAM_MAP    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+STREAM_LEF    = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                $(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+STREAM_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+STREAM_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(FLOW_BUILD)/finish/coadd.gds: flow/stream.py $(FLOW_BUILD)/finish/coadd.def
+	$(STREAM_PYTHON) flow/stream.py --def $(FLOW_BUILD)/finish/coadd.def --top coadd \
+	  --map $(STREAM_MAP) $(STREAM_LEF:%=--lef %) $(STREAM_GDS:%=--gds %) \
+	  --report $(@D)/stream.rpt $@
+
+# ---------------------------------------------------------------- IR-drop feed points
+# The crossings of the chip's TopMetal2 straps with the block's TopMetal1
+# straps, for the sign-off configuration to include.
+POWER_SOURCES ?= signoff/power_sources.toml
+
+$(POWER_SOURCES): scripts/power_sources.py $(FLOW_BUILD)/finish/coadd.def
+	$(STREAM_PYTHON) scripts/power_sources.py --def $(FLOW_BUILD)/finish/coadd.def \
+	  --report $(FLOW_BUILD)/finish/power_sources.rpt $@
+
+# ---------------------------------------------------------------- hand-off views
+# One session a corner writes that corner's parasitics and timing model.
+# The typical session also writes the abstract and the netlist. The model's
+# constraints are the functional ones without driving cells.
+VIEW_DIR     ?= $(FLOW_BUILD)/views
+VIEW_CORNERS  = slow typical fast
+VIEW_SDC      = $(VIEW_DIR)/func_model.sdc
+VIEW_FILES    = $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%.spef) \
+                $(VIEW_DIR)/coadd.lef $(VIEW_DIR)/coadd.v \
+                $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc $(VIEW_DIR)/pin_order.txt
+
+$(VIEW_SDC): $(FLOW_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/coadd_%.lib $(VIEW_DIR)/coadd_%.spef &: flow/views.tcl flow/settings.tcl $(FLOW_BUILD)/finish/coadd.odb $(VIEW_SDC)
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(VIEW_SDC) $(PNR) -exit -log $(@D)/$*.log flow/views.tcl
+
+$(VIEW_DIR)/coadd.lef $(VIEW_DIR)/coadd.v: $(VIEW_DIR)/coadd_typical.lib
+	test -s $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/pin_order.txt: $(FLOW_BUILD)/floorplan/coadd.odb
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/floorplan/pin_order.txt $@
 
 # ---------------------------------------------------------------- checks and views
 # The report stays for reading after a failure; only a pass leaves the stamp.
@@ -61,7 +116,7 @@ $(PICTURE): flow/picture.tcl $(FLOW_BUILD)/place/coadd.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/place/coadd.def) PICTURE=$(abspath $@) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
-.PHONY: floorplan grid place cts route finish check-floorplan picture
+.PHONY: floorplan grid place cts route finish check-floorplan picture views power-sources
 floorplan:       $(FLOW_BUILD)/floorplan/coadd.odb
 grid:            $(FLOW_BUILD)/grid/coadd.odb
 place:           $(FLOW_BUILD)/place/coadd.odb
@@ -70,3 +125,5 @@ route:           $(FLOW_BUILD)/route/coadd.odb
 finish:          $(FLOW_BUILD)/finish/coadd.odb
 check-floorplan: $(FLOW_BUILD)/place/check_floorplan.ok
 picture:         $(PICTURE)
+views:           $(VIEW_FILES)
+power-sources:   $(POWER_SOURCES)

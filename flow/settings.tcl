@@ -115,3 +115,13 @@ set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 # ---------------------------------------------------------------- finish
 set fill_cells            {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# ---------------------------------------------------------------- views
+# Cell and SRAM Liberty corners of each view corner. Every corner is
+# extracted with the reference rules above: the kit's min and max rule sets
+# give about 2.4 and 3 times their capacitance, so they are no corners of it.
+set view_corners [dict create \
+  slow    {slow_1p08V_125C slow_1p08V_125C} \
+  typical {typ_1p20V_25C   typ_1p20V_25C} \
+  fast    {fast_1p32V_m40C fast_1p32V_m55C}]
+set view_abstract_corner  typical

@@ -51,10 +51,12 @@ proc register_clock_arrival {registers} {
 }
 
 # ---------------------------------------------------------------- tap candidates
-# Every net of the core clock tree is a candidate, with its driver's arrival.
+# Every trunk net of the core clock tree is a candidate, with its driver's
+# arrival. Leaf nets are left out: a buffer on one would make it a trunk net
+# routed on the leaf layers.
 set candidates {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
     continue
   }
   set driver ""
