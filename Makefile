@@ -82,7 +82,7 @@ bench:
 early: $(EARLY_DATABASE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)
 
-signoff: gds own-checks
+signoff: gds power-sources own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
 
 # ---------------------------------------------------------------- own checks

@@ -2,7 +2,7 @@
 # coadd.toml : sign-off configuration of coadd
 # ============================================================================
 
-include = "signoff/coadd.limits.toml"
+include = ["signoff/coadd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------- files
