@@ -1,0 +1,144 @@
+// ============================================================================
+// lane_coeffs.sv : interpolation coefficients, generated
+// ============================================================================
+
+// Written by scripts/gen_coeffs.py. Edit the script, not this file.
+
+package lane_coeffs;
+
+  // h(phase, tap) in units of 2^-14
+  function automatic logic signed [15:0] coeff(input logic [3:0] phase, input logic [2:0] tap);
+    case ({phase, tap})
+      {4'd0, 3'd0}    : coeff = 16'sd0;
+      {4'd0, 3'd1}    : coeff = 16'sd0;
+      {4'd0, 3'd2}    : coeff = 16'sd0;
+      {4'd0, 3'd3}    : coeff = 16'sd16384;
+      {4'd0, 3'd4}    : coeff = 16'sd0;
+      {4'd0, 3'd5}    : coeff = 16'sd0;
+      {4'd0, 3'd6}    : coeff = 16'sd0;
+      {4'd0, 3'd7}    : coeff = 16'sd0;
+      {4'd1, 3'd0}    : coeff = -16'sd77;
+      {4'd1, 3'd1}    : coeff = 16'sd279;
+      {4'd1, 3'd2}    : coeff = -16'sd832;
+      {4'd1, 3'd3}    : coeff = 16'sd16277;
+      {4'd1, 3'd4}    : coeff = 16'sd973;
+      {4'd1, 3'd5}    : coeff = -16'sd319;
+      {4'd1, 3'd6}    : coeff = 16'sd93;
+      {4'd1, 3'd7}    : coeff = -16'sd10;
+      {4'd2, 3'd0}    : coeff = -16'sd136;
+      {4'd2, 3'd1}    : coeff = 16'sd511;
+      {4'd2, 3'd2}    : coeff = -16'sd1515;
+      {4'd2, 3'd3}    : coeff = 16'sd15942;
+      {4'd2, 3'd4}    : coeff = 16'sd2076;
+      {4'd2, 3'd5}    : coeff = -16'sd670;
+      {4'd2, 3'd6}    : coeff = 16'sd200;
+      {4'd2, 3'd7}    : coeff = -16'sd24;
+      {4'd3, 3'd0}    : coeff = -16'sd178;
+      {4'd3, 3'd1}    : coeff = 16'sd691;
+      {4'd3, 3'd2}    : coeff = -16'sd2045;
+      {4'd3, 3'd3}    : coeff = 16'sd15393;
+      {4'd3, 3'd4}    : coeff = 16'sd3288;
+      {4'd3, 3'd5}    : coeff = -16'sd1040;
+      {4'd3, 3'd6}    : coeff = 16'sd318;
+      {4'd3, 3'd7}    : coeff = -16'sd43;
+      {4'd4, 3'd0}    : coeff = -16'sd203;
+      {4'd4, 3'd1}    : coeff = 16'sd820;
+      {4'd4, 3'd2}    : coeff = -16'sd2424;
+      {4'd4, 3'd3}    : coeff = 16'sd14642;
+      {4'd4, 3'd4}    : coeff = 16'sd4588;
+      {4'd4, 3'd5}    : coeff = -16'sd1414;
+      {4'd4, 3'd6}    : coeff = 16'sd441;
+      {4'd4, 3'd7}    : coeff = -16'sd66;
+      {4'd5, 3'd0}    : coeff = -16'sd212;
+      {4'd5, 3'd1}    : coeff = 16'sd897;
+      {4'd5, 3'd2}    : coeff = -16'sd2657;
+      {4'd5, 3'd3}    : coeff = 16'sd13709;
+      {4'd5, 3'd4}    : coeff = 16'sd5951;
+      {4'd5, 3'd5}    : coeff = -16'sd1776;
+      {4'd5, 3'd6}    : coeff = 16'sd564;
+      {4'd5, 3'd7}    : coeff = -16'sd92;
+      {4'd6, 3'd0}    : coeff = -16'sd209;
+      {4'd6, 3'd1}    : coeff = 16'sd926;
+      {4'd6, 3'd2}    : coeff = -16'sd2756;
+      {4'd6, 3'd3}    : coeff = 16'sd12625;
+      {4'd6, 3'd4}    : coeff = 16'sd7346;
+      {4'd6, 3'd5}    : coeff = -16'sd2108;
+      {4'd6, 3'd6}    : coeff = 16'sd680;
+      {4'd6, 3'd7}    : coeff = -16'sd120;
+      {4'd7, 3'd0}    : coeff = -16'sd195;
+      {4'd7, 3'd1}    : coeff = 16'sd912;
+      {4'd7, 3'd2}    : coeff = -16'sd2734;
+      {4'd7, 3'd3}    : coeff = 16'sd11415;
+      {4'd7, 3'd4}    : coeff = 16'sd8744;
+      {4'd7, 3'd5}    : coeff = -16'sd2392;
+      {4'd7, 3'd6}    : coeff = 16'sd782;
+      {4'd7, 3'd7}    : coeff = -16'sd148;
+      {4'd8, 3'd0}    : coeff = -16'sd174;
+      {4'd8, 3'd1}    : coeff = 16'sd862;
+      {4'd8, 3'd2}    : coeff = -16'sd2606;
+      {4'd8, 3'd3}    : coeff = 16'sd10109;
+      {4'd8, 3'd4}    : coeff = 16'sd10111;
+      {4'd8, 3'd5}    : coeff = -16'sd2606;
+      {4'd8, 3'd6}    : coeff = 16'sd862;
+      {4'd8, 3'd7}    : coeff = -16'sd174;
+      {4'd9, 3'd0}    : coeff = -16'sd148;
+      {4'd9, 3'd1}    : coeff = 16'sd782;
+      {4'd9, 3'd2}    : coeff = -16'sd2392;
+      {4'd9, 3'd3}    : coeff = 16'sd8744;
+      {4'd9, 3'd4}    : coeff = 16'sd11415;
+      {4'd9, 3'd5}    : coeff = -16'sd2734;
+      {4'd9, 3'd6}    : coeff = 16'sd912;
+      {4'd9, 3'd7}    : coeff = -16'sd195;
+      {4'd10, 3'd0}   : coeff = -16'sd120;
+      {4'd10, 3'd1}   : coeff = 16'sd680;
+      {4'd10, 3'd2}   : coeff = -16'sd2108;
+      {4'd10, 3'd3}   : coeff = 16'sd7346;
+      {4'd10, 3'd4}   : coeff = 16'sd12625;
+      {4'd10, 3'd5}   : coeff = -16'sd2756;
+      {4'd10, 3'd6}   : coeff = 16'sd926;
+      {4'd10, 3'd7}   : coeff = -16'sd209;
+      {4'd11, 3'd0}   : coeff = -16'sd92;
+      {4'd11, 3'd1}   : coeff = 16'sd564;
+      {4'd11, 3'd2}   : coeff = -16'sd1776;
+      {4'd11, 3'd3}   : coeff = 16'sd5951;
+      {4'd11, 3'd4}   : coeff = 16'sd13709;
+      {4'd11, 3'd5}   : coeff = -16'sd2657;
+      {4'd11, 3'd6}   : coeff = 16'sd897;
+      {4'd11, 3'd7}   : coeff = -16'sd212;
+      {4'd12, 3'd0}   : coeff = -16'sd66;
+      {4'd12, 3'd1}   : coeff = 16'sd441;
+      {4'd12, 3'd2}   : coeff = -16'sd1414;
+      {4'd12, 3'd3}   : coeff = 16'sd4588;
+      {4'd12, 3'd4}   : coeff = 16'sd14642;
+      {4'd12, 3'd5}   : coeff = -16'sd2424;
+      {4'd12, 3'd6}   : coeff = 16'sd820;
+      {4'd12, 3'd7}   : coeff = -16'sd203;
+      {4'd13, 3'd0}   : coeff = -16'sd43;
+      {4'd13, 3'd1}   : coeff = 16'sd318;
+      {4'd13, 3'd2}   : coeff = -16'sd1040;
+      {4'd13, 3'd3}   : coeff = 16'sd3288;
+      {4'd13, 3'd4}   : coeff = 16'sd15393;
+      {4'd13, 3'd5}   : coeff = -16'sd2045;
+      {4'd13, 3'd6}   : coeff = 16'sd691;
+      {4'd13, 3'd7}   : coeff = -16'sd178;
+      {4'd14, 3'd0}   : coeff = -16'sd24;
+      {4'd14, 3'd1}   : coeff = 16'sd200;
+      {4'd14, 3'd2}   : coeff = -16'sd670;
+      {4'd14, 3'd3}   : coeff = 16'sd2076;
+      {4'd14, 3'd4}   : coeff = 16'sd15942;
+      {4'd14, 3'd5}   : coeff = -16'sd1515;
+      {4'd14, 3'd6}   : coeff = 16'sd511;
+      {4'd14, 3'd7}   : coeff = -16'sd136;
+      {4'd15, 3'd0}   : coeff = -16'sd10;
+      {4'd15, 3'd1}   : coeff = 16'sd93;
+      {4'd15, 3'd2}   : coeff = -16'sd319;
+      {4'd15, 3'd3}   : coeff = 16'sd973;
+      {4'd15, 3'd4}   : coeff = 16'sd16277;
+      {4'd15, 3'd5}   : coeff = -16'sd832;
+      {4'd15, 3'd6}   : coeff = 16'sd279;
+      {4'd15, 3'd7}   : coeff = -16'sd77;
+      default         : coeff = 16'sd0;
+    endcase
+  endfunction
+
+endpackage
