@@ -1,2 +1,3 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 synth_first,synthesis,0.04,0.00,-0.82,,,2332821
+route_first,final,0.341,0.000,0.073,0,0,2621399
