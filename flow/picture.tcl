@@ -12,7 +12,8 @@ foreach master $sram_masters {
 read_def $::env(PICTURE_DEF)
 
 # supply wiring hides the cells at this scale
-save_image -resolution 1.6 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 1.6}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
