@@ -67,9 +67,9 @@ module axi_master (
   endtask
 
   // ---------------------------------------------------------------- write
-  // Offers address and data in the first cycle (data later by data_delay), then takes the response.
+  // Offers address and data, either of them later by its delay in cycles, then takes the response.
   task automatic write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
-                       output int outcome, input int data_delay = 0);
+                       output int outcome, input int data_delay = 0, input int address_delay = 0);
     bit address_done;
     bit data_done;
     int waited;
@@ -91,7 +91,7 @@ module axi_master (
       return;
     end
     awaddr = address;
-    awvalid = 1;
+    awvalid = (address_delay == 0);
     wdata = value;
     wstrb = strobe;
     wvalid = (data_delay == 0);
@@ -125,6 +125,9 @@ module axi_master (
       end
       if (!data_done && waited >= data_delay) begin
         wvalid = 1;
+      end
+      if (!address_done && waited >= address_delay) begin
+        awvalid = 1;
       end
       if (address_done && data_done && waited >= response_delay) begin
         bready = 1;

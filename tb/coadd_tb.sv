@@ -1340,6 +1340,18 @@ module coadd_tb;
     reg_write(ADDR_CONTROL, 32'h0000_0001, 4'b1110);
     reg_check(ADDR_CONTROL);
 
+    // address and data offered in either order and with gaps
+    for (int n = 0; n < 8; n++) begin
+      value = random.next() & 32'hFFFF;
+      u_axi.write(ADDR_SPIKE_THRESHOLD, value, 4'hF, write_outcome, (n < 4) ? n : 0, (n >= 4) ? n - 3 : 0);
+      if (write_outcome != OKAY) begin
+        fail($sformatf("write with address delay %0d and data delay %0d answered %0d", (n >= 4) ? n - 3 : 0,
+                       (n < 4) ? n : 0, write_outcome));
+      end
+      model.reg_write(ADDR_SPIKE_THRESHOLD, value, 4'hF, cycle);
+      reg_check(ADDR_SPIKE_THRESHOLD);
+    end
+
     // unmapped addresses read 0 and ignore writes
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], random.next());
@@ -1380,6 +1392,16 @@ module coadd_tb;
         reg_check(ADDR_REFERENCE + 12'(8 * w));
         reg_check(ADDR_REFERENCE + 12'(8 * w + 4));
       end
+    end
+
+    // register accesses leave the reference memory alone
+    for (int n = 0; n < 16; n++) begin
+      reg_write(ADDR_SPIKE_THRESHOLD, random.next());
+      reg_check(12'(4 * random.range(0, 17)));
+    end
+    for (int w = 0; w < REF_WORDS; w++) begin
+      reg_check(ADDR_REFERENCE + 12'(8 * w));
+      reg_check(ADDR_REFERENCE + 12'(8 * w + 4));
     end
 
     // counters and sticky bits from traffic
@@ -1720,6 +1742,30 @@ module coadd_tb;
     for (int kind = 0; kind < 3; kind++) begin
       note($sformatf("cut transfers, reset kind %0d: %0d OKAY, %0d SLVERR, %0d without answer",
                      kind, tally_okay[kind], tally_error[kind], tally_cut[kind]));
+    end
+
+    // test_mode passes the reset pins straight through
+    @(negedge aclk);
+    test_mode = 1;
+    repeat (4) begin
+      @(negedge aclk);
+    end
+    reg_check(ADDR_ID);
+    reg_write(ADDR_SPIKE_THRESHOLD, random.next());
+    reg_check(ADDR_SPIKE_THRESHOLD);
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_pulse(kind);
+      judged_read(ADDR_COADD_PIXELS, 32'hx, 32'h0, "first access after a reset in test mode");
+      reg_check(ADDR_RESET_STATUS);
+      reg_write(ADDR_RESET_STATUS, 32'h2);
+      reg_write(ADDR_ZPD_NOMINAL, random.range(0, 1023));
+      reg_check(ADDR_ZPD_NOMINAL);
+      reg_check(ADDR_SPIKE_THRESHOLD);
+    end
+    @(negedge aclk);
+    test_mode = 0;
+    repeat (4) begin
+      @(negedge aclk);
     end
 
     // traffic again after all that
