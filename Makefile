@@ -76,8 +76,11 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE)
 
 # ---------------------------------------------------------------- sign-off
+# The bench with its coverage and mutants, from the sources alone.
+BENCH_CHECKS  ?= lock,design,bench,coverage,mutants
+
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BENCH_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(BENCH_DIR)
 
 early: $(EARLY_DATABASE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)

@@ -26,6 +26,8 @@ foreach net [reset_nets $reset_tree_least] {
 global_placement -incremental -timing_driven -density $place_density
 
 # ---------------------------------------------------------------- repair
+# Every switching port gets a buffer beside its pin.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -14,6 +14,7 @@ file mkdir $build_dir/groute
 global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -66,6 +66,12 @@ proc setup_timing {} {
   global sdc_file layer_rc_file dont_use_cells scan_enable_port
   read_sdc $sdc_file
   unset_case_analysis [get_ports $scan_enable_port]
+  # The scan ports' hold paths are repaired here too; their setup belongs
+  # to shift mode, where the period is 40 ns.
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_path_exceptions -to [get_ports scan_out*]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
   source $layer_rc_file
   set_dont_use $dont_use_cells
 }
