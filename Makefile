@@ -85,8 +85,13 @@ bench:
 early: $(EARLY_DATABASE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)
 
-signoff: gds power-sources own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+# The whole sign-off run, then the project's own checks; either failing
+# fails the target, after both have run.
+signoff: gds power-sources
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- own checks
 # The manufacturability rules, the clock figures at each corner, the

@@ -15,29 +15,31 @@ fixed. A second review of the fixed plan worked five further cases through
 bin bookkeeping, the output contract, FLUSH, register sampling and the
 reference memory after a core reset.
 
-Each finding below is open until the run or check that covers it has passed.
-No covering run has passed yet. Bench runs are named by their ``+test``
-entry, and references to the Specification are to the Stonefish-COADD
-Specification.
+Each finding is open until the run or check that covers it has passed in
+full. Each section lists the findings first and then the runs and checks
+that now cover them, with the state of each. Bench runs are named by their
+``+test`` entry and ran on the RTL in the sign-off bench check, where all
+ten pass. Run records are cited by title. References to the Specification
+are to the Stonefish-COADD Specification.
 
 1 First Review
 ==============
 
 The findings of the first review are listed below by identifier.
 
-===  ========  ================================  ============================  ===============================  ======
-ID   Severity  Failing case                      Fix                           Covered by                       State
-===  ========  ================================  ============================  ===============================  ======
-R1   High      Metal1 rails and Metal5 tracks    Jogged stacks: Via1 to Via3   ``scripts/check_floorplan.tcl``  Open
-               both run east to west, and a row  on the rail, a Metal4 pad of  (rails with no stack, zero),
-               is 9 tracks, so one rail in four  up to 0.84 um, and Via4 and   ``scripts/check_rules.tcl``
-               lies on a reserved track. A       TopVia1 in the middle of the  (reserved tracks, zero),
-               TopVia1 landing (0.62 um) there   free band (Specification      sign-off grid, IR drop and LVS
+===  ========  ================================  ============================
+ID   Severity  Failing case                      Fix
+===  ========  ================================  ============================
+R1   High      Metal1 rails and Metal5 tracks    Jogged stacks: Via1 to Via3
+               both run east to west, and a row  on the rail, a Metal4 pad of
+               is 9 tracks, so one rail in four  up to 0.84 um, and Via4 and
+               lies on a reserved track. A       TopVia1 in the middle of the
+               TopVia1 landing (0.62 um) there   free band (Specification
                touches the track, the stack is   8.5).
                dropped, and half the rails of a
                net float. Grid, IR drop and LVS
                fail.
-R2   High      ``aresetn`` during a write whose  Holding registers without     ``+test=resets``, ``+test=axi``  Open
+R2   High      ``aresetn`` during a write whose  Holding registers without
                request has reached the core      reset, loaded only while the
                synchronizer clears address and   handshake is idle.
                data, and the core writes 0 to    Acknowledge only while the
@@ -49,10 +51,10 @@ R2   High      ``aresetn`` during a write whose  Holding registers without     `
                and an acknowledge in flight      reset length of 8 aclk
                returns cleared read data with    periods (Specification 3.6
                OKAY.                             and 5.2).
-R3   High      The input contract bounded only   Consecutive starts at least   ``+test=spread`` at              Open
-     with two  starts n to n+LANES apart. With   ceil(1,280/LANES) apart. An   ``ZPD_NOMINAL`` 72 and 952,
-     lanes,    two lanes and ``ZPD_NOMINAL``     interferogram whose window    with the longest buffer and
-     medium    952, a spread interferogram       opens while registration      window hold reported
+R3   High      The input contract bounded only   Consecutive starts at least
+     with two  starts n to n+LANES apart. With   ceil(1,280/LANES) apart. An
+     lanes,    two lanes and ``ZPD_NOMINAL``     interferogram whose window
+     medium    952, a spread interferogram       opens while registration
      with      followed by dense ones let a      runs is dropped and counted.
      three     later window overwrite the        Stage B waits for the last
                window 480 cycles into a          beat. Margins derived again
@@ -61,46 +63,84 @@ R3   High      The input contract bounded only   Consecutive starts at least   `
                counted. With three lanes stage
                B kept only 38 cycles of stall
                margin.
-R4   Medium    SRAM input hold is 0.85 to 1.05   Each SRAM clock pin has its   Routed timing at both corners    Open
-               ns at slow. A scan flip-flop      own buffer from the trunk,    with hold on every SRAM pin,
-               beside the pin gives about 0.33   about 1 ns early at slow.     and the clock report's SRAM
-               ns, so about 975 pins miss hold   Delay cells in the channels   clock offset at every corner,
-               by about 0.7 ns at slow, where    (about 1,500) are the         recorded in ``runs/`` (planned)
+R4   Medium    SRAM input hold is 0.85 to 1.05   Each SRAM clock pin has its
+               ns at slow. A scan flip-flop      own buffer from the trunk,
+               beside the pin gives about 0.33   about 1 ns early at slow.
+               ns, so about 975 pins miss hold   Delay cells in the channels
+               by about 0.7 ns at slow, where    (about 1,500) are the
                the plan had budgeted hold only   fallback (Specification 7).
                at fast.
-R5   Medium    After reset each lane's first     A lane flag records that the  ``+test=flush``,                 Open
-               bin drains the accumulator's      accumulator holds a closed    ``+test=resets``, and the bench
-               uninitialised contents as a bin.  bin not yet sent. A first     on the netlists from a random
-               After FLUSH the next first pass   pass with the flag clear      start
+R5   Medium    After reset each lane's first     A lane flag records that the
+               bin drains the accumulator's      accumulator holds a closed
+               uninitialised contents as a bin.  bin not yet sent. A first
+               After FLUSH the next first pass   pass with the flag clear
                sends a bin of zeros.             sends nothing (Specification
                                                  3.4).
-R6   Medium    FLUSH under traffic ran a         FLUSH only closes the open    ``+test=flush`` under the        Open
-               1,044-cycle zeroing pass against  bin, and the next first       sustained workload, with no
-               about 236 spare cycles, so every  pixel sends it. A sending     overrun and every bin accounted
-               lane dropped one interferogram.   pass of its own runs only on  for
+R6   Medium    FLUSH under traffic ran a         FLUSH only closes the open
+               1,044-cycle zeroing pass against  bin, and the next first
+               about 236 spare cycles, so every  pixel sends it. A sending
+               lane dropped one interferogram.   pass of its own runs only on
                                                  an idle lane.
-R7   Medium    A bin sent whole holds the        Beats of different lanes      Every run reassembles packets    Open
-               output for 1,028 cycles, so       interleave. ``out_lane``,     by ``out_lane``.
-               three lanes would need 3,084      ``out_header`` and            ``+test=workload`` shows no
-               cycles of every 1,280.            ``out_last`` are part of the  drop at the contract
+R7   Medium    A bin sent whole holds the        Beats of different lanes
+               output for 1,028 cycles, so       interleave. ``out_lane``,
+               three lanes would need 3,084      ``out_header`` and
+               cycles of every 1,280.            ``out_last`` are part of the
                                                  formatter's pin order, and
                                                  the packet and acceptance
                                                  contract are defined
                                                  (Interface Description 5,
                                                  Integration Notes 3).
-R8   Low       The unit budgets summed to        Unit budgets restated to sum  Cell count by unit at the first  Open
-               32,000 cells per lane and 4,400   to 37,000 and 4,000. Four     synthesis, recorded in
-               shared, not 37,000 and 4,000.     lanes are built flat only if  ``runs/`` (planned)
+R8   Low       The unit budgets summed to        Unit budgets restated to sum
+               32,000 cells per lane and 4,400   to 37,000 and 4,000. Four
+               shared, not 37,000 and 4,000.     lanes are built flat only if
                Four lanes come to about 152,000  the first synthesis fits one
                cells, over one sign-off level.   level (Specification 1.2 and
                                                  2).
-R9   Low       A throughput mean over the whole  The ``interferogram_cycles``  ``+test=workload``               Open
+R9   Low       A throughput mean over the whole  The ``interferogram_cycles``
                run includes the first            figure is the interval from
                interferogram's latency of about  the first retired
                2,180 cycles and reads 444.5      interferogram to the last,
                over 100, failing the 427 goal    divided by one less than
                at the true rate.                 their number.
-===  ========  ================================  ============================  ===============================  ======
+===  ========  ================================  ============================
+
+The runs and checks that cover the first review's findings are listed below.
+
+===  ==============================================  ====================================
+ID   Covered by                                      State
+===  ==============================================  ====================================
+R1   ``scripts/check_floorplan.tcl`` on the placed   Open. The jogged stacks are built
+     first layout: rails without a stack 0 of 815.   and both checks pass. Grid, IR drop
+     ``scripts/check_rules.tcl`` on the routed       and LVS wait for the sign-off run,
+     first layout: 0 shapes on reserved tracks.      which is pending
+     Sign-off grid, IR drop and LVS
+R2   ``+test=resets`` (each reset alone and both,    Closed. Both runs pass
+     in every cycle of a register and a
+     reference transfer, with an access in the
+     first cycle after each release) and
+     ``+test=axi``
+R3   ``+test=spread`` at ``ZPD_NOMINAL`` 72 and      Closed for three lanes, the built
+     952 and lowered under traffic, with no          count. The run passes
+     overrun. ``FIGURE buffer_hold_cycles`` 2,168
+     and ``FIGURE window_hold_cycles`` 916
+R4   SRAM clock offset measured in the first         Open. The early clock is built and
+     layout: 0.76 to 1.04 ns at slow, 0.27 to 0.42   measured. Sign-off hold at every
+     ns at fast (First Layout to GDS, section 3)     SRAM pin at both corners is pending
+R5   ``+test=flush``: FLUSH after power-up and       Closed on the RTL. Both runs pass.
+     after a core reset with nothing summed sends    The bench on the netlists waits for
+     nothing. ``+test=resets``, which starts the     the sign-off run
+     RTL from random register values
+R6   ``+test=flush`` under the sustained workload,   Closed. The run passes
+     with no overrun and every bin accounted for
+R7   Every run reassembles packets by                Closed. All ten runs pass
+     ``out_lane``. ``+test=workload`` allows no
+     drop at the contract's spacing
+R8   Cell count by unit in First Synthesis           Closed. 72,909 cells for three
+     (LANES=3), sections 1 and 4                     lanes. Four lanes are not built,
+                                                     because their SRAM stacks do not fit
+R9   ``+test=workload``: ``FIGURE                    Closed. 427 against the goal of 427
+     interferogram_cycles`` 427
+===  ==============================================  ====================================
 
 2 Second Review
 ===============
@@ -108,16 +148,16 @@ R9   Low       A throughput mean over the whole  The ``interferogram_cycles``  `
 The cases of the second review are listed below. Each is settled in the
 Specification.
 
-===  ========  ================================  ============================  ===============================  ======
-ID   Severity  Failing case                      Fix                           Covered by                       State
-===  ========  ================================  ============================  ===============================  ======
-S1   High      If a bin advanced only on added   Every start of a lane,        ``+test=truncate``,              Open
-               pixels, one dropped               dropped or not, takes a bin   ``+test=pixels``
+===  ========  ================================  ============================
+ID   Severity  Failing case                      Fix
+===  ========  ================================  ============================
+S1   High      If a bin advanced only on added   Every start of a lane,
+               pixels, one dropped               dropped or not, takes a bin
                interferogram would move every    position. The added-pixel
                later interferogram of the lane   count serves only the mean
                into the next bin, so bins would  and the header
                mix super-pixels.                 (Specification 3.4).
-S2   Medium    The stall figure of 381 cycles    Per-pass limit min((2 LANES   ``+test=stall``                  Open
+S2   Medium    The stall figure of 381 cycles    Per-pass limit min((2 LANES
                holds only once. Repeated in      - 1) ceil(1,280/LANES) - 710
                every pass, each pass takes       - 1,044, 1,280 - 1,044),
                1,425 cycles against a lane       which is 236 cycles with
@@ -125,32 +165,60 @@ S2   Medium    The stall figure of 381 cycles    Per-pass limit min((2 LANES   `
                overrun.                          with two, and which holds
                                                  when repeated every pass
                                                  (Specification 4.4).
-S3   Medium    FLUSH defined by time left        FLUSH is defined in start     ``+test=flush``                  Open
+S3   Medium    FLUSH defined by time left        FLUSH is defined in start
                interferograms already started    order. Each lane closes its
                but not yet added in either bin,  bin after every
                so the outcome could not be       interferogram that started
                checked.                          before the write has been
                                                  added or dropped.
-S4   Medium    Settings read live let a write    ``ZPD_NOMINAL``,              ``+test=pixels``,                Open
-               between an interferogram's        ``SPIKE_THRESHOLD`` and       ``+test=peaks``,
-               window and its stage B, or a      ``REF_BANK`` are sampled at   ``+test=spread``
+S4   Medium    Settings read live let a write    ``ZPD_NOMINAL``,
+               between an interferogram's        ``SPIKE_THRESHOLD`` and
+               window and its stage B, or a      ``REF_BANK`` are sampled at
                ``COADD_PIXELS`` write inside a   each interferogram's start
                bin, split one interferogram or   and carried with it.
                one bin between two settings.     ``COADD_PIXELS`` is sampled
                                                  at each bin's first start,
                                                  and the bin closes when its
                                                  position reaches that size.
-S5   Medium    A core reset is asynchronous to   No hardware fix. The          ``+test=resets``, in which the   Rule
-               the reference SRAM's clock and    reference memory is           model invalidates the reference
-               can write an arbitrary word.      undefined after a core        memory at every core reset and
-               Registration then uses a          reset, and software loads it  the bench reloads it
+S5   Medium    A core reset is asynchronous to   No hardware fix. The
+               the reference SRAM's clock and    reference memory is
+               can write an arbitrary word.      undefined after a core
+               Registration then uses a          reset, and software loads it
                corrupted reference, and nothing  again before setting
                reports it.                       ``CONTROL.ENABLE``
                                                  (Specification 5.2). An RTL
                                                  simulation cannot show the
                                                  corruption, so this stays a
                                                  documented rule.
-===  ========  ================================  ============================  ===============================  ======
+===  ========  ================================  ============================
+
+The runs that cover the second review's cases are listed below.
+
+===  ==============================================  ====================================
+ID   Covered by                                      State
+===  ==============================================  ====================================
+S1   ``+test=truncate``: truncations, stray beats    Closed. Both runs pass
+     and overruns, whose interferograms keep their
+     bin positions. ``+test=pixels``: truncations
+     inside bins of 16 pixels
+S2   ``+test=stall``: the contract repeated in       Closed. The run passes
+     every window, and a single 381-cycle stall,
+     with no overrun
+S3   ``+test=flush``: FLUSH at random points under   Closed. The run passes
+     the workload, twice in a row, and when idle
+S4   ``+test=spread``: ``ZPD_NOMINAL`` written       Closed. The three runs pass
+     under traffic. ``+test=pixels``:
+     ``SPIKE_THRESHOLD`` written under traffic and
+     ``COADD_PIXELS`` written mid-bin.
+     ``+test=peaks``: ``REF_BANK`` switched under
+     traffic
+S5   The documented rule. ``+test=resets`` and       Closed as a rule. Both runs pass.
+     ``+test=flush``: the model invalidates the      The corruption itself can't be shown
+     reference memory at every core reset and        in an RTL simulation
+     fails any registration that uses it
+     undefined, and the bench loads it again
+     after each core reset before traffic
+===  ==============================================  ====================================
 
 S5 has no hardware fix, so it stays a documented rule in the Specification,
 section 5.2, and in the Interface Description, section 7.1. Its bench run

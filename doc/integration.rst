@@ -8,9 +8,11 @@ Stonefish-COADD Integration Notes
 
 ``coadd`` is the interferogram coadder of one spectral band. The chip holds
 two instances, one per band, each with its front-end decimator and downlink
-formatter to the south. The block is a hard macro of about 3.2 by 1.6 mm,
-with signals on Metal1 to Metal5, supply pins on TopMetal1, and TopMetal2
-left to the chip. Its behaviour at the ports is specified in the
+formatter to the south. The block is a hard macro, 2857.68 by 1428.84 um in
+its first layout, with signals on Metal1 to Metal5, supply pins on
+TopMetal1, and TopMetal2 left to the chip. The outline is not frozen yet: it
+is fixed at RTL freeze, and the figures below are those of the first
+layout. Its behaviour at the ports is specified in the
 Stonefish-COADD Interface Description, and its floorplan and clocking in the
 Stonefish-COADD Specification.
 
@@ -59,20 +61,31 @@ Output   ``out_valid``, ``out_ready``,                 ``out_data[32 (k mod 4) +
 =======  ============================================  ================================
 
 The input group holds 83 pins and the output group 134. South pins are on
-Metal4 at a pitch of 1.92 um, so the input group spans about 160 um and the
-output group about 258 um. The input group lies in the west 500 um of the
-edge and the output group in the east 500 um. The exact positions are in the
-committed pin-order file, which is a hand-off view.
+Metal2 at a pitch of 2.88 um, 0.20 um wide and 1.00 um deep. The input group
+spans x = 60.0 to 296.2 um and the output group x = 2414.9 to 2797.9 um
+(pin centres from the block's origin), so each lies within 500 um of its
+end of the edge. The exact positions are in the committed pin-order file,
+which is a hand-off view.
 
 2.2 West edge
 -------------
 
 The west edge carries the AXI4-Lite port (106 pins), ``clk``, ``rst_n``,
 ``aclk``, ``aresetn``, ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``, 144 pins in all, on Metal3 at a pitch of 1.68 um. The
-AXI4-Lite port has no ``AWPROT`` or ``ARPROT`` inputs, and the chip leaves
-those outputs of its interconnect open. No pins stand on the north or east
-edges.
+``scan_out[15:0]``, 144 pins in all, on Metal3 at a pitch of 4.20 um, in
+three groups listed below from south to north.
+
+=========================================  ======  ==========================
+Group                                      Pins    y (pin centres)
+=========================================  ======  ==========================
+``test_mode``, ``scan_en``, scan chains    34      42.8 to 181.4 um
+``rst_n``, ``clk``, ``aclk``, ``aresetn``  4       500.2 to 512.8 um
+AXI4-Lite                                  106     785.8 to 1226.8 um
+=========================================  ======  ==========================
+
+The AXI4-Lite port has no ``AWPROT`` or ``ARPROT`` inputs, and the chip
+leaves those outputs of its interconnect open. No pins stand on the north or
+east edges.
 
 3 Output Stream
 ===============
@@ -144,11 +157,14 @@ the Interface Description, section 2.3.
 5 Power
 =======
 
-The block's supply pins are its TopMetal1 straps, which run north to south,
-12 um wide, with VDD and VSS alternating 25 um apart. The chip feeds them from
-its own TopMetal2 straps, which run east to west across the block and cross
-every TopMetal1 strap. The chip's TopMetal2 straps over the block are listed
-below.
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the full block height, 3.2 um wide, with VDD and VSS alternating
+25.2 um apart, so each net every 50.4 um. The first VSS strap is centred at
+x = 23.52 um and the first VDD strap at x = 48.72 um, 56 straps of each net
+in the first layout. The chip feeds them from its own TopMetal2 straps, which
+run east to west across the block and cross every TopMetal1 strap. The
+chip's TopMetal2 straps over the block are listed below, with positions from
+the block's origin.
 
 =============================  =============================================
 Item                           Value
@@ -156,11 +172,17 @@ Item                           Value
 Direction                      East to west, across the full block width
 Width                          10 um
 Pitch                          VDD and VSS alternating 50 um apart, each net
-                               every 100 um (16 straps per net over the block)
+                               every 100 um (14 straps per net over the
+                               block)
+Position (strap centres)       VDD at y = 39.42 + 100 k um, VSS at
+                               y = 89.42 + 100 k um, k = 0 to 13
 Gap between neighbours         40 um
 Connection                     A TopVia2 array at every crossing with a
                                TopMetal1 strap of the same net
 =============================  =============================================
+
+The straps are centred on the block's height, so their positions follow
+the outline and are stated again when it is frozen.
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um
 must be 5 um apart (the kit's rule TM2.bR). The 40 um gaps meet it with a
@@ -170,9 +192,11 @@ block itself has no shape on TopMetal2.
 
 The static IR-drop limit of 3% on each rail is the block's share. The block
 measures it from its TopMetal1 pins to the cell rails, with the TopMetal2
-crossings above as ideal sources at the positions in the table. The drop in
-the chip's grid down to those crossings adds to it and must be held within
-the chip's own share. If the chip changes the pitch or position of its
+crossings above as ideal sources at the positions in the table, 784 for each
+net, which ``scripts/power_sources.py`` writes from the block's layout into
+the sign-off configuration. The analysis has not run on the layout yet. The
+drop in the chip's grid down to those crossings adds to it and must be held
+within the chip's own share. If the chip changes the pitch or position of its
 TopMetal2 straps, the block's IR analysis must be run again.
 
 6 Clocks, Resets and Test

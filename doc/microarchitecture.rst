@@ -157,8 +157,11 @@ broadcast). In a cycle where ``ref_slot == k`` and ``ref_req[k]`` is high,
 it takes ``ref_addr[k]`` (8-bit word address: bank * 64 + direction * 32 +
 word). The word appears on the shared ``ref_rdata`` (64 bits) with
 ``ref_rvalid[k]`` high exactly ``REF_LATENCY`` cycles later. A register
-access uses a slot that no lane owns (slot 3 with three lanes; with four
-lanes, a slot of a lane whose ``ref_req`` is low).
+access uses any slot whose lane's ``ref_req`` is low (slot 3 always, with
+three lanes). ``coadd_regs`` reaches the memory in 32-bit halves through
+the reference's ports ``bus_req``, ``bus_write``, ``bus_addr`` (9: word and half), ``bus_wdata``
+(32), ``bus_wstrb`` (4), and gets ``bus_done`` and ``bus_rdata`` (32)
+back, ``REF_LATENCY`` cycles after the slot.
 
 4.3 Merge
 ---------
@@ -172,14 +175,19 @@ registers.
 4.4 Registers
 -------------
 
-``coadd_regs`` holds the core-side registers and gives the lanes
-``cfg_enable``, ``cfg_coadd_pixels`` (5 bits, 1 to 16), ``cfg_zpd_nominal``
-(10 bits), ``cfg_spike_threshold`` (16), ``cfg_ref_bank`` (2), and one-cycle
-pulses ``flush`` and ``counter_clear``. It counts the event pulses that
-dispatch and the lanes give (``ev_accepted[k]``, ``ev_overrun[k]``,
-``ev_bin[k]``, ``ev_spikes[k]`` with a count, ``ev_truncated``,
-``ev_stray``). ``coadd_axi`` is the AXI4-Lite slave and the clock-domain
-bridge.
+``coadd_regs`` holds the core-side registers. It gives dispatch
+``cfg_enable``, and the lanes ``cfg_coadd_pixels`` (5 bits, 1 to 16),
+``cfg_zpd_nominal`` (10 bits), ``cfg_spike_threshold`` (16),
+``cfg_ref_bank`` (2) and the one-cycle pulse ``flush``. ``CONTROL.CLEAR``
+clears the counters inside ``coadd_regs`` and reaches no lane. It counts
+the event pulses that dispatch and the lanes give (``ev_truncated``,
+``ev_stray``, and per lane ``ev_accepted[k]``, ``ev_overrun[k]``,
+``ev_bin[k]``, and ``ev_spikes[k]`` with ``ev_spike_count[k]`` (11)), and
+shows each lane's ``lane_busy[k]`` in ``LANE_BUSY``. ``coadd_axi`` is the
+AXI4-Lite slave and the clock-domain bridge, and gives ``coadd_regs`` one
+access at a time on ``reg_req``, ``reg_write``, ``reg_addr`` (word
+address, 10 bits), ``reg_wdata`` and ``reg_wstrb``, answered by
+``reg_done`` and ``reg_rdata``.
 
 5 Lane
 ======
@@ -187,10 +195,38 @@ bridge.
 5.1 Lane boundary
 -----------------
 
-``coadd_lane`` (parameter ``LANE``) takes the dispatch signals of 4.1 for
-its index, the configuration and pulses of 4.4, the reference signals of
-4.2 and ``scan_en``. It gives the merge signals of 4.3 and its event
-pulses.
+``coadd_lane`` (parameter ``LANE``) has the ports listed below. It takes
+no ``cfg_enable``, which dispatch applies, and no counter clear.
+
+==================================  ===  =====================================
+Ports                               Dir  Use
+==================================  ===  =====================================
+``clk``, ``rst_n``, ``scan_en``     in   Core clock, core reset, clock gate
+                                         test enable
+``lane_start``, ``lane_beat``,      in   Dispatch signals of 4.1 for this
+``lane_abort``, ``beat_index``,          lane
+``beat_data``, ``beat_tag``,
+``beat_dir``
+``cfg_coadd_pixels``,               in   Configuration and ``flush`` of 4.4
+``cfg_zpd_nominal``,
+``cfg_spike_threshold``,
+``cfg_ref_bank``, ``flush``
+``ref_slot``, ``ref_rvalid``,       in   Reference signals of 4.2
+``ref_rdata``
+``ref_req``, ``ref_addr``           out
+``lane_out_valid``,                 out  Merge signals of 4.3
+``lane_out_data``,
+``lane_out_header``,
+``lane_out_last``
+``lane_out_ready``                  in
+``ev_accepted``, ``ev_overrun``,    out  Event pulses of 4.4, and the lane
+``ev_bin``, ``ev_spikes``,               holds an interferogram, a bin or a
+``ev_spike_count``, ``lane_busy``        beat (``lane_busy``)
+==================================  ===  =====================================
+
+Dispatch may sit about 1 mm away, so the lane registers its
+start, beat, abort, index, tag, direction and data once more on entry. The
+units below see only these registered copies.
 
 5.2 Ingest and buffers
 ----------------------
@@ -199,83 +235,108 @@ pulses.
 (64x64), and multiplexes their ports:
 
 * Writes: ``lane_ctrl`` gives ``buf_we``, ``buf_wsel``, ``win_we`` and
-  ``win_waddr``. Each beat of an accepted interferogram goes to address
+  ``win_waddr`` (6), and the lane's input register gives ``beat_index`` and
+  ``beat_data``. Each beat of an accepted interferogram goes to address
   ``beat_index`` of the named buffer. A beat in the window (beats (Z-72)/4
   to (Z-72)/4 + 35, Z sampled at the start) also goes to the next window
   address in the same cycle. Writes pass through launch registers beside
   the macros.
 * Window read port for the correlator: ``win_re``, ``win_addr`` (6),
-  ``win_rdata`` (64, the macro's output, valid from the cycle after the
-  read).
-* Buffer read port for stage B: ``buf_re``, ``buf_sel``, ``buf_addr`` (8),
-  ``buf_rdata`` (64, valid from the cycle after the read).
+  ``win_rdata`` (64, the macro's output, held until the next read).
+* Buffer read port for stage B: ``buf_re`` and ``buf_addr`` (8) from
+  ``lane_interp``, ``buf_sel`` (``pass_buf_sel``) from ``lane_ctrl``, and
+  ``buf_rdata`` (64, valid from the cycle after the read, selected by the
+  registered ``buf_sel``).
 
 A buffer is written only while ingest owns it, and read only while stage B
-owns it, so a port never has two users.
+owns it, and the window is written only while registration is idle, so a
+port never has two users.
 
 5.3 Lane control
 ----------------
 
 ``lane_ctrl`` keeps a descriptor for each buffer: state (free, receiving,
-received, in stage B), tag, direction, ``zpd``, ``threshold``,
-``ref_bank``, ``first`` (first accepted pixel of its bin),
-``mean_count`` (accepted pixels of the bin before it, 0 to 15),
-registration done, and the shift.
+received, in stage B), tag, direction, ``threshold``, ``first`` (first
+accepted pixel of its bin), ``mean_count`` (accepted pixels of the bin
+before it, 0 to 15), registration done, and the shift. The window base
+(Z-72)/4 and ``REF_BANK`` are sampled at the start into the reception's
+registers, and the bank and direction pass to registration when it
+launches. Only one interferogram is received or registered at a time, so
+neither needs a copy per buffer.
 
 Arrival side, in start order:
 
 * A start with no free buffer is dropped (overrun).
-* A start opens a new bin when the bin position is 0, or when its
-  direction differs from the open bin's (the open bin closes first). A new
-  bin samples ``COADD_PIXELS``. Every start, dropped or not, takes the next
-  position, and the bin closes when the position reaches the sampled size.
-  ``flush`` closes the open bin at once, so later starts go to a new bin.
+* A start opens a new bin when no bin is open, or when its direction differs
+  from the open bin's (the open bin closes first). A new bin samples
+  ``COADD_PIXELS``. Every start, dropped or not, takes the next position,
+  and the bin closes when the position reaches the sampled size. ``flush``
+  is registered once and then closes the open bin, so later starts go to a
+  new bin. A start in the cycle of the registered ``flush`` still takes its
+  position in the bin that closes.
 * ``first`` is set when no earlier interferogram of the bin was accepted,
   and ``mean_count`` counts the accepted ones. An interferogram is accepted
   when beat 255 arrives. A drop or truncation before that leaves both
   counts alone, and the buffer is freed.
 * The window opens at beat (Z-72)/4. If registration is still busy then,
   the interferogram is dropped (overrun).
-* Registration starts when the window's last beat is written.
+* ``reg_start`` follows two cycles after the window's last beat is written,
+  so that the correlator's first read never meets that write.
+  ``reg_abort`` stops registration when the interferogram that it works on
+  is truncated.
 
-Stage B side, in the same order: a buffer whose registration is done and
+Stage B side, oldest buffer first: a buffer whose registration is done and
 whose beat 255 has arrived starts a pass when stage B is idle. A pass with
 ``first`` set drains the accumulator if it holds a bin (``acc_holds``), and
 writes its samples without addition; otherwise it adds. A drain-only pass
-runs when no buffer is in use and ``acc_holds`` is set and the held bin is
+runs when no buffer is in use, ``acc_holds`` is set and the held bin is
 closed. The header fields of the held bin are latched when its drain pass
-starts.
+starts, and ``ev_bin`` is given then. ``lane_busy`` is high while a buffer
+is in use, the accumulator holds a bin, a pass runs or the output buffer
+holds a beat.
 
 5.4 Registration
 ----------------
 
-``lane_correlator`` with four ``lag_unit`` instances and ``lane_peak_fit``.
+``lane_correlator`` with four ``lag_unit`` instances, and
+``lane_peak_fit``. Their signals are listed below.
 
-==================  ===  =====  ================================================
-Signal              Dir  Width  Meaning
-==================  ===  =====  ================================================
-``reg_start``       in   1      Window complete; start registration
-``reg_abort``       in   1      Interferogram dropped; stop and go idle
-``reg_ref_base``    in   8      bank * 64 + direction * 32, held while busy
-``win_re``          out  1      Window read
-``win_addr``        out  6
-``win_rdata``       in   64
-``ref_slot``        in   2
-``ref_req``         out  1
-``ref_addr``        out  8
-``ref_rvalid``      in   1      This lane's word is on ``ref_rdata``
-``ref_rdata``       in   64
-``reg_busy``        out  1      From ``reg_start`` until done or aborted
-``reg_done``        out  1      One-cycle pulse
-``reg_shift``       out  9      Signed shift in 1/16 sample, held until the
-                                next ``reg_start``
-==================  ===  =====  ================================================
+==================  ======  =====  ===========================================
+Signal              From    Width  Meaning
+==================  ======  =====  ===========================================
+``reg_start``       ctrl    1      Window complete; start registration
+``reg_abort``       ctrl    1      Interferogram dropped; stop and go idle
+``reg_ref_base``    ctrl    8      bank * 64 + direction * 32, held while
+                                   busy
+``win_re``          corr    1      Window read
+``win_addr``        corr    6
+``win_rdata``       ingest  64
+``ref_req``         corr    1      In the lane's slot
+``ref_addr``        corr    8
+``corr_valid``      corr    1      One correlation sum, lag -8 first
+``corr_value``      corr    40     The sum, with its segment carries settled
+``reg_busy``        fit     1      From ``reg_start`` until done or aborted
+``reg_done``        fit     1      One-cycle pulse
+``reg_shift``       fit     9      Signed shift in 1/16 sample, held until
+                                   the next result
+==================  ======  =====  ===========================================
+
+The correlator times its passes from ``ref_slot`` and takes ``ref_rvalid``
+and ``ref_rdata`` (4.2). It forms the radix-4 Booth digits of each
+reference sample once (``booth_neg``, ``booth_one``, ``booth_two``, 8 each)
+and gives them to all four lag units with a window sample each. A
+``lag_unit`` takes ``enable`` (its clock gate), ``clear``, ``sample`` (16)
+and the digits, and gives ``acc`` (40) and ``acc_pending`` (3), the carries
+of its lower three 10-bit segments that are not yet added. The correlator
+adds them while it hands the sums over, one segment per cycle. The peak fit
+works 10 bits per cycle, with a non-restoring divider.
 
 5.5 Stage B
 -----------
 
 ``lane_interp``, ``lane_spike``, ``lane_accum`` and ``lane_outbuf``.
-``lane_ctrl`` starts a pass with these values, held for the pass:
+``lane_ctrl`` starts a pass with these values, held for the pass, and
+``lane_accum`` reports on it:
 
 ===================  =====  ===================================================
 Signal               Width  Meaning
@@ -287,13 +348,50 @@ Signal               Width  Meaning
 ``pass_drain``       1      Send the held bin: header first, then its sums
 ``pass_mean_count``  4      Pixels already in the bin (0: no spike test)
 ``pass_threshold``   16     Spike threshold
-``pass_header``      128    Header beat of the bin being drained
+``pass_header``      128    Header beat of the bin being drained, to
+                            ``lane_outbuf``
 ``pass_buf_sel``     1      Buffer to read
-``pass_busy``        1      From ``pass_start`` until the last write
-``pass_done``        1      One-cycle pulse
-``pass_spikes``      11     Samples replaced in this pass, valid at done
+``pass_busy``        1      From ``lane_accum``: from ``pass_start`` until the
+                            last write
+``pass_done``        1      From ``lane_accum``: one-cycle pulse
+``pass_spikes``      11     From ``lane_accum``: samples replaced in this
+                            pass, valid at done
 ===================  =====  ===================================================
 
-Stage B stalls as a whole while ``lane_outbuf`` could not take the beat
-that its pipeline is making. ``lane_outbuf`` holds four beats and drives
-the lane's merge signals.
+``lane_accum`` sequences the whole stage. Steps count from the cycle after
+``pass_start``, and a pass without stalls takes 1,040 cycles. The signals
+between the stage B units are listed below, with the step in which sample i
+crosses.
+
+====================  =====  =========  =========================================
+Signal                Width  From, to   Meaning
+====================  =====  =========  =========================================
+``stage_advance``     1      accum,     Low while a beat is due and the output
+                             interp     buffer is full. It stops every step
+                                        register of stage B
+``spike_enable``      1      accum,     Stage B advances in a pass that reads
+                             spike      a buffer
+``buf_re``,           1, 8   interp,    Buffer reads, one word every four
+``buf_addr``                 ingest     cycles
+``interp_y``          16     interp,    y(i), in step i + 13
+                             spike
+``sum_old``           20     accum,     The bin's sum of sample i so far, in
+                             spike      step i + 11
+``spike_value``       16     spike,     The sample to add, y(i) or the mean, in
+                             accum      step i + 14
+``spike_hit``         1      spike,     The sample was replaced
+                             accum
+``ob_push``,          1, 1,  accum,     One beat into the output buffer: the
+``ob_push_header``,   1, 80  outbuf     header, or four 20-bit sums
+``ob_push_last``,
+``ob_push_data``
+``ob_full``           1      outbuf,    The output buffer holds four beats
+                             accum
+====================  =====  =========  =========================================
+
+The accumulator reads and writes its 512x64 memory in alternate cycles and
+adds in 20 bits, which hold the sums of 16 pixels. ``lane_outbuf`` holds
+four beats. It keeps no data for a header entry and puts ``pass_header`` on
+``lane_out_data`` when that entry leaves, and it sign-extends each 20-bit
+sum to 32 bits. Its ``lane_out_valid`` also goes back to ``lane_ctrl`` for
+``lane_busy``.

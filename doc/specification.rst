@@ -18,9 +18,13 @@ The block is built on IHP SG13G2 and closed at 130 MHz at the slow corner
 (1.08 V, 125 °C). It is implemented flat as one level. Port behaviour,
 registers and numerics are specified in the Stonefish-COADD Interface
 Description, and the signals between units in the Stonefish-COADD
-Microarchitecture. Figures below are for ``LANES`` = 3 unless stated. No
-synthesis or layout run has been made yet, so every cell, area and timing
-figure here is a plan estimate.
+Microarchitecture. Figures below are for ``LANES`` = 3 unless stated.
+
+The block has been synthesized and taken through a first layout to GDS.
+Measured figures name the run that made them: the record First Synthesis
+(LANES=3), the record First Layout to GDS, or a bench run by its ``+test``
+entry. Figures that name no run are plan estimates, and the plan's budgets
+are kept beside the measured figures for comparison.
 
 1 Design
 ========
@@ -46,54 +50,71 @@ structure and its data flow and state machine (Figs. 2 to 4).
 1.2 Size
 --------
 
-The number of lanes is the sizing parameter ``LANES``, planned 3 and accepted
-from 2 to 4. Its effect on size and rate is listed below.
+The number of lanes is the sizing parameter ``LANES``, accepted from 2 to 4
+and built with 3. Its effect on size and rate is listed below. The planned
+cells are the budget of section 2, and the synthesized cells are those of
+the first synthesis, measured for three lanes and scaled from its lane and
+shared logic for two and four.
 
-=========  ========  =====  =========  ==============  ===============
-``LANES``  Cells     SRAMs  SRAM area  Start spacing   Status
-=========  ========  =====  =========  ==============  ===============
-2          78,000    9      0.867 mm2  640 cycles      accepted
-3          115,000   13     1.254 mm2  427 cycles      planned
-4          152,000   17     1.641 mm2  320 cycles      only if the first
-                                                       synthesis fits
-=========  ========  =====  =========  ==============  ===============
+=========  ========  ===========  =====  =========  ========  ==================
+``LANES``  Planned   Synthesized  SRAMs  SRAM area  Start     Status
+           cells     cells                          spacing
+=========  ========  ===========  =====  =========  ========  ==================
+2          78,000    49,980       9      0.868 mm2  640       accepted
+3          115,000   72,909       13     1.254 mm2  427       built
+4          152,000   95,808       17     1.641 mm2  320       not built, the
+                                                              SRAM stacks do not
+                                                              fit (below)
+=========  ========  ===========  =====  =========  ========  ==================
 
-One sign-off level on this kit takes about 150,000 synthesized cells. Four
-lanes at the budget of section 2 exceed that, so four lanes are built flat
-only if the first synthesis puts them within it.
+One sign-off level on this kit takes about 150,000 synthesized cells. The
+first synthesis gave 72,909 cells for three lanes, and the netlist of the
+first layout 71,705, which is 37% under the 115,000 estimate (First
+Synthesis (LANES=3), sections 1 and 4, and First Layout to GDS). Four lanes
+would come nearer the estimate and stay within one level, but four SRAM
+stacks of 784.48 um can't stand side by side along the north edge of a 2:1
+core at 62% utilization: that core is about 3.15 mm wide, while four stacks
+and five strips need at least 3,488 um. ``LANES`` therefore stays 3, with
+13 SRAMs. No function was added or removed to change the cell count.
 
 2 Units
 =======
 
 The units are listed below in the order that data passes through them. The
-cell figures are the budget for the first synthesis and are measured there by
-unit.
+budget is the plan's, per copy. The synthesized cells are per copy in the
+first synthesis (First Synthesis (LANES=3), section 1), where the wrappers
+count with the unit that holds them.
 
-====================  ==========================  ===========  =======
-Unit                  Module                      Copies       Cells
-====================  ==========================  ===========  =======
-Dispatch              ``coadd_dispatch``          1            800
-Ingest                ``lane_ingest``             per lane     1,500
-Memory interface      ``sram_1p`` and registers   per lane     1,500
-Correlator            ``lane_correlator``,        per lane     8,500
+====================  ==========================  ========  =======  ===========
+Unit                  Module                      Copies    Budget   Synthesized
+====================  ==========================  ========  =======  ===========
+Dispatch              ``coadd_dispatch``          1         800      266
+Lane input register   ``coadd_lane``              per lane  (none)   347
+Ingest                ``lane_ingest``             per lane  1,500    534
+Memory interface      ``sram_1p`` and registers   per lane  1,500    (in Ingest
+                                                                     and
+                                                                     Accumulator)
+Correlator            ``lane_correlator``,        per lane  8,500    6,353
                       ``lag_unit`` (4)
-Peak fit              ``lane_peak_fit``           per lane     2,500
-Interpolator          ``lane_interp``             per lane     13,500
-Spike test            ``lane_spike``              per lane     3,500
-Accumulator           ``lane_accum``              per lane     2,500
-Lane control          ``lane_ctrl``,              per lane     3,500
+Peak fit              ``lane_peak_fit``           per lane  2,500    1,979
+Interpolator          ``lane_interp``             per lane  13,500   9,145
+Spike test            ``lane_spike``              per lane  3,500    1,795
+Accumulator           ``lane_accum``              per lane  2,500    626
+Lane control          ``lane_ctrl``,              per lane  3,500    2,135
                       ``lane_outbuf``
-Reference             ``coadd_reference``         1            800
-Merge                 ``coadd_merge``             1            1,200
-Registers             ``coadd_regs``,             1            1,200
+Reference             ``coadd_reference``         1         800      466
+Merge                 ``coadd_merge``             1         1,200    1,284
+Registers             ``coadd_regs``,             1         1,200    2,082
                       ``coadd_axi``
-====================  ==========================  ===========  =======
+Top level glue        ``coadd``                   1         (none)   54
+====================  ==========================  ========  =======  ===========
 
-A lane (``coadd_lane``) comes to 37,000 cells and the shared units to 4,000,
-so three lanes total 115,000. The interpolator, with its eight 16x16
-multipliers, is the largest unit. SRAMs, clock gates and synchronizers are instantiated only
-through the wrappers ``sram_1p``, ``clock_gate``, ``sync_2ff`` and
-``reset_sync``.
+The budget gives a lane (``coadd_lane``) 37,000 cells and the shared units
+4,000, so three lanes total 115,000. The first synthesis measured 22,914
+cells per lane and 4,152 shared, 72,909 in all. The interpolator, with its
+eight 16x16 multipliers, is the largest unit in both. SRAMs, clock gates
+and synchronizers are instantiated only through the wrappers ``sram_1p``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
 
 3 Operation
 ===========
@@ -102,12 +123,13 @@ through the wrappers ``sram_1p``, ``clock_gate``, ``sync_2ff`` and
 ----------------------
 
 The input pins are registered beside the pins at the south-west and carried
-east to the lanes through one more register stage. Dispatch counts beats,
-frames interferograms by ``in_start`` and gives taken interferogram n to lane
-n mod ``LANES``. Each lane sees its own start and beat strobes and the shared
-beat data, tag and direction. Starts are taken only while ``CONTROL.ENABLE``
-is set. The input format and the front end's contract are in the Interface
-Description, section 2.
+east to the lanes through two more register stages, dispatch's lane register
+and each lane's input register. Dispatch counts beats, frames interferograms
+by ``in_start`` and gives taken interferogram n to lane n mod ``LANES``. Each
+lane sees its own start and beat strobes and the shared beat data, tag and
+direction. Starts are taken only while ``CONTROL.ENABLE`` is set. The input
+format and the front end's contract are in the Interface Description, section
+2.
 
 3.2 Registration (stage A)
 --------------------------
@@ -117,7 +139,8 @@ Each beat of a taken interferogram is written into the lane's free
 into the 64x64 window memory in the same cycle, where Z is ``ZPD_NOMINAL`` as
 sampled at the interferogram's start.
 
-Registration starts when the window's last beat is written. Four lag units
+Registration starts two cycles after the window's last beat is written, so
+that the correlator's first read never meets that write. Four lag units
 compute the 17 correlation lags in five passes of 128 products, each
 accumulating exactly in 40 bits. The passes are listed below.
 
@@ -133,12 +156,24 @@ Pass  Lags (units 0 to 3)       Active units
 
 The reference memory is shared. It is read in a four-slot schedule, and lane
 k reads one word of four samples in slot k, which is one sample per cycle.
-A pass takes 137 cycles, which are 128 products, up to 3 cycles waiting for
-the lane's slot, 4 of reference latency and 2 of multiplier pipeline. The peak search
-over 17 lags and the three-point fit take about 25 cycles more. Registration
-therefore ends about 710 cycles after the window's last beat. The numerics of
-the correlation, peak and fraction are in the Interface Description, section
-3.1.
+A pass takes 132 cycles, which are 33 of the lane's slots: 32 for the
+reference words and one in which the lag units hand their sums over. The
+first pass waits up to 3 cycles for the lane's slot.
+
+Each lag unit reduces the Booth rows of its product to two rows in
+carry-save form and registers them. Its 40-bit accumulator adds in four
+10-bit segments, and the carry out of each of the lower three is added in
+the next cycle. The correlator settles those carries as it hands each sum
+to the peak fit, one 10-bit segment per cycle. The peak fit compares each
+sum as it arrives, and then forms the fit's operands and divides them 10
+bits per cycle, with a non-restoring divider of five steps of four cycles
+each.
+
+The workload run reports the longest registration as ``FIGURE
+registration_cycles`` 710 cycles, measured at the ports from the window's
+last beat to the next header, so it is an upper bound (section 4.2). The
+numerics of the correlation, peak and fraction are in the Interface
+Description, section 3.1.
 
 3.3 Coadding (stage B)
 ----------------------
@@ -155,13 +190,20 @@ the buffer one word every four cycles and processes one sample per cycle:
 #. The accumulator adds the sample to its 32-bit sum, or writes it when the
    pixel is the bin's first.
 
-Word w of the 512x64 accumulator holds the sums of samples 2w and 2w+1. The
-word is read in an even cycle and written in an odd cycle, so the single port
-gives one sample per cycle. A pass takes 1,024 cycles and about 20 of
-pipeline, 1,044 in all. Each 16x16 multiply is split into two register stages
-(partial products and reduction, then carry-propagate and accumulate), in the
-way that the RSA core's adder is split by registers in *SoC Design Based on
-RISC-V and a Cryptographic Coprocessor*, section 2.2.
+Word w of the 512x64 accumulator holds the sums of samples 2w and 2w+1.
+Reads and writes of the word fall in alternate cycles, so the single port
+gives one sample per cycle. The sums of at most 16 pixels fit 20 bits, so
+the accumulator adds in 20 bits and stores each sum sign-extended to 32. A
+pass takes 1,024 cycles and 16 of pipeline, 1,040 in all without stalls
+(``lane_accum``), against 1,044 planned.
+
+The interpolator's multipliers reduce each tap's Booth rows to two rows in
+carry-save form, which are registered. The next stage sums the rows of all
+eight taps to two, again in carry-save form, and a last stage makes one
+carry-propagate add, which rounds and saturates. The multiply is thus split
+by registers in the way that the RSA core's adder is split in *SoC Design
+Based on RISC-V and a Cryptographic Coprocessor*, section 2.2. The spike
+test's mean uses the same form, one reduction stage and one final add.
 
 3.4 Bins
 --------
@@ -210,9 +252,9 @@ header are defined in the Interface Description, section 5.
 ----------------------------------
 
 The reference memory holds four banks of 64 words, and word 32d+j of a bank
-holds samples 4j to 4j+3 of direction d. A register access to it uses a slot
-that no lane owns, which is slot 3 with three lanes. With four lanes it
-uses the slot of a lane that is not requesting.
+holds samples 4j to 4j+3 of direction d. A register access to it takes the
+first slot in which no lane reads, that is any slot whose lane's request is
+low. With three lanes slot 3 is always such a slot.
 
 The registers live in the core domain. The AXI4-Lite slave runs on ``aclk``
 and reaches them through a four-phase request and acknowledge handshake with
@@ -278,9 +320,11 @@ Core reset                                 The reference memory is undefined aft
 4.1 Lane period and start spacing
 ---------------------------------
 
-A lane retires one interferogram per 1,280 cycles. A stage B pass takes
-1,044 cycles, so 1,280 - 1,044 = 236 cycles of each lane period are spare,
-and these absorb output stalls. Registration overlaps stage B on the other
+A lane retires one interferogram per 1,280 cycles. A stage B pass is planned
+at 1,044 cycles, so 1,280 - 1,044 = 236 cycles of each lane period are spare,
+and these absorb output stalls. The built pass takes 1,040 cycles (section
+3.3). The margins of this section keep the planned 1,044, so the block has 4
+cycles more than they state. Registration overlaps stage B on the other
 buffer and stays out of the lane period. With the lanes taking starts in
 turn, consecutive starts must be at least S = ceil(1,280 / ``LANES``) cycles
 apart. The resulting rates are listed below.
@@ -297,13 +341,15 @@ Output port use, one pixel per bin     40%        60%        80%
 
 The sustained workload run measures the interval between retired
 interferograms, from the first retired to the last, divided by one less than
-their number. Its goal is 427 cycles with three lanes.
+their number. Its goal is 427 cycles with three lanes, and ``+test=workload``
+reports ``FIGURE interferogram_cycles`` 427 with no overrun.
 
 4.2 Registration
 ----------------
 
-Registration is planned at about 710 cycles from the window's last beat
-(section 3.2). The specification's limit is 900 cycles, and it is the figure
+Registration was planned at about 710 cycles from the window's last beat,
+and ``+test=workload`` measures at most 710 at the ports (section 3.2). The
+specification's limit is 900 cycles, and it is the figure
 that the workload run reports as the longest registration. Registration must
 end before the lane's next window opens and early enough that stage B frees
 the buffer in time. Both bounds are derived in section 4.3 and compared below.
@@ -354,7 +400,10 @@ two lanes it falls below 710 for D above 600, and the next interferogram of
 the lane may be dropped as an overrun.
 
 The bench reports the longest time that each buffer and window is held, so
-that these margins are measured and not only derived.
+that these margins are measured and not only derived. ``+test=spread``,
+with ``ZPD_NOMINAL`` at 72 and 952 and lowered under traffic, reports
+``FIGURE buffer_hold_cycles`` 2,168 and ``FIGURE window_hold_cycles`` 916,
+both upper bounds taken at the ports, with no overrun.
 
 4.4 Formatter acceptance contract
 ---------------------------------
@@ -382,7 +431,9 @@ interferogram and overrun within a few lane periods. The per-pass bound is
 therefore 236 cycles with three or four lanes and 166 with two. At the pins
 this is stated as ``out_ready`` low for at most 236 cycles in any window of
 1,281 cycles (166 in 1,280 with two lanes). The four-beat lane buffers absorb
-about 16 more cycles, which the contract leaves as margin.
+about 16 more cycles, which the contract leaves as margin. In
+``+test=stall`` the contract repeated in every window, random stalls within
+it and a single 381-cycle stall give no overrun.
 
 5 Clocks, Resets and Modes
 ==========================
@@ -486,24 +537,34 @@ Full scan uses 16 chains. Chains 0 to 14 are on ``clk`` and balanced in
 length, and chain 15 holds the ``aclk`` registers, so no chain crosses a
 domain. Scan ports stand in the RTL with outputs tied low until the flow
 stitches the chains. SRAMs are not scanned. Their BIST pins are tied
-inactive and ``A_DLY`` is tied to 1. Chains are ordered by placement.
+inactive and ``A_DLY`` is tied to 1. Chains are ordered by placement. In the
+first layout all 9,827 flip-flops are on the 16 chains, each chain in one
+domain (floorplan check), and the scan shift simulation passed a pattern
+through every chain of a routed netlist.
 
 5.5 Clock gating
 ----------------
 
 Idle datapaths are stopped by ``clock_gate`` instances (``sg13g2_slgcp_1``,
-test enable on ``scan_en``), which are listed below.
+test enable on ``scan_en``), which are listed below as built.
 
-=============================  ==========  ===================================
+=============================  ==========  =========================================
 Gated registers                Per lane    Enabled
-=============================  ==========  ===================================
-Lag unit                       4           During the unit's passes
-Interpolator                   1           During a pass that reads a buffer
-Spike and accumulate datapath  1           During a pass
-Output buffer                  1           While it holds or takes beats
-=============================  ==========  ===================================
+=============================  ==========  =========================================
+Lag unit                       4           During the unit's passes, one gate each
+Interpolator pipeline          1           During a pass that reads a buffer, while
+                                           stage B advances
+Interpolator buffer word       1           In the cycle after each buffer read
+Spike test                     1           During a pass that reads a buffer,
+                                           while stage B advances
+Accumulator sequence           1           During a pass, while stage B advances
+Accumulator read data          2           When a read's data is taken, and when
+                                           the first word of a sum beat is kept
+Output buffer entry            4           One per entry, only to write it
+=============================  ==========  =========================================
 
-That is 7 gates per lane and 21 with three lanes. Each gate stands in the
+That is 14 gates per lane and 42 with three lanes, as counted in the first
+synthesis. Each gate stands in the
 unit that it stops and drives that unit's leaf buffers, so the wire from the
 trunk to each gate is trunk wire (section 8.6).
 
@@ -552,25 +613,36 @@ Scan ports             40 - 10 - 0.23 = 29.77 ns each way in shift
 256x64, 64x64 reads    5.22 x 1.05 = 5.48 ns. Read data goes straight into a
                        register beside the macro, about 1.7 ns to spare
 SRAM clocks            Each SRAM clock pin is fed from the trunk by its own
-                       buffer, about 1 ns (slow) before its registers' leaves
+                       buffer, planned 1 ns (slow) before its registers'
+                       leaves. Measured in the first layout: 0.76 to 1.04 ns
+                       at slow, 0.27 to 0.42 ns at fast
 SRAM input setup       Setup is -0.2 to -0.74 ns, so the early clock costs
                        the input paths about 1 ns of a wide budget
 SRAM input hold        0.85 to 1.05 ns at slow, 0.34 to 0.41 ns at fast. The
-                       early clock meets it at both corners. Delay cells in
-                       the channels (about 1,500) are the fallback
-512x64 read            6.48 x 1.05 = 6.80 ns. The early clock gives about
-                       1.5 ns in one cycle. The RTL captures the data in the
-                       cycle after the read anyway, so a two-cycle exception,
-                       proved by a bench assertion, stays available
-16x16 multiplies       Two stages (section 3.3)
-40-bit accumulate      One 40-bit adder and a multiplexer per stage
+                       early clock is to meet it at both corners. Hold at
+                       every SRAM pin waits for the sign-off timing. Delay
+                       cells in the channels (about 1,500) are the fallback
+512x64 read            6.48 x 1.05 = 6.80 ns. The RTL takes the data in the
+                       cycle after it first appears (``lane_accum``). No
+                       exception is set, so the path is still timed in one
+                       cycle, with the early clock's advance
+16x16 multiplies       Three stages in the interpolator, two in the spike
+                       test (section 3.3). The lag units register the
+                       carry-save product and accumulate in the next stage
+40-bit accumulate      Four 10-bit segments, each carry added in the next
+                       cycle. The peak fit works 10 bits per cycle
+                       (section 3.2)
 Cross-die buses        Registered at both ends, with one more stage where a
                        bus runs over about 1.5 mm
 Clock-domain paths     7.692 ns without clock latency (section 5.1)
 =====================  ========================================================
 
 The SRAM clock offset is measured at every corner, and SRAM input hold is
-reported on every macro pin after routing.
+reported on every macro pin after routing. The first layout ends with a
+worst setup slack of +0.341 ns at the slow corner and a worst hold slack of
++0.073 ns at the fast corner, from the flow's own reports with the kit's
+nominal extraction at both corners (First Layout to GDS, section 2). The
+sign-off timing at the corners has not run yet.
 
 8 Floorplan
 ===========
@@ -578,49 +650,65 @@ reported on every macro pin after routing.
 8.1 Outline
 -----------
 
-The die is a 2:1 rectangle, long side south, fixed at RTL freeze for 62%
-utilization, counted as (standard cells + SRAMs) / core without padding,
-fill or taps. The outline follows from the estimates:
+The die is a 2:1 rectangle, long side south, sized for 62% utilization,
+counted as (standard cells + SRAMs) / core without padding, fill or taps.
+The floorplan script sizes it from the netlist, with flip-flops counted at
+the size of their scan twins. The outline is not frozen yet: it is fixed at
+RTL freeze. The first layout's outline is listed below (First Layout to
+GDS, section 1).
 
-* Standard cells 1.9 mm2 and SRAMs 1.254 mm2 make 3.154 mm2.
-* At 62% the core is 3.154 / 0.62 = 5.09 mm2.
-* A 2:1 core of that area is sqrt(5.09 / 2) = 1.595 mm tall and 3.19 mm wide.
-* The core is inset 10.08 um from the die edge on every side, which is 24
-  Metal5 tracks and 21 sites, so rails and tracks keep the die's grid.
+==================  ========================================================
+Item                First layout
+==================  ========================================================
+Die                 2857.68 x 1428.84 um
+Core                2834.88 x 1406.16 um at (11.52, 11.34), 372 rows of
+                    3.78 um
+Core inset          11.34 um south and north (3 rows, 27 Metal5 tracks),
+                    11.52 um west and east (24 sites)
+Cells, SRAMs        1.2216 mm2 of standard cells and 1.2540 mm2 of SRAMs
+Utilization         62.10% at floorplan, 64.24% after placement (repair, tie
+                    and buffer cells added)
+Padding             0.0683 mm2, outside the utilization figure
+==================  ========================================================
 
-The standard cells then have 5.09 - 1.25 = 3.84 mm2 for 1.9 mm2, or 49%,
-which leaves room for padding, buffers and routing. Rows are 3.78 um high,
-about 420 of them.
+The plan had estimated 1.9 mm2 of standard cells and a core of about
+3.19 x 1.6 mm. The smaller netlist gives a smaller core, and the standard
+cells have 3.986 - 1.254 = 2.73 mm2 of it for 1.22 mm2.
 
 8.2 Lane columns
 ----------------
 
-The lanes occupy three columns, lane 0 west, lane 1 centre and lane 2 east,
-each about 1,060 um wide. Each lane's four SRAMs stand in one stack against
-the north core edge, in two pairs that face each other across a pin channel.
-The stack is listed below from north to south.
+The lanes occupy three columns of 944.96 um, lane 0 west, lane 1 centre
+and lane 2 east. Each lane's four SRAMs stand in one stack against the
+north core edge, centred in the column, in two pairs that face each other
+across a pin channel. The stack is listed below from north to south, with
+the lower edges of the first layout.
 
-====================  =========  ===========  ==========
-Item                  Orient     Pins         Height
-====================  =========  ===========  ==========
-Accumulator           R0         South        191.34 um
-Channel A                                     140 um
-Window                MX         North        64.36 um
-Ping                  R0         South        118.78 um
-Channel B                                     140 um
-Pong                  MX         North        118.78 um
-Stack                                         about 775 um
-====================  =========  ===========  ==========
+====================  =========  ===========  ==========  ===========
+Item                  Orient     Pins         Height      Lower edge
+====================  =========  ===========  ==========  ===========
+Accumulator           R0         South        191.34 um   1224.72 um
+Channel A                                     139.86 um
+Window                MX         North        64.36 um    1020.50 um
+Gap                                           9.64 um
+Ping                  R0         South        118.78 um   892.08 um
+Channel B                                     139.86 um
+Pong                  MX         North        118.78 um   633.44 um
+Stack                                         782.62 um
+====================  =========  ===========  ==========  ===========
 
-The reference SRAM stands under lane 1's stack, R0, with its pins facing the
-lane logic. Only R0 and MX are used. The strips beside each stack are
-(1,060 - 784.48) / 2 = 138 um wide. Lane logic fills each column south of
-its stack, about 820 um, and the strips beside it. A lane's 37,000 cells need
-about 0.61 mm2, against about 1.3 mm2 of column outside the macros.
+The gap between window and ping is set at 7.56 um at least and comes to
+9.64 um on the row grid. The reference SRAM stands under lane 1's stack,
+R0, with its pins facing the lane logic and its lower edge at 506.52 um.
+Only R0 and MX are used. The strips beside each stack are
+(944.96 - 784.48) / 2 = 80.24 um wide. Lane logic fills each column south of
+its stack, about 622 um (about 495 um under the reference in lane 1), and
+the strips beside it.
 
-Dispatch and the input registers sit at the south-west, the merge and the
-output registers at the south-east, and the AXI slave and registers on the
-west edge.
+Dispatch and the input registers belong at the south-west, the merge and
+the output registers at the south-east, and the AXI slave and registers on
+the west edge. No region holds them there: timing-driven placement draws
+them towards their pins, and every port gets a buffer beside its pin.
 
 8.3 Pin channels
 ----------------
@@ -636,8 +724,9 @@ derived from the horizontal tracks:
 * About 300 nets at 80% track use need 375 tracks, or 375 / 216 x 80 =
   139 um.
 
-Each channel therefore starts at 140 um and is resized from the first
-congestion map.
+Each channel is 140 um rounded to the row grid, 139.86 um (37 rows). In the
+first layout global routing found no edge short of real tracks, and
+detailed routing ended with no violation (First Layout to GDS, section 2).
 
 8.4 Pins
 --------
@@ -646,26 +735,41 @@ Pins stand only on the south and west edges. The input bus is in the west
 part of the south edge and the output bus in the east part, each in its
 neighbour's pin order with the samples' or sums' bits interleaved, and the
 control pins at the bus's west end. The AXI4-Lite port, clocks, resets and
-test pins are on the west edge. The pin order is a committed file, and the
-rules and order are stated in the Stonefish-COADD Integration Notes,
-section 2.
+test pins are on the west edge. The pins as placed are listed below.
+
+========================  =========  ========  ================================
+Group                     Layer      Pitch     Position (pin centres)
+========================  =========  ========  ================================
+Input bus, 83 pins        Metal2     2.88 um   South, x = 60.0 to 296.2 um
+Output bus, 134 pins      Metal2     2.88 um   South, x = 2414.9 to 2797.9 um
+Scan and test, 34 pins    Metal3     4.20 um   West, y = 42.8 to 181.4 um
+Clocks and resets, 4      Metal3     4.20 um   West, y = 500.2 to 512.8 um
+AXI4-Lite, 106 pins       Metal3     4.20 um   West, y = 785.8 to 1226.8 um
+========================  =========  ========  ================================
+
+The pin order is a committed file, and the rules and order are stated in
+the Stonefish-COADD Integration Notes, section 2.
 
 8.5 Power grid
 --------------
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
 and TopMetal1 straps, the block's supply pins are on TopMetal1, and
-TopMetal2 is left to the chip. The grid is listed below.
+TopMetal2 is left to the chip. The grid as built is listed below.
 
-=============  ===========  ===========================================
+=============  ===========  ===================================================
 Layer          Direction    Use
-=============  ===========  ===========================================
-Metal1         East-west    Cell rails, one per row boundary
-Metal5         East-west    Straps over each SRAM, crossing its Metal4
-                            supply pins, at most 1.0 um wide
-TopMetal1      North-south  Straps 12 um wide, VDD and VSS alternating
-                            25 um apart, each net every 50 um
-=============  ===========  ===========================================
+=============  ===========  ===================================================
+Metal1         East-west    Cell rails, 0.44 um, one per row boundary
+Metal5         East-west    Straps over each SRAM, crossing its Metal4 supply
+                            pins, 1.0 um wide, each centred between two
+                            reserved tracks, VDD and VSS alternating 10.08 um
+                            apart
+TopMetal1      North-south  Straps 3.2 um wide over the full die height, VDD
+                            and VSS alternating 25.2 um apart, each net every
+                            50.4 um, VSS from x = 23.52 um and VDD from
+                            x = 48.72 um
+=============  ===========  ===================================================
 
 Every fourth Metal5 track, counted from the die origin on the 0.42 um grid,
 stays free across the block. Reserved tracks are 1.68 um apart. A strap wider
@@ -679,28 +783,44 @@ TopVia1 landing on Metal5 is 0.62 um tall and would touch that track. Via
 stacks from the rails to TopMetal1 are therefore jogged: Via1 to Via3 on the
 rail, a Metal4 pad of up to 0.84 um north or south, and Via4 and TopVia1 in
 the middle of the free band. A stack stands at every crossing of a rail with
-a TopMetal1 strap of its net, and a CI check counts rails with no stack.
+a TopMetal1 strap of its net. On the placed first layout the floorplan check
+finds no rail segment without a stack (0 of 815) and no supply shape within
+spacing of a reserved track, and on the routed layout the rule check finds
+no block shape on a reserved track and none on TopMetal2.
 
-TopMetal1 straps at 24 um of metal in every 50 um give 48% density, inside
-the layer's 25% to 70%. The chip feeds them from its TopMetal2 straps, which
-cross them east to west, as stated in the Integration Notes, section 5. The
-static IR drop is at most 3% on each rail. That limit is the block's share,
-measured from its TopMetal1 pins to the cell rails, and the chip's grid above
-carries its own share.
+The chip feeds the TopMetal1 straps from its TopMetal2 straps, which cross
+them east to west, as stated in the Integration Notes, section 5. The static
+IR drop is at most 3% on each rail. That limit is the block's share,
+measured from its TopMetal1 pins to the cell rails with the crossings as
+ideal sources, and the chip's grid above carries its own share. The plan's
+12 um straps gave 48% TopMetal1 density. The built 3.2 um straps cover
+6.4 um in 50.4 um, 12.7%, below the 25% minimum that the plan assumed for
+the layer. The density, the IR drop, the grid and LVS are checked by the
+sign-off run, which has not run on the layout yet.
 
 8.6 Clock tree and padding
 --------------------------
 
 The clocks enter on the west edge. Trunks, from the root to the level above
-the leaf buffers, use Metal4 and Metal5 only, at double spacing. Over the
-SRAMs only Metal5 is free, so vertical trunk segments run in the strips
-beside the stacks. Each SRAM clock pin has its own buffer fed from the trunk,
-so that it arrives about 1 ns before the registers' leaves at the slow corner.
+the leaf buffers, are routed on Metal4 and Metal5 only, at double spacing.
+Over the SRAMs only Metal5 is free, so vertical trunk segments run in the
+strips beside the stacks. Each SRAM clock pin has its own buffer fed from the
+trunk, so that it arrives about 1 ns before the registers' leaves at the
+slow corner. The first layout measures 0.76 to 1.04 ns at slow and 0.27 to
+0.42 ns at fast. The two SRAMs of lane 2 nearest the east edge get the
+least (First Layout to GDS, section 3).
+
+The rule check of the first layout finds 161,532 um of the 171,660 um of
+trunk wire on Metal4 and Metal5. It fails on 955 short Metal2 and Metal3
+shapes where a trunk net reaches the input pin of a clock buffer or clock
+gate, and on 22 trunk shapes closer than twice the minimum spacing to via
+landings of other nets. Both rules stay open.
 
 Every cell with five or more signal pins gets one site (0.48 um) of padding
 on each side. Scan flip-flops have at least five signal pins, so every
-flip-flop is padded. Padding is not in the utilization figure, and its area
-is measured at the first placement.
+flip-flop is padded. Padding is not in the utilization figure. In the first
+layout 18,833 cells are padded, 0.0683 mm2, and the rule check finds none
+without its free site.
 
 9 Interpolation Coefficients
 ============================
@@ -712,66 +832,99 @@ section 3.2.
 
 .. include:: coefficients.rst
 
-10 Verification Plan
-====================
+10 Verification
+===============
 
-The specification and a bit-exact reference model come before the RTL. The
+The specification and a bit-exact reference model came before the RTL. The
 self-checking testbench is written from the specification, independently of
 the RTL. It reassembles the output packets by ``out_lane``, checks each
-against the model, and runs on the RTL and on the netlists. Its runs are
-listed below.
+against the model, and is meant to run on the RTL and on the netlists. Its
+runs are listed below. All ten pass on the RTL in the sign-off bench check
+(40 s). They have not run on a netlist yet.
 
 ===================  ========================================================
-Run                  Stimulus and checks
+Run                  Stimulus, checks and figures
 ===================  ========================================================
-``+test=workload``   Starts every 427 cycles, ``out_ready`` high. Prints
-                     ``FIGURE interferogram_cycles`` (goal 427) and
-                     ``FIGURE registration_cycles`` (limit 900), and gives
-                     the activity for power
+``+test=workload``   Starts every 427 cycles, ``out_ready`` high, no overrun
+                     allowed. Reports ``FIGURE interferogram_cycles`` 427
+                     (goal 427) and ``FIGURE registration_cycles`` 710
+                     (limit 900, an upper bound at the ports), and gives the
+                     activity for power
 ``+test=stall``      ``out_ready`` low 236 cycles in every 1,281, repeated
-                     every pass, with no overrun. A single 381-cycle stall,
-                     with no overrun. Longer repeated stalls, with overruns
-                     counted and every bin accounted for
+                     every pass, random stalls within that, and a single
+                     381-cycle stall, all with no overrun. Then 700 cycles
+                     in every 1,281, with overruns counted (``FIGURE
+                     stall_overruns`` 7) and every start accounted for
 ``+test=spread``     Beats spread up to the next start, ``ZPD_NOMINAL`` 72
-                     and 952, and ``ZPD_NOMINAL`` lowered under traffic.
-                     Reports the longest buffer and window hold
-``+test=truncate``   Truncated interferograms, stray beats and overruns.
-                     Later bins keep their positions
-``+test=flush``      FLUSH under the workload and when idle. No overrun, no
-                     bin that was never summed, start order kept
+                     and 952 written under traffic, and lowered to 72 under
+                     traffic, with no overrun. Reports ``FIGURE
+                     buffer_hold_cycles`` 2,168 and ``FIGURE
+                     window_hold_cycles`` 916
+``+test=truncate``   Truncated interferograms, stray beats, ``CONTROL.ENABLE``
+                     cleared during an interferogram, and overruns from
+                     starts closer than the contract (``FIGURE
+                     truncate_overruns`` 5). Dropped interferograms keep
+                     their bin positions
+``+test=flush``      FLUSH after power-up with nothing summed, at random
+                     points under the workload, twice in a row, when idle,
+                     and after a core reset. No overrun, no bin that was
+                     never summed, start order kept
 ``+test=direction``  Direction changes close bins
-``+test=pixels``     ``COADD_PIXELS`` 1 to 16 and written mid-bin, drops
-                     inside bins, spike tests with 1 to 15 pixels added
-``+test=peaks``      Peaks at every lag, ties, ends at -8 and +8, zero
-                     denominator, every phase, ``REF_BANK`` changes
+``+test=pixels``     16 pixels per bin with spikes and truncations inside
+                     bins, ``SPIKE_THRESHOLD`` written under traffic,
+                     ``COADD_PIXELS`` written mid-bin, and spike tests at
+                     the threshold and one beyond it
+``+test=peaks``      Peaks at every lag, every rounding of the fraction,
+                     ties, ends at -8 and +8, and ``REF_BANK`` switched
+                     under traffic
 ``+test=axi``        Every register and strobe, unmapped addresses, a read
-                     and a write offered together, counters and sticky bits,
-                     reference memory access
-``+test=resets``     Each reset alone and both, at the minimum length, from
-                     a random start, in every cycle of a register and a
-                     reference-memory transfer, mid-traffic, and an access
-                     in the first cycle after each release. The model
-                     invalidates the reference memory at each core reset
+                     and a write offered together, reference memory access,
+                     counters and sticky bits from traffic, and CLEAR
+``+test=resets``     Each reset alone and both, at the minimum length, in
+                     traffic, during the core reset, and in every cycle of
+                     a register and a reference-memory transfer, with an
+                     access in the first cycle after each release. The
+                     model invalidates the reference memory at each core
+                     reset, and the bench loads it again before traffic
 ===================  ========================================================
+
+The sign-off coverage check passes its 90% bar on the RTL with the ten
+runs, with 99.8% of lines and 99.0% of branches covered.
 
 The project's own scripts cover what the sign-off command does not measure.
-They are listed below.
+They are listed below with their last result.
 
 =================================  ==============================================
-Check                              Measures
+Check                              Measures and result
 =================================  ==============================================
-Scan shift simulation              A pattern through each of the 16 chains
-Four-state simulation              No control output unknown after reset
-``scripts/check_floorplan.tcl``    Utilization, keep-outs, pin sides, macro
-                                   orientation, chains, routing layers and rails
-                                   without a via stack, in CI on the placed design
+``tests/scan_shift_tb.sv``         A pattern through each of the 16 chains.
+                                   Passed on a routed netlist
+``tests/xstate_tb.sv``             No control output unknown after reset, in a
+                                   four-state run. Passed on the RTL: 12
+                                   control outputs known in all 561 samples
+``scripts/check_floorplan.tcl``    Outline, utilization, keep-outs, macro
+                                   orientation (R0 and MX), pins, reserved
+                                   tracks, rails without a via stack, routing
+                                   layers, padding and scan chains, in CI on
+                                   the placed design. Passed on the first
+                                   layout: 0 rails without a stack, 16 chains
+                                   of one domain each
 ``scripts/check_rules.tcl``        The manufacturability rules on the routed
-                                   block (trunk layers and spacing, padding and
-                                   reserved tracks)
-Clock report                       Skew, insertion delay, SRAM clock offset and
-                                   clock slew at every corner and mode
-TopMetal2 count                    Zero block shapes on TopMetal2
+                                   block. Padding, reserved tracks and
+                                   TopMetal2 pass. Clock trunk layers (955
+                                   shapes) and trunk spacing (22) fail and stay
+                                   open (section 8.6)
+``scripts/check_route.tcl``        Unrouted nets, floating supply pins, macro
+                                   placement, router violations, setup and
+                                   hold. Passed on the first layout
+``scripts/measure_clocks.tcl``     Insertion delay, skew and SRAM clock offset
+                                   at one corner a run, against the mean of all
+                                   registers of the clock, and utilization. On
+                                   the first layout with its extraction: skew
+                                   of ``clk`` 0.392 ns at slow and 0.324 ns at
+                                   fast, SRAM clock pins 0.71 to 1.07 ns early
+                                   at slow and 0.29 to 0.48 ns at fast
 =================================  ==============================================
 
-The Stonefish-COADD Design Review Record maps each review finding to the run
-that covers it.
+The Stonefish-COADD Design Review Record maps each review finding to
+the run that covers it.

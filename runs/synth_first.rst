@@ -133,7 +133,7 @@ No placement or clock tree exists yet, so setup with real wires, hold after
 the tree and the early SRAM clock are not measured. The testbench did not
 run on this netlist.
 
-4 Lane count
+5 Lane count
 ============
 
 The lane count is the sizing parameter, set from this synthesis to come
