@@ -28,6 +28,8 @@ global_placement -incremental -timing_driven -density $place_density
 # ---------------------------------------------------------------- repair
 # Every switching port gets a buffer beside its pin.
 buffer_ports -inputs -outputs
+# test_mode is held by case analysis, which buffer_ports passes over.
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer -net_name test_mode_buffered
 estimate_parasitics -placement
 repair_design
 detailed_placement
