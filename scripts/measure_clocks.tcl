@@ -194,6 +194,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------------- SRAM input hold
+# The worst hold slack into the SRAMs' address, data and control pins, with
+# the constraints' derates and uncertainty back in, as sign-off times them.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]] == 0} {
+      lappend sram_inputs $pin
+    }
+  }
+}
+set sram_hold_paths [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 1]
+if {[llength $sram_hold_paths] == 0} {
+  stop_check "no timed path ends at an SRAM input"
+}
+set sram_hold [get_property [lindex $sram_hold_paths 0] slack]
+set sram_hold_pin [get_full_name [get_property [lindex $sram_hold_paths 0] endpoint]]
+
 # ---------------------------------------------------------------- utilization
 # Standard cells and SRAMs over the core, without padding, fill, decap or
 # taps. The padding is reported on its own.
@@ -272,6 +295,8 @@ if {[llength $sram_rows] == 0} {
   puts $channel ""
   puts $channel [format "%d SRAM clock pins, offset min %.3f max %.3f mean %.3f ns" $count $low $high $mean]
 }
+puts $channel ""
+puts $channel [format "SRAM input hold, worst of %d pins: %.3f ns at %s" [llength $sram_inputs] $sram_hold $sram_hold_pin]
 puts $channel ""
 puts $channel "Utilization (standard cells and SRAMs over the core, without padding, fill or taps):"
 puts $channel ""
