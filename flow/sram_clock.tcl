@@ -81,13 +81,29 @@ foreach net [$block getNets] {
 puts "sram clock: [llength $candidates] tap candidates"
 
 # ---------------------------------------------------------------- buffers
+# A tap keeps within the kit's fanout limit of 8, which binds clock nets too.
+set tap_fanout_limit 8
+
+proc tap_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # The first tap aims at the planned advance less an estimated buffer delay.
-proc best_tap {candidates target x y} {
-  global sram_tap_cost_per_mm
+proc best_tap {candidates target x y {current ""}} {
+  global sram_tap_cost_per_mm tap_fanout_limit
   set best ""
   set best_cost 1e9
   foreach candidate $candidates {
     lassign $candidate tap arrival tap_x tap_y
+    if {$tap ne $current && [tap_loads $tap] >= $tap_fanout_limit} {
+      continue
+    }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1e6}]
     set cost [expr {abs($arrival - $target) + $sram_tap_cost_per_mm * $distance}]
     if {$cost < $best_cost} {
@@ -147,7 +163,7 @@ for {set round 0} {$round < $sram_clock_rounds} {incr round} {
       continue
     }
     set delay [expr {$sram - [net_arrival [$input getNet]]}]
-    lassign [best_tap $candidates [expr {$latency - $sram_clock_advance - $delay}] $x $y] tap
+    lassign [best_tap $candidates [expr {$latency - $sram_clock_advance - $delay}] $x $y [$input getNet]] tap
     if {[$input getNet] ne $tap} {
       $input disconnect
       $input connect $tap
