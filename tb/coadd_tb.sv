@@ -440,6 +440,41 @@ module coadd_tb;
     end
   end
 
+  // Round-robin merge (Microarchitecture, section 4.3). After a stall long
+  // enough to fill every lane's four-beat buffer, with every lane inside a
+  // packet, the beats granted after the release take the lanes in turn. The
+  // first two beats were granted before the stall and are not judged.
+  localparam int RR_STALL  = 64;
+  localparam int RR_BEATS  = 8;
+  localparam int RR_MARGIN = 16;
+
+  int low_run = 0;
+  int rr_beat = -1;
+  int rr_lane = 0;
+  int rr_checks = 0;
+
+  function automatic void rr_follow(int lane);
+    rr_beat++;
+    if (rr_beat == 1) begin
+      for (int k = 0; k < lanes; k++) begin
+        if (!packet_open[k] || packet_beats[k] > BEATS - RR_MARGIN) begin
+          rr_beat = -1;
+        end
+      end
+    end
+    else if (rr_beat > 2) begin
+      rr_checks++;
+      if (lane != (rr_lane + 1) % lanes) begin
+        fail($sformatf("merge: beat %0d after a stall from lane %0d follows lane %0d, not round-robin",
+                       rr_beat, lane, rr_lane));
+      end
+    end
+    rr_lane = lane;
+    if (rr_beat >= RR_BEATS) begin
+      rr_beat = -1;
+    end
+  endfunction
+
   initial begin : monitor
     bit           pending;
     int           lane;
@@ -453,6 +488,16 @@ module coadd_tb;
     forever begin
       @(negedge clk);
       out_ready = ready_value(cycle + 1);
+      if (!out_ready || !rst_n) begin
+        low_run++;
+        rr_beat = -1;
+      end
+      else begin
+        if (low_run >= RR_STALL) begin
+          rr_beat = 0;
+        end
+        low_run = 0;
+      end
       #0.2;
       pending = 0;
       if (judging) begin
@@ -484,7 +529,53 @@ module coadd_tb;
       end
       @(posedge clk);
       if (pending && rst_n && epoch == reset_epoch) begin
+        if (rr_beat >= 0) begin
+          rr_follow(lane);
+        end
         take_beat(lane, header, last, data, at);
+      end
+    end
+  end
+
+  // ============================================================================
+  // AXI slave handshake (Interface, section 6.1)
+  // ============================================================================
+  // Sampled after the master has set its outputs, so every value is the one
+  // the next aclk edge sees. A write is taken with its address and data
+  // together, and only when both are offered; the slave takes no access
+  // while it holds one whose response has not yet been taken.
+  int axi_takes = 0;
+
+  initial begin : axi_watch
+    bit holding;
+    holding = 0;
+    forever begin
+      @(negedge aclk);
+      #0.3;
+      if (aresetn !== 1'b1) begin
+        holding = 0;
+      end
+      else begin
+        if (axi_awready !== axi_wready) begin
+          fail($sformatf("axi: awready %b and wready %b differ; a write takes address and data together",
+                         axi_awready, axi_wready));
+        end
+        if (axi_awready === 1'b1 && !(axi_awvalid === 1'b1 && axi_wvalid === 1'b1)) begin
+          fail("axi: write taken without both awvalid and wvalid");
+        end
+        if (axi_arready === 1'b1 && axi_arvalid !== 1'b1) begin
+          fail("axi: arready without arvalid");
+        end
+        if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1) begin
+          axi_takes++;
+          if (holding) begin
+            fail("axi: an access taken while the slave holds another");
+          end
+          holding = 1;
+        end
+        if ((axi_bvalid === 1'b1 && axi_bready === 1'b1) || (axi_rvalid === 1'b1 && axi_rready === 1'b1)) begin
+          holding = 0;
+        end
       end
     end
   end
@@ -1831,6 +1922,7 @@ module coadd_tb;
 
     errors += model.errors;
     note($sformatf("%0d packets checked, %0d register accesses, %0d cycles", packets_done, u_axi.accesses, cycle));
+    note($sformatf("%0d AXI takes watched, %0d merge turns judged after stalls", axi_takes, rr_checks));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
