@@ -109,10 +109,10 @@ The runs and checks that cover the first review's findings are listed below.
 ===  ==============================================  ====================================
 ID   Covered by                                      State
 ===  ==============================================  ====================================
-R1   ``scripts/check_floorplan.tcl`` on the placed   Open. The jogged stacks are built
-     first layout: rails without a stack 0 of 815.   and both checks pass. Grid, IR drop
-     ``scripts/check_rules.tcl`` on the routed       and LVS wait for the sign-off run,
-     first layout: 0 shapes on reserved tracks.      which is pending
+R1   ``scripts/check_floorplan.tcl`` on the placed   Closed. Both checks pass, and the
+     layout: rails without a stack 0 of 815.         whole sign-off run passes grid, IR
+     ``scripts/check_rules.tcl`` on the routed       drop (0.11%) and LVS (Sign-off
+     layout: 0 shapes on reserved tracks.            Runs)
      Sign-off grid, IR drop and LVS
 R2   ``+test=resets`` (each reset alone and both,    Closed. Both runs pass
      in every cycle of a register and a
@@ -123,13 +123,15 @@ R3   ``+test=spread`` at ``ZPD_NOMINAL`` 72 and      Closed for three lanes, the
      952 and lowered under traffic, with no          count. The run passes
      overrun. ``FIGURE buffer_hold_cycles`` 2,168
      and ``FIGURE window_hold_cycles`` 916
-R4   SRAM clock offset measured in the first         Open. The early clock is built and
-     layout: 0.76 to 1.04 ns at slow, 0.27 to 0.42   measured. Sign-off hold at every
-     ns at fast (First Layout to GDS, section 3)     SRAM pin at both corners is pending
-R5   ``+test=flush``: FLUSH after power-up and       Closed on the RTL. Both runs pass.
-     after a core reset with nothing summed sends    The bench on the netlists waits for
-     nothing. ``+test=resets``, which starts the     the sign-off run
-     RTL from random register values
+R4   SRAM clock offset and SRAM input hold from      Closed. Advance 0.53 to 1.08 ns at
+     ``scripts/measure_clocks.tcl`` at both          slow and 0.21 to 0.44 ns at fast;
+     corners, and sign-off hold in both modes        SRAM input hold +0.226 ns at slow
+                                                     and +0.100 ns at fast; sign-off
+                                                     hold met (Sign-off Runs)
+R5   ``+test=flush``: FLUSH after power-up and       Closed. Both runs pass on the RTL,
+     after a core reset with nothing summed sends    and sign-off's gate simulation
+     nothing. ``+test=resets``, which starts the     passes them on the synthesized and
+     RTL from random register values                 the final netlist from random starts
 R6   ``+test=flush`` under the sustained workload,   Closed. The run passes
      with no overrun and every bin accounted for
 R7   Every run reassembles packets by                Closed. All ten runs pass
