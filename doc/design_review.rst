@@ -6,14 +6,14 @@
 Stonefish-COADD Design Review Record
 ======================================
 
-The plan of Stonefish-COADD was reviewed before any design work by reviewers
-who had no part in it and were given only the requirements and the plan. They
-worked concrete cases through it (area and pins against the floorplan, timing
-budgets across boundaries and corners, clocks, power and the design's own
-hazards) and reported only faults that they could show. The plan was then
-fixed. A second review of the fixed plan worked five further cases through
-bin bookkeeping, the output contract, FLUSH, register sampling and the
-reference memory after a core reset.
+The plan of Stonefish-COADD was reviewed before any design work, from the
+requirements and the plan alone. The review worked concrete cases through
+it (area and pins against the floorplan, timing budgets across boundaries
+and corners, clocks, power and the design's own hazards) and kept only
+faults that a case could show. The plan was then fixed. A second review of
+the fixed plan worked five further cases through bin bookkeeping, the
+output contract, FLUSH, register sampling and the reference memory after a
+core reset.
 
 Each finding is open until the run or check that covers it has passed in
 full. Each section lists the findings first and then the runs and checks
