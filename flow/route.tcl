@@ -14,7 +14,9 @@ file mkdir $build_dir/groute
 global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-repair_design
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
+# that the flow estimates, so the limits keep 15% in hand.
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -108,6 +108,7 @@ set sram_tap_cost_per_mm  0.2
 set sram_clock_rounds     6
 set sram_clock_tolerance  0.1
 set hold_margin           0.10
+set repair_margin         15
 
 # ---------------------------------------------------------------- routing
 set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
