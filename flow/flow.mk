@@ -127,3 +127,16 @@ check-floorplan: $(FLOW_BUILD)/place/check_floorplan.ok
 picture:         $(PICTURE)
 views:           $(VIEW_FILES)
 power-sources:   $(POWER_SOURCES)
+
+# ---------------------------------------------------------------- ECO
+# Repairs what the finished database still misses, with sign-off's
+# parasitics of each corner when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+
+$(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb &: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb
+	mkdir -p $(@D)
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(PNR) -exit -log $(@D)/eco.log flow/eco.tcl
+
+.PHONY: eco
+eco: $(FLOW_BUILD)/eco/coadd.odb

@@ -1,0 +1,287 @@
+# ============================================================================
+# eco.tcl : incremental timing repair on the finished database
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/setup.tcl
+load_stage finish
+
+set block     [ord::get_db_block]
+set eco_dir   $build_dir/eco
+set eco_log   $eco_dir/eco.rpt
+file mkdir $eco_dir
+set eco_start [clock seconds]
+set summary   [open $eco_log w]
+
+proc note {text} {
+  puts $text
+  puts $::summary $text
+  flush $::summary
+}
+
+# ---------------------------------------------------------------- parasitics
+# Sign-off's parasitics, one file a corner, when both are given; else the
+# estimate from the global routes kept in the database.
+proc read_parasitics {} {
+  set slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
+  set fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
+  if {$slow eq "" && $fast eq ""} {
+    estimate_parasitics -global_routing
+    return "global route estimate"
+  }
+  foreach {corner file} [list slow $slow fast $fast] {
+    if {$file eq "" || ![file readable $file]} {
+      error "eco: no readable parasitics for corner $corner (ECO_SPEF_SLOW, ECO_SPEF_FAST)"
+    }
+    read_spef -corner $corner $file
+  }
+  return "parasitics $slow, $fast"
+}
+
+# ---------------------------------------------------------------- violations
+# Setup and hold at each corner, and the electrical limits.
+proc violation_counts {} {
+  set counts [dict create]
+  foreach corner {slow fast} {
+    dict set counts setup_$corner [worst_slack -max -corner $corner]
+    dict set counts hold_$corner  [worst_slack -min -corner $corner]
+  }
+  dict set counts setup_tns [total_negative_slack -max]
+  dict set counts hold_tns  [total_negative_slack -min]
+  dict set counts slew      [sta::max_slew_violation_count]
+  dict set counts cap       [sta::max_capacitance_violation_count]
+  dict set counts fanout    [sta::max_fanout_violation_count]
+  return $counts
+}
+
+# Kinds of violation in the counts: limits, setup, hold.
+proc violation_kinds {counts} {
+  set kinds {}
+  if {[dict get $counts slew] + [dict get $counts cap] + [dict get $counts fanout] > 0} {
+    lappend kinds limits
+  }
+  if {min([dict get $counts setup_slow], [dict get $counts setup_fast]) < 0} {
+    lappend kinds setup
+  }
+  if {min([dict get $counts hold_slow], [dict get $counts hold_fast]) < 0} {
+    lappend kinds hold
+  }
+  return $kinds
+}
+
+proc report_counts {label counts} {
+  note [format "%-8s setup slow %8.3f  fast %8.3f  tns %8.3f" $label \
+    [dict get $counts setup_slow] [dict get $counts setup_fast] [dict get $counts setup_tns]]
+  note [format "%-8s hold  slow %8.3f  fast %8.3f  tns %8.3f" $label \
+    [dict get $counts hold_slow] [dict get $counts hold_fast] [dict get $counts hold_tns]]
+  note [format "%-8s slew %d  cap %d  fanout %d" $label \
+    [dict get $counts slew] [dict get $counts cap] [dict get $counts fanout]]
+}
+
+# ---------------------------------------------------------------- snapshots
+# Master and location of every cell, and the pins of every net, so that the
+# cells and nets that the repair changes can be told afterwards.
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
+}
+
+# Cells that are new, resized or moved since the snapshot.
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Violations left in the router's report; a missing report is an error.
+proc drc_count {report} {
+  if {![file readable $report]} {
+    error "eco: no router report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# ---------------------------------------------------------------- check
+set source [read_parasitics]
+note "eco: $source"
+set before [violation_counts]
+report_counts before $before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/limits_before.rpt
+
+set kinds [violation_kinds $before]
+if {![llength $kinds]} {
+  note "eco: no violations at either corner; the database is saved unchanged"
+  save_stage eco
+  report_stage eco
+  note "eco: [expr {[clock seconds] - $eco_start}] s"
+  close $summary
+  exit
+}
+
+# ---------------------------------------------------------------- repair
+# Fill comes out first, so that new and resized cells find room.
+remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set cells_before [cell_snapshot]
+set nets_before  [net_snapshot]
+global_route -start_incremental
+
+# Each repair runs only for its own kind of violation, so that paths that
+# meet keep their cells.
+note "eco: repairing [join $kinds {, }]"
+if {"limits" in $kinds} {
+  repair_design
+}
+if {"setup" in $kinds} {
+  repair_timing -setup
+}
+if {"hold" in $kinds} {
+  repair_timing -hold -hold_margin $hold_margin
+  # Hold buffers load the nets they join; limits they break go once more.
+  if {"limits" in [violation_kinds [violation_counts]]} {
+    note "eco: limits broken by the hold repair; repaired again"
+    repair_design
+  }
+}
+
+# ---------------------------------------------------------------- legalization
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict get $cells_before $name] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------- touched nets
+# A net is touched when it is new, its pins changed, or one of its cells
+# was added, resized or moved. Its old wire goes, and the router makes one.
+set changed [changed_cells $cells_before]
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set removed 0
+dict for {name pins} $nets_before {
+  if {[$block findNet $name] eq "NULL"} {
+    incr removed
+  }
+}
+set wires 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+note "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets touched, $wires wires destroyed, $removed nets removed"
+
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt -allow_congestion
+
+# ---------------------------------------------------------------- routing
+set route_args [list \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]]
+detailed_route -output_drc $eco_dir/drc.rpt {*}$route_args
+set antenna_nets [check_antennas -report_file $eco_dir/antenna.rpt]
+if {$antenna_nets > 0} {
+  note "eco: $antenna_nets antenna nets after routing; repaired and routed again"
+  repair_antennas
+  detailed_route -output_drc $eco_dir/drc.rpt {*}$route_args
+  set antenna_nets [check_antennas -report_file $eco_dir/antenna.rpt]
+}
+note "eco: $antenna_nets antenna nets"
+set drc_left [drc_count $eco_dir/drc.rpt]
+note "eco: $drc_left router violations"
+if {$drc_left > 0} {
+  write_db $eco_dir/${design_name}_drc.odb
+  error "eco: the router left $drc_left violations ($eco_dir/drc.rpt)"
+}
+
+# ---------------------------------------------------------------- fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- database
+# Written before extraction, which drops the router's patches.
+save_stage eco
+
+# ---------------------------------------------------------------- report
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $eco_dir/$design_name.spef
+read_spef $eco_dir/$design_name.spef
+set after [violation_counts]
+report_counts after $after
+set left [violation_kinds $after]
+if {[llength $left]} {
+  note "eco: left after extraction: [join $left {, }]"
+} else {
+  note "eco: no violations left after extraction"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/limits_after.rpt
+report_stage eco
+note "eco: [expr {[clock seconds] - $eco_start}] s"
+close $summary
