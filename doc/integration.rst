@@ -194,7 +194,8 @@ The static IR-drop limit of 3% on each rail is the block's share. The block
 measures it from its TopMetal1 pins to the cell rails, with the TopMetal2
 crossings above as ideal sources at the positions in the table, 784 for each
 net, which ``scripts/power_sources.py`` writes from the block's layout into
-the sign-off configuration. The analysis has not run on the layout yet. The
+the sign-off configuration. Sign-off measured 0.11% on the routed block
+(Sign-off Runs, section 2). The
 drop in the chip's grid down to those crossings adds to it and must be held
 within the chip's own share. If the chip changes the pitch or position of its
 TopMetal2 straps, the block's IR analysis must be run again.

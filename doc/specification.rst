@@ -619,9 +619,9 @@ SRAM clocks            Each SRAM clock pin is fed from the trunk by its own
 SRAM input setup       Setup is -0.2 to -0.74 ns, so the early clock costs
                        the input paths about 1 ns of a wide budget
 SRAM input hold        0.85 to 1.05 ns at slow, 0.34 to 0.41 ns at fast. The
-                       early clock is to meet it at both corners. Hold at
-                       every SRAM pin waits for the sign-off timing. Delay
-                       cells in the channels (about 1,500) are the fallback
+                       early clock meets it at both corners: worst SRAM
+                       input hold +0.226 ns at slow and +0.100 ns at fast
+                       (Sign-off Runs, section 3)
 512x64 read            6.48 x 1.05 = 6.80 ns. The RTL takes the data in the
                        cycle after it first appears (``lane_accum``). No
                        exception is set, so the path is still timed in one
@@ -642,7 +642,9 @@ reported on every macro pin after routing. The first layout ends with a
 worst setup slack of +0.341 ns at the slow corner and a worst hold slack of
 +0.073 ns at the fast corner, from the flow's own reports with the kit's
 nominal extraction at both corners (First Layout to GDS, section 2). The
-sign-off timing at the corners has not run yet.
+second whole sign-off run gives +0.928 ns of setup at the slow corner and
++0.025 ns of hold at the fast corner, in both modes (Sign-off Runs,
+section 2).
 
 8 Floorplan
 ===========
@@ -795,8 +797,8 @@ measured from its TopMetal1 pins to the cell rails with the crossings as
 ideal sources, and the chip's grid above carries its own share. The plan's
 12 um straps gave 48% TopMetal1 density. The built 3.2 um straps cover
 6.4 um in 50.4 um, 12.7%, below the 25% minimum that the plan assumed for
-the layer. The density, the IR drop, the grid and LVS are checked by the
-sign-off run, which has not run on the layout yet.
+the layer. The sign-off runs pass the grid, IR drop (0.11%) and LVS. They
+do not check density, which is not judged for this block (Sign-off Runs).
 
 8.6 Clock tree and padding
 --------------------------
