@@ -42,7 +42,7 @@ $(XSTATE_DIR)/xstate.log: $(XSTATE_BENCH) $(XSTATE_RTL) $(wildcard design.json) 
 # The stitched netlist of the last layout stage and the chain list that the
 # placement stage writes.
 SCAN_DIR      ?= build/coadd/scan_shift
-SCAN_NETLIST  ?= build/coadd/finish/coadd.v
+SCAN_NETLIST  ?= build/coadd/eco/coadd.v
 SCAN_CHAINS   ?= build/coadd/place/scan_chains.rpt
 SCAN_SEED     ?= 1
 SCAN_BENCH    := tests/scan_shift_tb.sv
