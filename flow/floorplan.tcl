@@ -18,32 +18,11 @@ foreach lib [$db getLibs] {
 set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 
-# ---------------------------------------------------------------- area
-# Flops are counted at the size of their scan twins, which replace them below.
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set twin   [scan_twin $master]
-  if {$twin ne ""} {
-    set master $twin
-  }
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-
 # ---------------------------------------------------------------- outline
 # The die is exactly twice as wide as it is high, and the core sits inside it
 # with the same margin on the south and north edges.
 set margin $core_margin
-set core_h [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set rows   [expr {int(round($core_h / $row_height))}]
-set core_h [expr {$rows * $row_height}]
+set core_h [expr {$core_rows * $row_height}]
 set die_h  [expr {$core_h + 2.0 * $margin}]
 set die_w  [expr {$die_h / $die_aspect}]
 set sites  [expr {int(floor(($die_w - 2.0 * $margin) / $site_width))}]
@@ -66,12 +45,24 @@ source $flow_dir/pins.tcl
 scan_swap
 
 # ---------------------------------------------------------------- report
+# Flops are counted at the size of their scan twins, which replaced them above.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 set die [$block getDieArea]
 file mkdir $build_dir/floorplan
 set report [open $build_dir/floorplan/floorplan.rpt w]
 puts $report [format "%-16s %10.2f x %.2f um" die [um [$die dx]] [um [$die dy]]]
 puts $report [format "%-16s %10.2f x %.2f um at (%.2f, %.2f)" core $core_w $core_h $core_x $margin]
-puts $report [format "%-16s %10.4f mm2 (flops as scan flops)" cells [expr {$cell_area / 1e6}]]
+puts $report [format "%-16s %10.4f mm2 (scan flops)" cells [expr {$cell_area / 1e6}]]
 puts $report [format "%-16s %10.4f mm2" srams [expr {$macro_area / 1e6}]]
 puts $report [format "%-16s %10.2f %%" utilization \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]

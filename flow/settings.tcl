@@ -23,6 +23,10 @@ set sram_masters {
 set sram_corner_slow      slow_1p08V_125C
 set sram_corner_fast      fast_1p32V_m55C
 set layer_rc_file         $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Wire capacitance of each corner against the nominal extraction: sign-off's
+# max RC and min RC corners for this kit (specification, section 7.4).
+set corner_cap_scale      {slow 1.12 typical 1.00 fast 0.88}
 set site_name             CoreSite
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -38,10 +42,12 @@ set reserved_period       4
 set reserved_width        0.20
 
 # ---------------------------------------------------------------- floorplan
-set core_utilization      0.62
-set die_aspect            0.5
-set utilization_band      {0.60 0.70}
+# The outline is fixed at RTL freeze (specification, section 8.1): 383 rows
+# of core, 3 rows of margin north and south, and a die twice as wide.
+set core_rows             383
 set core_margin           11.34
+set die_aspect            0.5
+set utilization_band      {0.61 0.63}
 set signal_layers         Metal2-Metal5
 set clock_layers          Metal4-Metal5
 
@@ -108,7 +114,14 @@ set sram_tap_cost_per_mm  0.2
 set sram_clock_rounds     6
 set sram_clock_tolerance  0.1
 set hold_margin           0.10
-set repair_margin         15
+set repair_margin         3
+
+# ---------------------------------------------------------------- eco
+# Slack below its target after extraction is repaired to the margin.
+set eco_setup_target      0.05
+set eco_setup_margin      0.10
+set eco_hold_target       0.02
+set eco_hold_margin       0.04
 
 # ---------------------------------------------------------------- routing
 set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

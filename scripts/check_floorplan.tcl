@@ -32,10 +32,17 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
 # ---------------------------------------------------------------- outline
-set aspect [expr {double([$die dy]) / [$die dx]}]
-result outline [expr {abs($aspect - $die_aspect) < 1e-3}] \
-  [format "die %.2f x %.2f um, height/width %.4f" [expr {[$die dx] / double($units)}] \
-  [expr {[$die dy] / double($units)}] $aspect]
+# The frozen outline: the core rows of the settings, their margins, and a die
+# exactly twice as wide as it is high.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set die_h  [expr {($core_rows * $row_height + 2 * round($core_margin * $units)) / double($units)}]
+set die_w  [expr {$die_h / $die_aspect}]
+set die_dx [expr {[$die dx] / double($units)}]
+set die_dy [expr {[$die dy] / double($units)}]
+result outline [expr {abs($die_dx - $die_w) < 0.005 && abs($die_dy - $die_h) < 0.005}] \
+  [format "die %.2f x %.2f um (frozen %.2f x %.2f um)" $die_dx $die_dy $die_w $die_h]
+set core_row_count [llength [lsort -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]]]
+result core_rows [expr {$core_row_count == $core_rows}] "$core_row_count rows (frozen $core_rows)"
 
 # ---------------------------------------------------------------- utilization
 # Cells and SRAMs over the core, without padding or fill. Repair buffers and

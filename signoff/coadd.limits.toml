@@ -84,3 +84,16 @@ max = 427
 [[goal]]
 figure = "bench_registration_cycles"
 max = 900
+
+# outline fixed at RTL freeze: 2:1 die, long side south, 62% utilization
+# (die 2940.84 x 1470.42 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4320000
+max = 4328600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
