@@ -26,7 +26,7 @@ SIGNOFF_DIR    := $(BUILD_DIR)/signoff
 
 # The layout flow writes its final database here, where the sign-off
 # configuration reads it ([files] of signoff/coadd.toml).
-FINAL_DIR      ?= $(BUILD_DIR)/finish
+FINAL_DIR      ?= $(BUILD_DIR)/eco
 FINAL_DEF      ?= $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS      ?= $(FINAL_DIR)/$(DESIGN).gds
 
@@ -60,14 +60,14 @@ clean-synth:
 # The floorplan, placement, clock tree, routing and GDS steps, and the check
 # of the floorplan against its targets, come from the layout flow.
 ifeq ($(wildcard flow/flow.mk),)
-floorplan place cts route finish check-floorplan:
+floorplan place cts route finish eco check-floorplan:
 	@echo "$@: flow/flow.mk is missing, so there is no layout flow" >&2
 	@exit 1
 else
 include flow/flow.mk
 endif
 
-final: finish
+final: eco
 
 gds: $(FINAL_GDS)
 
@@ -102,7 +102,7 @@ rules: $(FINAL_DEF)
 clocks: $(FINAL_DEF)
 	for corner in slow fast; do \
 	  CLOCKS_DEF=$(FINAL_DEF) CLOCKS_CORNER=$$corner \
-	  CLOCKS_SPEF=$(FINAL_DIR)/coadd.spef CLOCKS_REPORT=$(FINAL_DIR)/clocks_$$corner.rpt \
+	  CLOCKS_SPEF=$(FINAL_DIR)/coadd_$$corner.spef CLOCKS_REPORT=$(FINAL_DIR)/clocks_$$corner.rpt \
 	  $(PNR) -exit scripts/measure_clocks.tcl; \
 	done
 
@@ -112,7 +112,7 @@ own-checks: rules clocks xstate scan-shift
 # The CI steps, each counted as passed or failed (scripts/ci.sh).
 .PHONY: check-route
 
-check-route: finish
+check-route: eco
 	$(PNR) -exit scripts/check_route.tcl
 
 ci:

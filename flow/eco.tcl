@@ -19,18 +19,19 @@ proc note {text} {
 }
 
 # ---------------------------------------------------------------- parasitics
-# Sign-off's parasitics, one file a corner, when both are given; else the
-# estimate from the global routes kept in the database.
+# The finished layout's own extraction, one file a corner, unless
+# ECO_SPEF_SLOW and ECO_SPEF_FAST name others (sign-off's, for instance).
 proc read_parasitics {} {
+  global build_dir design_name
   set slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
   set fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
   if {$slow eq "" && $fast eq ""} {
-    estimate_parasitics -global_routing
-    return "global route estimate"
+    set slow $build_dir/finish/${design_name}_slow.spef
+    set fast $build_dir/finish/${design_name}_fast.spef
   }
   foreach {corner file} [list slow $slow fast $fast] {
     if {$file eq "" || ![file readable $file]} {
-      error "eco: no readable parasitics for corner $corner (ECO_SPEF_SLOW, ECO_SPEF_FAST)"
+      error "eco: no readable parasitics for corner $corner"
     }
     read_spef -corner $corner $file
   }
@@ -59,10 +60,10 @@ proc violation_kinds {counts} {
   if {[dict get $counts slew] + [dict get $counts cap] + [dict get $counts fanout] > 0} {
     lappend kinds limits
   }
-  if {min([dict get $counts setup_slow], [dict get $counts setup_fast]) < 0} {
+  if {min([dict get $counts setup_slow], [dict get $counts setup_fast]) < $::eco_setup_target} {
     lappend kinds setup
   }
-  if {min([dict get $counts hold_slow], [dict get $counts hold_fast]) < 0} {
+  if {min([dict get $counts hold_slow], [dict get $counts hold_fast]) < $::eco_hold_target} {
     lappend kinds hold
   }
   return $kinds
@@ -145,7 +146,11 @@ set kinds [violation_kinds $before]
 if {![llength $kinds]} {
   note "eco: no violations at either corner; the database is saved unchanged"
   save_stage eco
+  foreach corner {slow typical fast} {
+    file copy -force $build_dir/finish/${design_name}_$corner.spef $eco_dir/${design_name}_$corner.spef
+  }
   report_stage eco
+  report_hold_classes $eco_dir/hold_classes.rpt
   note "eco: [expr {[clock seconds] - $eco_start}] s"
   close $summary
   exit
@@ -165,17 +170,17 @@ global_route -start_incremental
 # meet keep their cells.
 note "eco: repairing [join $kinds {, }]"
 if {"limits" in $kinds} {
-  repair_design
+  repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 }
 if {"setup" in $kinds} {
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {"hold" in $kinds} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   # Hold buffers load the nets they join; limits they break go once more.
   if {"limits" in [violation_kinds [violation_counts]]} {
     note "eco: limits broken by the hold repair; repaired again"
-    repair_design
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
   }
 }
 
@@ -271,8 +276,8 @@ save_stage eco
 # ---------------------------------------------------------------- report
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $eco_dir/$design_name.spef
-read_spef $eco_dir/$design_name.spef
+write_corner_spef $eco_dir/$design_name
+read_corner_spef $eco_dir/$design_name
 set after [violation_counts]
 report_counts after $after
 set left [violation_kinds $after]
@@ -283,5 +288,6 @@ if {[llength $left]} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/limits_after.rpt
 report_stage eco
+report_hold_classes $eco_dir/hold_classes.rpt
 note "eco: [expr {[clock seconds] - $eco_start}] s"
 close $summary

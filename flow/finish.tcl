@@ -18,8 +18,8 @@ save_stage finish
 # ---------------------------------------------------------------- extraction
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/finish/$design_name.spef
-read_spef $build_dir/finish/$design_name.spef
+write_corner_spef $build_dir/finish/$design_name
+read_corner_spef $build_dir/finish/$design_name
 
 # ---------------------------------------------------------------- report
 report_stage finish

@@ -51,6 +51,17 @@ $(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb &: flow/finish.tcl
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/finish.log flow/finish.tcl
 
+# The ECO stage repairs what the finished layout still misses with its own
+# extraction, or saves it unchanged, and so gives the final database. It
+# takes sign-off's parasitics instead when ECO_SPEF_SLOW and ECO_SPEF_FAST
+# name them.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+
+$(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb &: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb
+	mkdir -p $(@D)
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(PNR) -exit -log $(@D)/eco.log flow/eco.tcl
+
 # ---------------------------------------------------------------- GDS
 # The final DEF is streamed with the kit's cell and SRAM layouts, read where
 # the kit keeps them.
@@ -63,8 +74,8 @@ STREAM_LEF    = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_
 STREAM_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
 STREAM_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(FLOW_BUILD)/finish/coadd.gds: flow/stream.py $(FLOW_BUILD)/finish/coadd.def
-	$(STREAM_PYTHON) flow/stream.py --def $(FLOW_BUILD)/finish/coadd.def --top coadd \
+$(FLOW_BUILD)/eco/coadd.gds: flow/stream.py $(FLOW_BUILD)/eco/coadd.def
+	$(STREAM_PYTHON) flow/stream.py --def $(FLOW_BUILD)/eco/coadd.def --top coadd \
 	  --map $(STREAM_MAP) $(STREAM_LEF:%=--lef %) $(STREAM_GDS:%=--gds %) \
 	  --report $(@D)/stream.rpt $@
 
@@ -73,70 +84,37 @@ $(FLOW_BUILD)/finish/coadd.gds: flow/stream.py $(FLOW_BUILD)/finish/coadd.def
 # straps, for the sign-off configuration to include.
 POWER_SOURCES ?= signoff/power_sources.toml
 
-$(POWER_SOURCES): scripts/power_sources.py $(FLOW_BUILD)/finish/coadd.def
-	$(STREAM_PYTHON) scripts/power_sources.py --def $(FLOW_BUILD)/finish/coadd.def \
-	  --report $(FLOW_BUILD)/finish/power_sources.rpt $@
-
-# ---------------------------------------------------------------- hand-off views
-# One session a corner writes that corner's parasitics and timing model.
-# The typical session also writes the abstract and the netlist. The model's
-# constraints are the functional ones without driving cells.
-VIEW_DIR     ?= $(FLOW_BUILD)/views
-VIEW_CORNERS  = slow typical fast
-VIEW_SDC      = $(VIEW_DIR)/func_model.sdc
-VIEW_FILES    = $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%.spef) \
-                $(VIEW_DIR)/coadd.lef $(VIEW_DIR)/coadd.v \
-                $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc $(VIEW_DIR)/pin_order.txt
-
-$(VIEW_SDC): $(FLOW_SDC)
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEW_DIR)/coadd_%.lib $(VIEW_DIR)/coadd_%.spef &: flow/views.tcl flow/settings.tcl $(FLOW_BUILD)/finish/coadd.odb $(VIEW_SDC)
-	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(VIEW_SDC) $(PNR) -exit -log $(@D)/$*.log flow/views.tcl
-
-$(VIEW_DIR)/coadd.lef $(VIEW_DIR)/coadd.v: $(VIEW_DIR)/coadd_typical.lib
-	test -s $@
-
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEW_DIR)/pin_order.txt: $(FLOW_BUILD)/floorplan/coadd.odb
-	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/floorplan/pin_order.txt $@
+$(POWER_SOURCES): scripts/power_sources.py $(FLOW_BUILD)/eco/coadd.def
+	$(STREAM_PYTHON) scripts/power_sources.py --def $(FLOW_BUILD)/eco/coadd.def \
+	  --report $(FLOW_BUILD)/eco/power_sources.rpt $@
 
 # ---------------------------------------------------------------- checks and views
 # The report stays for reading after a failure; only a pass leaves the stamp.
-$(FLOW_BUILD)/place/check_floorplan.ok: scripts/check_floorplan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb
-	CHECK_STAGE=place CHECK_REPORT=$(@:.ok=.rpt) $(PNR) -exit scripts/check_floorplan.tcl
+# The check reads the final database, where utilization is the routed one.
+$(FLOW_BUILD)/eco/check_floorplan.ok: scripts/check_floorplan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco/coadd.odb
+	CHECK_STAGE=eco CHECK_REPORT=$(@:.ok=.rpt) $(PNR) -exit scripts/check_floorplan.tcl
 	touch $@
 
 $(PICTURE): flow/picture.tcl $(FLOW_BUILD)/place/coadd.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/place/coadd.def) PICTURE=$(abspath $@) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
-.PHONY: floorplan grid place cts route finish check-floorplan picture views power-sources
+# The placed design coloured by unit: each lane and the shared logic.
+$(FLOW_BUILD)/place/coadd_units.png: flow/picture_units.tcl flow/settings.tcl $(FLOW_BUILD)/place/coadd.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/place/coadd.def) PICTURE=$(abspath $@) \
+	  $(OPENROAD) -no_splash -exit -log $(@D)/picture_units.log flow/picture_units.tcl
+
+.PHONY: floorplan grid place cts route finish eco check-floorplan picture picture-units power-sources
 floorplan:       $(FLOW_BUILD)/floorplan/coadd.odb
 grid:            $(FLOW_BUILD)/grid/coadd.odb
 place:           $(FLOW_BUILD)/place/coadd.odb
 cts:             $(FLOW_BUILD)/cts/coadd.odb
 route:           $(FLOW_BUILD)/route/coadd.odb
 finish:          $(FLOW_BUILD)/finish/coadd.odb
-check-floorplan: $(FLOW_BUILD)/place/check_floorplan.ok
+eco:             $(FLOW_BUILD)/eco/coadd.odb
+check-floorplan: $(FLOW_BUILD)/eco/check_floorplan.ok
 picture:         $(PICTURE)
-views:           $(VIEW_FILES)
+picture-units:   $(FLOW_BUILD)/place/coadd_units.png
 power-sources:   $(POWER_SOURCES)
 
-# ---------------------------------------------------------------- ECO
-# Repairs what the finished database still misses, with sign-off's
-# parasitics of each corner when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.
-ECO_SPEF_SLOW ?=
-ECO_SPEF_FAST ?=
-
-$(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb &: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb
-	mkdir -p $(@D)
-	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(PNR) -exit -log $(@D)/eco.log flow/eco.tcl
-
-.PHONY: eco
-eco: $(FLOW_BUILD)/eco/coadd.odb
+include flow/views.mk

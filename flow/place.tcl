@@ -30,6 +30,15 @@ global_placement -incremental -timing_driven -density $place_density
 buffer_ports -inputs -outputs
 # test_mode is held by case analysis, which buffer_ports passes over.
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer -net_name test_mode_buffered
+# Later repairs would else move port loads ahead of the port buffers.
+set port_nets {}
+foreach port [get_ports -filter "direction != inout"] {
+  set name [get_full_name $port]
+  if {$name ni [list $clock_port $axi_clock_port]} {
+    lappend port_nets [get_nets -of_objects $port]
+  }
+}
+set_dont_touch $port_nets
 estimate_parasitics -placement
 repair_design
 detailed_placement

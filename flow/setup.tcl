@@ -72,8 +72,68 @@ proc setup_timing {} {
   unset_path_exceptions -to [get_ports scan_out*]
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
-  source $layer_rc_file
+  set_corner_rc
   set_dont_use $dont_use_cells
+}
+
+# ---------------------------------------------------------------- parasitics
+# The platform's wire and layer values are the nominal estimate. Each corner
+# gets them with its capacitance scaled as sign-off extracts that corner.
+proc set_corner_rc {} {
+  global layer_rc_file corner_cap_scale
+  set stream [open $layer_rc_file]
+  set commands [read $stream]
+  close $stream
+  foreach line [split $commands "\n"] {
+    set line [string trim $line]
+    if {![regexp {^set_(layer|wire)_rc\s} $line]} {
+      continue
+    }
+    foreach corner {slow fast} {
+      set scale [dict get $corner_cap_scale $corner]
+      set words [lrange $line 1 end]
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset words $index [expr {[lindex $words $index] * $scale}]
+      }
+      [lindex $line 0] -corner $corner {*}$words
+    }
+  }
+}
+
+# Corner parasitics from one nominal extraction: the SPEF's capacitance unit
+# carries the corner's scale. Writes PREFIX_CORNER.spef and reads them.
+proc write_corner_spef {prefix} {
+  global corner_cap_scale
+  write_spef ${prefix}_typical.spef
+  foreach corner {slow fast} {
+    set scale [dict get $corner_cap_scale $corner]
+    set in  [open ${prefix}_typical.spef]
+    set out [open ${prefix}_$corner.spef w]
+    fconfigure $in -buffersize 1048576
+    fconfigure $out -buffersize 1048576
+    set header 1
+    while {$header && [gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $scale PF"
+        set header 0
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {$header} {
+      error "write_corner_spef: no capacitance unit in ${prefix}_typical.spef"
+    }
+  }
+}
+
+proc read_corner_spef {prefix} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }
 
 # ---------------------------------------------------------------- stages
@@ -84,7 +144,7 @@ proc load_stage {stage} {
   global build_dir design_name
   read_db $build_dir/$stage/$design_name.odb
   apply_padding
-  if {$stage in {cts route finish}} {
+  if {$stage in {cts route finish eco}} {
     set ::clock_tree_built 1
   }
   setup_timing
@@ -215,4 +275,55 @@ proc report_stage {stage} {
   report_checks -path_delay min -corner fast -digits 3 >> $report
   report_design_area >> $report
   puts [exec cat $report]
+}
+
+# Worst hold slack at each corner by class of endpoint: SRAM inputs, scan
+# chain (scan data pins and scan outputs), ports, and register to register.
+proc report_hold_classes {file} {
+  set macro_pins {}
+  set scan_pins  {}
+  set data_pins  {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$master isBlock]} {
+        lappend macro_pins $name
+      }
+    }
+  }
+  set macro_pins [get_pins $macro_pins]
+  set scan_pins  [concat [get_pins -hierarchical */SCD] [get_ports scan_out*]]
+  set registers  {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ni {SCD SCE}} {
+      lappend registers $pin
+    }
+  }
+  set inputs  [lsearch -all -inline -not -glob [lmap port [all_inputs] {get_full_name $port}] scan_in*]
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_out*]
+  set out [open $file w]
+  puts $out [format "%-22s %-6s %10s  %s" class corner "slack ns" endpoint]
+  foreach corner {fast slow} {
+    set classes [list \
+      sram_inputs  [list -to $macro_pins] \
+      scan_chain   [list -to $scan_pins] \
+      input_ports  [list -from [get_ports $inputs]] \
+      output_ports [list -to [get_ports $outputs]] \
+      reg_to_reg   [list -from [all_registers -clock_pins] -to $registers]]
+    foreach {class arguments} $classes {
+      set ends [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 1 {*}$arguments]
+      if {![llength $ends]} {
+        error "report_hold_classes: no $class path at $corner"
+      }
+      set end [lindex $ends 0]
+      puts $out [format "%-22s %-6s %10.3f  %s" $class $corner [get_property $end slack] \
+        [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
 }

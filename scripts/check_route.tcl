@@ -4,9 +4,9 @@
 
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/coadd"}]
-set database [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$build/finish/coadd.odb"}]
+set database [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$build/eco/coadd.odb"}]
 set drc_file [expr {[info exists ::env(ROUTE_DRC)] ? $::env(ROUTE_DRC) : "$build/route/drc.rpt"}]
-set timing   [expr {[info exists ::env(ROUTE_TIMING)] ? $::env(ROUTE_TIMING) : "$build/finish/timing.rpt"}]
+set timing   [expr {[info exists ::env(ROUTE_TIMING)] ? $::env(ROUTE_TIMING) : "$build/eco/timing.rpt"}]
 set pending  [expr {[info exists ::env(ROUTE_PENDING)] ? $::env(ROUTE_PENDING) : "$root/signoff/pending"}]
 set report   [expr {[info exists ::env(ROUTE_REPORT)] ? $::env(ROUTE_REPORT) : "$build/route/check_route.rpt"}]
 

@@ -33,7 +33,7 @@ proc setting {name default} {
   return $default
 }
 
-set def_file    [setting RULES_DEF build/coadd/finish/coadd.def]
+set def_file    [setting RULES_DEF build/coadd/eco/coadd.def]
 set report_file [setting RULES_REPORT "[file dirname $def_file]/rules.rpt"]
 
 proc stop_check {message} {

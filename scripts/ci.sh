@@ -12,7 +12,7 @@ steps=(
   bench
   xstate
   synth
-  finish
+  eco
   check-route
   check-floorplan
   early

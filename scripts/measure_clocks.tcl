@@ -14,7 +14,7 @@ proc setting {name default} {
   return $default
 }
 
-set def_file    [setting CLOCKS_DEF    build/coadd/finish/coadd.def]
+set def_file    [setting CLOCKS_DEF    build/coadd/eco/coadd.def]
 set corner      [setting CLOCKS_CORNER slow]
 set sdc_file    [setting CLOCKS_SDC    constraints/func.sdc]
 set spef_file   [setting CLOCKS_SPEF   ""]

@@ -8,8 +8,8 @@ design  = "design.json"
 # ---------------------------------------------------------------- files
 [files]
 synth = "build/coadd/synth/coadd.v"
-def   = "build/coadd/finish/coadd.def"
-gds   = "build/coadd/finish/coadd.gds"
+def   = "build/coadd/eco/coadd.def"
+gds   = "build/coadd/eco/coadd.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
