@@ -32,13 +32,13 @@ buffer_ports -inputs -outputs
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer -net_name test_mode_buffered
 # Later repairs would else move port loads ahead of the port buffers.
 set port_nets {}
-foreach port [get_ports -filter "direction != inout"] {
-  set name [get_full_name $port]
-  if {$name ni [list $clock_port $axi_clock_port]} {
-    lappend port_nets [get_nets -of_objects $port]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {SIGNAL RESET SCAN TIEOFF} && [$bterm getName] ni [list $clock_port $axi_clock_port]} {
+    lappend port_nets [$net getName]
   }
 }
-set_dont_touch $port_nets
+set_dont_touch [get_nets $port_nets]
 estimate_parasitics -placement
 repair_design
 detailed_placement

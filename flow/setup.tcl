@@ -295,11 +295,15 @@ proc report_hold_classes {file} {
       }
     }
   }
-  set macro_pins [get_pins $macro_pins]
+  set macro_pins  [get_pins $macro_pins]
+  set macro_names [dict create]
+  foreach pin $macro_pins {
+    dict set macro_names [get_full_name $pin] 1
+  }
   set scan_pins  [concat [get_pins -hierarchical */SCD] [get_ports scan_out*]]
   set registers  {}
   foreach pin [all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] ni {SCD SCE}} {
+    if {[get_property $pin lib_pin_name] ni {SCD SCE} && ![dict exists $macro_names [get_full_name $pin]]} {
       lappend registers $pin
     }
   }
