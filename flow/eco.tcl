@@ -241,6 +241,32 @@ dict for {name net} $touched {
   }
 }
 note "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets touched, $wires wires destroyed, $removed nets removed"
+foreach inst $changed {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  if {![dict exists $cells_before $name]} {
+    note [format "eco: new      %-60s %-24s at %.2f %.2f" $name $master [um $x] [um $y]]
+    continue
+  }
+  lassign [dict get $cells_before $name] old_master old_location
+  if {$old_master ne $master} {
+    note [format "eco: resized  %-60s %-24s from %s" $name $master $old_master]
+  } else {
+    lassign $old_location old_x old_y
+    note [format "eco: moved    %-60s %-24s by %.2f %.2f um" $name $master [um [expr {$x - $old_x}]] [um [expr {$y - $old_y}]]]
+  }
+}
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    note "eco: removed  $name ([lindex $cell 0])"
+  }
+}
+dict for {name pins} $nets_before {
+  if {[$block findNet $name] eq "NULL"} {
+    note "eco: removed net $name"
+  }
+}
 
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt -allow_congestion
 
