@@ -40,7 +40,7 @@ include tools/tools.mk
 include tools/xstate.mk
 
 .PHONY: all synth floorplan place cts route final gds signoff early \
-        check-floorplan equiv bench ci clean-synth rules clocks own-checks
+        check-floorplan equiv bench ci clean-synth rules clocks own-checks correlation
 
 all: gds
 
@@ -91,6 +91,7 @@ signoff: gds power-sources
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- own checks
@@ -107,6 +108,12 @@ clocks: $(FINAL_DEF)
 	done
 
 own-checks: rules clocks xstate scan-shift
+
+# The flow's parasitics against those that the sign-off run extracted.
+correlation:
+	CORRELATE_DB=$(FINAL_DIR)/coadd.odb CORRELATE_FLOW=$(FINAL_DIR)/coadd \
+	CORRELATE_SIGNOFF=$(SIGNOFF_DIR)/parasitics CORRELATE_REPORT=$(FINAL_DIR)/correlation.rpt \
+	  $(PNR) -exit scripts/correlate.tcl
 
 # ---------------------------------------------------------------- continuous integration
 # The CI steps, each counted as passed or failed (scripts/ci.sh).

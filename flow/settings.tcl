@@ -12,9 +12,15 @@ set axi_clock_port        aclk
 set kit_dir               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef              $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef              $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib_slow         $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib_fast         $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_dir              $kit_dir/sg13g2_sram
+
+# Cell timing views: the platform's copies of the kit's Liberty, which
+# sign-off times with. Their tables differ from those under libs.ref, and
+# the flow would else see other delays than sign-off on the same layout.
+# The SRAMs keep the kit's views, which sign-off's equal.
+set liberty_dir           $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib_slow         $liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast         $liberty_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_masters {
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist

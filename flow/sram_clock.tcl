@@ -19,20 +19,44 @@ proc iterm_pin {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Registers that launch into or capture from one SRAM.
+# Registers that launch into or capture from one SRAM, through up to four
+# buffers or inverters that repair may have put between them.
 proc sram_registers {inst} {
   set registers {}
+  set seen [dict create]
+  set frontier {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend frontier $net
     }
-    foreach other [$net getITerms] {
-      set master [[$other getInst] getMaster]
-      if {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
-        lappend registers [$other getInst]
+  }
+  for {set depth 0} {$depth <= 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach other [$net getITerms] {
+        set cell   [$other getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+          lappend registers $cell
+        } elseif {[regexp {_(buf|inv|dlygate)} [$master getName]]} {
+          foreach pin [$cell getITerms] {
+            set pin_net [$pin getNet]
+            if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL"} {
+              lappend next $pin_net
+            }
+          }
+        }
       }
     }
+    set frontier $next
   }
   return [lsort -unique $registers]
 }
