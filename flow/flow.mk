@@ -47,7 +47,7 @@ $(FLOW_BUILD)/route/coadd.v $(FLOW_BUILD)/route/coadd.odb: flow/route.tcl $(FLOW
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/route.log flow/route.tcl
 
-$(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb &: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route/coadd.odb
+$(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb $(FLOW_BUILD)/finish/coadd_slow.spef $(FLOW_BUILD)/finish/coadd_typical.spef $(FLOW_BUILD)/finish/coadd_fast.spef &: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route/coadd.odb
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/finish.log flow/finish.tcl
 
@@ -58,7 +58,7 @@ $(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb &: flow/finish.tcl
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
-$(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb &: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb
+$(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb $(FLOW_BUILD)/eco/coadd_slow.spef $(FLOW_BUILD)/eco/coadd_typical.spef $(FLOW_BUILD)/eco/coadd_fast.spef &: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb
 	mkdir -p $(@D)
 	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(PNR) -exit -log $(@D)/eco.log flow/eco.tcl
 
