@@ -51,31 +51,32 @@ structure and its data flow and state machine (Figs. 2 to 4).
 --------
 
 The number of lanes is the sizing parameter ``LANES``, accepted from 2 to 4
-and built with 3. Its effect on size and rate is listed below. The planned
-cells are the budget of section 2, and the synthesized cells are those of
-the first synthesis, measured for three lanes and scaled from its lane and
-shared logic for two and four.
+and built with 3. The plan budgeted 37,000 cells a lane and 4,000 for the
+shared logic. The synthesis of the frozen RTL measures 22,511 cells a lane
+(22,485 to 22,544) and 4,160 shared, 71,692 in all with three lanes, which
+is 38% under the planned 115,000 (Sign-off Runs, section 1). The figures
+for each lane count are listed below, measured for three lanes and scaled
+from the measured lane and shared logic for two and four.
 
 =========  ========  ===========  =====  =========  ========  ==================
-``LANES``  Planned   Synthesized  SRAMs  SRAM area  Start     Status
-           cells     cells                          spacing
+``LANES``  Planned   Measured or  SRAMs  SRAM area  Start     Status
+           cells     scaled cells                   spacing
 =========  ========  ===========  =====  =========  ========  ==================
-2          78,000    49,980       9      0.868 mm2  640       accepted
-3          115,000   72,909       13     1.254 mm2  427       built
-4          152,000   95,808       17     1.641 mm2  320       not built, the
+2          78,000    49,182       9      0.868 mm2  640       accepted
+3          115,000   71,692       13     1.254 mm2  427       built
+4          152,000   94,204       17     1.641 mm2  320       not built, the
                                                               SRAM stacks do not
                                                               fit (below)
 =========  ========  ===========  =====  =========  ========  ==================
 
-One sign-off level on this kit takes about 150,000 synthesized cells. The
-first synthesis gave 72,909 cells for three lanes, and the netlist of the
-first layout 71,705, which is 37% under the 115,000 estimate (First
-Synthesis (LANES=3), sections 1 and 4, and First Layout to GDS). Four lanes
-would come nearer the estimate and stay within one level, but four SRAM
-stacks of 784.48 um can't stand side by side along the north edge of a 2:1
-core at 62% utilization: that core is about 3.15 mm wide, while four stacks
-and five strips need at least 3,488 um. ``LANES`` therefore stays 3, with
-13 SRAMs. No function was added or removed to change the cell count.
+Four lanes would come nearer the estimate and stay within one sign-off
+level (about 150,000 synthesized cells on this kit), but their four SRAM
+stacks can't stand side by side along the north edge of a 2:1 core at 62%
+utilization. Scaled from the routed three-lane block, four lanes need about
+1.85 mm2 of standard cells and 1.64 mm2 of SRAM, a core of about 3.36 by
+1.68 mm, while four stacks of 784.48 um and the five strips beside them need
+at least 3.49 mm. ``LANES`` therefore stays 3, with 13 SRAMs, and no
+function was added or removed to change the cell count.
 
 2 Units
 =======
@@ -637,14 +638,58 @@ Cross-die buses        Registered at both ends, with one more stage where a
 Clock-domain paths     7.692 ns without clock latency (section 5.1)
 =====================  ========================================================
 
-The SRAM clock offset is measured at every corner, and SRAM input hold is
-reported on every macro pin after routing. The first layout ends with a
-worst setup slack of +0.341 ns at the slow corner and a worst hold slack of
-+0.073 ns at the fast corner, from the flow's own reports with the kit's
-nominal extraction at both corners (First Layout to GDS, section 2). The
-second whole sign-off run gives +0.928 ns of setup at the slow corner and
-+0.025 ns of hold at the fast corner, in both modes (Sign-off Runs,
-section 2).
+The SRAM clock offset is measured at every corner, and the worst hold slack
+of each class of endpoint (SRAM inputs, scan chains, input ports, output
+ports, register to register) is reported at both corners after the ECO
+stage.
+
+7.1 Parasitics and Margins
+--------------------------
+
+Sign-off extracts each corner from the routed layout with the kit's
+extraction rules: the slow corner (maximum RC) at 1.12 times the nominal
+wire capacitance and the fast corner (minimum RC) at 0.88 times, with
+nominal resistance. It times the standard cells with the layout platform's
+copy of the kit's Liberty (revision 0.1.3). The flow uses the same corners
+and the same Liberty at every stage. Before routing, the platform's wire
+and layer estimates are scaled by the corner's factor. After routing, the
+layout is extracted with the same rules and written as one SPEF a corner,
+the factor carried in its capacitance unit, and the ECO stage repairs with
+these files.
+
+The two extractions differ only by their engines. On the twelve nets of
+largest capacitance the flow reads between 2.6% less and 2.6% more than
+sign-off, and on the worst paths the flow's slack is within 40 ps of
+sign-off's for setup and within 5 ps for hold (Closure on the Fixed
+Outline, section 2). The margins below are derived from these figures.
+
+===================  ==================  ==================================
+Item                 Where               Margin and reason
+===================  ==================  ==================================
+Slew, capacitance    Global routing,     3% of the limit, above the 2.6%
+                     ECO                 extraction difference
+Hold                 Clock tree,         +0.10 ns at both corners. Hold
+                     global routing      slack falls by up to about 0.08 ns
+                                         from the placement estimate to the
+                                         routed layout, because routed
+                                         clock nets are slower than
+                                         estimated
+Hold                 ECO                 Repaired to +0.04 ns where it
+                                         reads below +0.02 ns at either
+                                         corner. +0.02 ns covers the 5 ps
+                                         hold difference four times over
+Setup                ECO                 Repaired to +0.10 ns where it
+                                         reads below +0.05 ns at slow. The
+                                         flow reads setup up to 40 ps worse
+                                         than sign-off, so +0.05 ns in the
+                                         flow is at least +0.05 ns in
+                                         sign-off
+===================  ==================  ==================================
+
+The flow times the functional constraints with the scan enable left free,
+so the scan chain paths, which sign-off times in shift mode, get the same
+hold repair. Every figure is after the 230 ps setup and 50 ps hold
+uncertainty of section 5 and the 5% derates.
 
 8 Floorplan
 ===========
@@ -652,30 +697,34 @@ section 2).
 8.1 Outline
 -----------
 
-The die is a 2:1 rectangle, long side south, sized for 62% utilization,
-counted as (standard cells + SRAMs) / core without padding, fill or taps.
-The floorplan script sizes it from the netlist, with flip-flops counted at
-the size of their scan twins. The outline is not frozen yet: it is fixed at
-RTL freeze. The first layout's outline is listed below (First Layout to
-GDS, section 1).
+The die is a 2:1 rectangle, long side south, at 62% utilization, counted as
+(standard cells + SRAMs) / core without padding or fill. The outline was
+fixed at RTL freeze from the routed area of the frozen RTL, 1.3623 mm2 of
+standard cells and 1.2540 mm2 of SRAMs (RTL Freeze and Outline, section 2).
+The core is a whole number of 3.78 um rows with 11.34 um (3 rows) above and
+below it, and the die is exactly twice as wide as it is high, so the row
+count alone sets the outline. 383 rows give 61.94% on that area and 382
+give 62.26%, so 383 is the nearer. The floorplan builds the outline from
+this row count, never from the netlist, and the floorplan check holds the
+die and the row count to it and the routed utilization to 61 to 63%.
 
 ==================  ========================================================
-Item                First layout
+Item                Fixed outline
 ==================  ========================================================
-Die                 2857.68 x 1428.84 um
-Core                2834.88 x 1406.16 um at (11.52, 11.34), 372 rows of
-                    3.78 um
+Die                 2940.84 x 1470.42 um (4.3243 mm2)
+Core                2917.92 x 1447.74 um at (11.52, 11.34), 383 rows of
+                    3.78 um, 6079 sites of 0.48 um
 Core inset          11.34 um south and north (3 rows, 27 Metal5 tracks),
-                    11.52 um west and east (24 sites)
-Cells, SRAMs        1.2216 mm2 of standard cells and 1.2540 mm2 of SRAMs
-Utilization         62.10% at floorplan, 64.24% after placement (repair, tie
-                    and buffer cells added)
-Padding             0.0683 mm2, outside the utilization figure
+                    11.52 um west and 11.40 um east
+SRAMs               1.2540 mm2
+Utilization         61 to 63% routed, measured by the floorplan check on
+                    the final database
 ==================  ========================================================
 
 The plan had estimated 1.9 mm2 of standard cells and a core of about
-3.19 x 1.6 mm. The smaller netlist gives a smaller core, and the standard
-cells have 3.986 - 1.254 = 2.73 mm2 of it for 1.22 mm2.
+3.19 x 1.6 mm. The smaller netlist gives a smaller core, and the room over
+the first layout's outline (2857.68 x 1428.84 um) went into the lane
+columns, which are 972.64 um wide.
 
 8.2 Lane columns
 ----------------

@@ -31,7 +31,7 @@ set sram_corner_fast      fast_1p32V_m55C
 set layer_rc_file         $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Wire capacitance of each corner against the nominal extraction: sign-off's
-# max RC and min RC corners for this kit (specification, section 7.4).
+# max RC and min RC corners for this kit (specification, section 7.1).
 set corner_cap_scale      {slow 1.12 typical 1.00 fast 0.88}
 set site_name             CoreSite
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -63,7 +63,10 @@ set pin_channel           140.0
 set stack_gap             7.56
 set reference_gap         7.56
 set macro_halo_x          2.0
-set macro_halo_y          1.0
+# Rows closer than this to an SRAM edge are cut. A row's NWell reaches
+# 0.39 um past the row, and the kit's NW.b1 wants 1.8 um of PWell between
+# it and the SRAM's own NWell, so 2.19 um is the least.
+set macro_halo_y          2.5
 
 # ---------------------------------------------------------------- pins
 set pin_layer_south       Metal2

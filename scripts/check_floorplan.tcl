@@ -89,6 +89,30 @@ result macro_count [expr {$macros == 4 * $lane_count + 1}] "$macros SRAMs"
 result macro_orientation [expr {[llength $bad] == 0 && $macros > 0}] \
   [expr {[llength $bad] ? [join $bad {, }] : "R0 and MX only"}]
 
+# ---------------------------------------------------------------- row gaps
+# No row, and so no cell or fill with its NWell, within 2.19 um of an SRAM's
+# lower or upper edge (NW.b1: 1.8 um of PWell, NWell 0.39 um past the row).
+set least_gap [expr {round(2.19 * $units)}]
+set close_rows 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    set below [expr {[$box yMin] - [$row_box yMax]}]
+    set above [expr {[$row_box yMin] - [$box yMax]}]
+    if {($below >= 0 && $below < $least_gap) || ($above >= 0 && $above < $least_gap) || ($below < 0 && $above < 0)} {
+      incr close_rows
+    }
+  }
+}
+result row_gaps [expr {$close_rows == 0}] "$close_rows row segments within 2.19 um of an SRAM edge"
+
 # ---------------------------------------------------------------- keep-outs
 # No cell within the row halo of an SRAM, none in a hard blockage.
 set halo_x [expr {round($macro_halo_x * $units)}]
