@@ -26,7 +26,7 @@ XSTATE_MODELS := $(XSTATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 xstate: $(XSTATE_DIR)/xstate.log
 
-$(XSTATE_DIR)/xstate.log: $(XSTATE_BENCH) $(XSTATE_RTL) $(wildcard design.json) tools/xstate.mk
+$(XSTATE_DIR)/xstate.log: $(XSTATE_BENCH) tb/coadd_ports.svh $(XSTATE_RTL) $(wildcard design.json) tools/xstate.mk
 	@for file in $(XSTATE_RTL) $(XSTATE_MODELS); do \
 	  test -f $$file || { echo "xstate: missing $$file" >&2; exit 1; }; \
 	done
