@@ -36,6 +36,7 @@
   "bench": {
     "top": "coadd_tb",
     "files": [
+      "tb/memory_watch.sv",
       "tb/coadd_model.sv",
       "tb/coadd_stimulus.sv",
       "tb/axi_master.sv",
@@ -55,7 +56,8 @@
       "+test=pixels +seed=7",
       "+test=peaks +seed=8",
       "+test=axi +seed=9",
-      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=backlog +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

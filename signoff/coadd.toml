@@ -20,6 +20,17 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# ---------------------------------------------------------------- SRAM pin checks
+# The main bench stays at the ports. This bench binds checkers to the SRAM
+# models (tests/memory_binds.sv): no write with the read enable high, no
+# word read twice in a row, and reference writes equal to the register
+# writes (runs/mutants.rst).
+[[extra_bench]]
+top       = "coadd_tb"
+files     = ["tb/memory_watch.sv", "tests/memory_binds.sv", "tb/coadd_model.sv", "tb/coadd_stimulus.sv", "tb/axi_master.sv", "tb/coadd_tb.sv"]
+plusargs  = ["+test=workload +seed=1 +memory_watch", "+test=flush +seed=5 +memory_watch", "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +memory_watch", "+test=backlog +seed=11 +memory_watch"]
+timescale = "1ns/1ps"
+
 # ---------------------------------------------------------------- ports
 # The locked limits give the functional budgets. While the chains shift the
 # functional ports keep those budgets, and the clock, reset and test pins on

@@ -14,89 +14,27 @@ module coadd_tb;
   real aclk_period = 15.39;
   real reset_length;
 
-  logic clk = 0;
-  logic aclk = 0;
-  logic rst_n = 1;
-  logic aresetn = 1;
-
   longint cycle = 0;
   longint acycle = 0;
 
-  // ---------------------------------------------------------------- design ports
-  logic         test_mode = 0;
-  logic         scan_en = 0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  `include "tb/coadd_ports.svh"
 
-  logic         in_valid = 0;
-  logic         in_start = 0;
-  logic         in_dir = 0;
-  logic [15:0]  in_tag = '0;
-  logic [63:0]  in_data = '0;
-
-  logic         out_valid;
-  logic         out_ready = 0;
-  logic [127:0] out_data;
-  logic [1:0]   out_lane;
-  logic         out_header;
-  logic         out_last;
-
-  logic [11:0]  axi_awaddr;
-  logic         axi_awvalid;
-  logic         axi_awready;
-  logic [31:0]  axi_wdata;
-  logic [3:0]   axi_wstrb;
-  logic         axi_wvalid;
-  logic         axi_wready;
-  logic [1:0]   axi_bresp;
-  logic         axi_bvalid;
-  logic         axi_bready;
-  logic [11:0]  axi_araddr;
-  logic         axi_arvalid;
-  logic         axi_arready;
-  logic [31:0]  axi_rdata;
-  logic [1:0]   axi_rresp;
-  logic         axi_rvalid;
-  logic         axi_rready;
-
-  coadd dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .aclk        (aclk),
-    .aresetn     (aresetn),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out),
-    .in_valid    (in_valid),
-    .in_start    (in_start),
-    .in_dir      (in_dir),
-    .in_tag      (in_tag),
-    .in_data     (in_data),
-    .out_valid   (out_valid),
-    .out_ready   (out_ready),
-    .out_data    (out_data),
-    .out_lane    (out_lane),
-    .out_header  (out_header),
-    .out_last    (out_last),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awvalid (axi_awvalid),
-    .axi_awready (axi_awready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wready  (axi_wready),
-    .axi_bresp   (axi_bresp),
-    .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
-    .axi_araddr  (axi_araddr),
-    .axi_arvalid (axi_arvalid),
-    .axi_arready (axi_arready),
-    .axi_rdata   (axi_rdata),
-    .axi_rresp   (axi_rresp),
-    .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready)
-  );
+  // idle pins until the resets are applied
+  initial begin
+    clk = 0;
+    aclk = 0;
+    rst_n = 1;
+    aresetn = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    in_valid = 0;
+    in_start = 0;
+    in_dir = 0;
+    in_tag = '0;
+    in_data = '0;
+    out_ready = 0;
+  end
 
   axi_master u_axi (
     .aclk    (aclk),
@@ -288,6 +226,7 @@ module coadd_tb;
   localparam int READY_PERIODIC = 1;
   localparam int READY_SINGLE   = 2;
   localparam int READY_RANDOM   = 3;
+  localparam int READY_TAIL     = 4;
 
   int     ready_mode = READY_ALWAYS;
   int     ready_low = 0;
@@ -300,6 +239,14 @@ module coadd_tb;
   int     burst_left = 0;
   int     contract_low = 236;
   int     contract_window = 1281;
+
+  // a stall from a given sum beat of one lane's packet, once a packet
+  int     tail_lane = 2;
+  int     tail_beat = 250;
+  int     tail_length = 400;
+  int     tail_packets = 0;
+  int     tail_fired = -1;
+  longint tail_until = 0;
 
   function automatic bit ready_value(longint at);
     bit low;
@@ -315,6 +262,13 @@ module coadd_tb;
         if (burst_left > 0) begin
           burst_left--;
         end
+      end
+      READY_TAIL: begin
+        if (packet_open[tail_lane] && packet_beats[tail_lane] >= tail_beat && tail_fired != tail_packets) begin
+          tail_fired = tail_packets;
+          tail_until = at + tail_length;
+        end
+        low = at < tail_until;
       end
       default:        low = 0;
     endcase
@@ -420,6 +374,9 @@ module coadd_tb;
       end
       bin = model.check_packet(lane, packet_header[lane], packet_sums[lane], packet_t_header[lane]);
       packets_done++;
+      if (lane == tail_lane) begin
+        tail_packets++;
+      end
       if (bin != null) begin
         // only packets sent by the pass of the next bin's first pixel count for the interval
         if (measuring) begin
@@ -583,6 +540,34 @@ module coadd_tb;
   // ============================================================================
   // Register access
   // ============================================================================
+
+  // ---------------------------------------------------------------- reference memory writes
+  // With +memory_watch the checks of tests/memory_binds.sv sit on every
+  // macro. They count the reference memory's writes, which must match the
+  // register writes to REFERENCE one for one.
+  bit memory_watch = 0;
+  int reference_writes_expected = 0;
+  int reference_writes_base = 0;
+
+  function automatic void reference_writes_sync();
+    reference_writes_base = memory_watch_pkg::reference_writes;
+    reference_writes_expected = 0;
+  endfunction
+
+  function automatic void check_reference_writes();
+    int made;
+    if (!memory_watch) begin
+      return;
+    end
+    made = memory_watch_pkg::reference_writes - reference_writes_base;
+    if (made != reference_writes_expected) begin
+      fail($sformatf("reference memory written %0d times for %0d register writes", made,
+                     reference_writes_expected));
+    end
+    reference_writes_sync();
+  endfunction
+
+  // ---------------------------------------------------------------- accesses
   function automatic bit config_register(logic [11:0] addr);
     return addr == ADDR_CONTROL || addr == ADDR_COADD_PIXELS || addr == ADDR_ZPD_NOMINAL ||
            addr == ADDR_SPIKE_THRESHOLD || addr == ADDR_REF_BANK;
@@ -595,6 +580,9 @@ module coadd_tb;
     u_axi.write(addr, value, strobe, outcome);
     if (outcome != OKAY) begin
       fail($sformatf("write of %08h to %03h answered %0d, not OKAY", value, addr, outcome));
+    end
+    else if (addr >= ADDR_REFERENCE) begin
+      reference_writes_expected++;
     end
     if (config_register(addr) && pin_starts != starts_before) begin
       fail($sformatf("bench: the write to %03h overlapped a start, so its order is not defined", addr));
@@ -758,6 +746,18 @@ module coadd_tb;
     contract_window = (lanes == 2) ? 1280 : 1281;
     model = new(lanes);
     note($sformatf("%0d lanes, starts %0d cycles apart", lanes, spacing));
+
+    // memory checks from here on, with every macro found
+    memory_watch = $test$plusargs("memory_watch");
+    memory_watch_pkg::judging = memory_watch;
+    reference_writes_sync();
+    if (memory_watch && (memory_watch_pkg::buffer_macros != 2 * lanes || memory_watch_pkg::reference_macros != 1)) begin
+      fail($sformatf("memory watch found %0d buffer and %0d reference macros", memory_watch_pkg::buffer_macros,
+                     memory_watch_pkg::reference_macros));
+    end
+    else if (memory_watch) begin
+      note($sformatf("memory watch on %0d buffer macros and the reference macro", memory_watch_pkg::buffer_macros));
+    end
     reg_check(ADDR_ID);
     reg_check(ADDR_RESET_STATUS);
   endtask
@@ -798,6 +798,7 @@ module coadd_tb;
     end
     idle_cycles(80);
     model.settle_unsure();
+    check_reference_writes();
     if (busy != 0) begin
       fail($sformatf("LANE_BUSY stays %08h after FLUSH", busy));
     end
@@ -1376,6 +1377,44 @@ module coadd_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- backlog
+  // Every interferogram is shifted by exactly six samples, in bins of one
+  // pixel, so every pass of the last lane drains a bin. out_ready falls
+  // once in each of its packets, a few beats before the end, and stays low
+  // beyond the contract. The pass ends with its last beats in the output
+  // buffer, and the next pass, which may read either buffer, then waits in
+  // its first step with the header due. The beat at which out_ready falls
+  // moves from packet to packet, since the merge's skid buffer takes some
+  // of the last beats.
+  task automatic run_backlog();
+    int total;
+    int side;
+    total = (count > 0) ? count : 12 * lanes;
+    stim.use_impulse(3, 0);
+    load_reference(3, 0);
+    configure(1, 512, 65535, 3);
+    set_enable(1);
+    model.unsure_mode = 1;
+    tail_lane = lanes - 1;
+    tail_packets = 0;
+    tail_fired = -1;
+    ready_mode = READY_TAIL;
+    for (int n = 0; n < total; n++) begin
+      side = random.range(500, 8000);
+      profile(6, side, side, 99, samples);
+      push(stim.interferogram(spacing, 0, samples, BEATS, 0));
+    end
+    while (driver_queue.size() != 0 || driver_busy) begin
+      tail_beat = BEATS - 3 - tail_packets % 6;
+      @(negedge clk);
+    end
+    ready_mode = READY_ALWAYS;
+    finish_traffic();
+    if (tail_fired < 0) begin
+      fail($sformatf("backlog: out_ready never fell in a packet of lane %0d", tail_lane));
+    end
+  endtask
+
   // ---------------------------------------------------------------- axi
   task automatic run_axi();
     logic [31:0] value;
@@ -1737,6 +1776,9 @@ module coadd_tb;
     end
 
     // what the cut write left, then everything else untouched
+    if (transfer == 2) begin
+      reference_writes_sync();
+    end
     if (transfer == 0 || transfer == 2) begin
       if (transfer == 0 || kind == 1) begin
         settle_write(target, data, 4'hF, what);
@@ -1915,12 +1957,14 @@ module coadd_tb;
       "direction": run_direction();
       "pixels":    run_pixels();
       "peaks":     run_peaks();
+      "backlog":   run_backlog();
       "axi":       run_axi();
       "resets":    run_resets();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
-    errors += model.errors;
+    check_reference_writes();
+    errors += model.errors + memory_watch_pkg::errors;
     note($sformatf("%0d packets checked, %0d register accesses, %0d cycles", packets_done, u_axi.accesses, cycle));
     note($sformatf("%0d AXI takes watched, %0d merge turns judged after stalls", axi_takes, rr_checks));
     $display("FIGURE cycles %0d", cycle);
