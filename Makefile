@@ -87,9 +87,12 @@ early: $(EARLY_DATABASE)
 
 # The whole sign-off run, then the project's own checks; either failing
 # fails the target, after both have run.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds power-sources
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status

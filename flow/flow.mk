@@ -43,7 +43,7 @@ $(FLOW_BUILD)/cts/coadd.odb: flow/cts.tcl flow/sram_clock.tcl $(FLOW_COMMON) $(F
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/route/coadd.v $(FLOW_BUILD)/route/coadd.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts/coadd.odb
+$(FLOW_BUILD)/route/coadd.v $(FLOW_BUILD)/route/coadd.odb: flow/route.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts/coadd.odb
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/route.log flow/route.tcl
 

@@ -5,6 +5,10 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 load_stage cts
 
+# ---------------------------------------------------------------- clock trunks
+source $flow_dir/clock_trunks.tcl
+limit_trunk_layers
+
 # ---------------------------------------------------------------- global routing
 # Metal2 and Metal3 are crowded by pin access, so they are planned lighter.
 foreach {layer adjustment} $route_adjustments {
@@ -30,9 +34,14 @@ save_stage groute
 
 # ---------------------------------------------------------------- detailed routing
 file mkdir $build_dir/route
-detailed_route \
+set route_args [list \
   -output_drc $build_dir/route/drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1]
+  -top_routing_layer [lindex [split $signal_layers -] 1]]
+add_trunk_stacks
+keep_trunk_spacing
+detailed_route {*}$route_args
+repair_trunks $route_args
+remove_trunk_spacing
 check_antennas -report_file $build_dir/route/antenna.rpt
 save_stage route
