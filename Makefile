@@ -40,7 +40,7 @@ include tools/tools.mk
 include tools/xstate.mk
 
 .PHONY: all synth floorplan place cts route final gds signoff early \
-        check-floorplan equiv bench ci clean-synth rules clocks own-checks correlation
+        check-floorplan equiv bench ci clean-synth rules clocks own-checks correlation worst-paths
 
 all: gds
 
@@ -94,7 +94,7 @@ signoff: gds power-sources
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory correlation || status=1; \
+	$(MAKE) --no-print-directory correlation worst-paths || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- own checks
@@ -111,6 +111,20 @@ clocks: $(FINAL_DEF)
 	done
 
 own-checks: rules clocks xstate scan-shift
+
+# The ten worst endpoints of each mode, setup at slow and hold at fast, with
+# the parasitics of the last sign-off run.
+WORST_RUNS = func:slow:max:slow_1p08V_125C func:fast:min:fast_1p32V_m40C \
+             shift:slow:max:slow_1p08V_125C shift:fast:min:fast_1p32V_m40C
+
+worst-paths:
+	for run in $(WORST_RUNS); do \
+	  IFS=: read mode corner delay spef <<< "$$run"; \
+	  WORST_DB=$(FINAL_DIR)/coadd.odb WORST_SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef \
+	  WORST_MODE=$$mode WORST_CORNER=$$corner WORST_DELAY=$$delay \
+	  WORST_REPORT=$(FINAL_DIR)/worst_$${mode}_$${corner}_$$delay.rpt \
+	    $(PNR) -exit scripts/worst_paths.tcl || exit 1; \
+	done
 
 # The flow's parasitics against those that the sign-off run extracted.
 correlation:
