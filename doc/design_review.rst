@@ -123,23 +123,26 @@ R3   ``+test=spread`` at ``ZPD_NOMINAL`` 72 and      Closed for three lanes, the
      952 and lowered under traffic, with no          count. The run passes
      overrun. ``FIGURE buffer_hold_cycles`` 2,168
      and ``FIGURE window_hold_cycles`` 916
-R4   SRAM clock offset and SRAM input hold from      Closed. Advance 0.53 to 1.08 ns at
-     ``scripts/measure_clocks.tcl`` at both          slow and 0.21 to 0.44 ns at fast;
-     corners, and sign-off hold in both modes        SRAM input hold +0.226 ns at slow
-                                                     and +0.100 ns at fast; sign-off
-                                                     hold met (Sign-off Runs)
+R4   SRAM clock offset and SRAM input hold from      Closed. Advance 0.62 to 1.08 ns at
+     ``scripts/measure_clocks.tcl`` at both          slow and 0.22 to 0.51 ns at fast;
+     corners, and sign-off hold in both modes        SRAM input hold +0.248 ns at slow
+                                                     and +0.099 ns at fast; sign-off
+                                                     hold met (Closure on the Fixed
+                                                     Outline)
 R5   ``+test=flush``: FLUSH after power-up and       Closed. Both runs pass on the RTL,
      after a core reset with nothing summed sends    and sign-off's gate simulation
      nothing. ``+test=resets``, which starts the     passes them on the synthesized and
      RTL from random register values                 the final netlist from random starts
 R6   ``+test=flush`` under the sustained workload,   Closed. The run passes
      with no overrun and every bin accounted for
-R7   Every run reassembles packets by                Closed. All ten runs pass
+R7   Every run reassembles packets by                Closed. All eleven runs pass
      ``out_lane``. ``+test=workload`` allows no
      drop at the contract's spacing
-R8   Cell count by unit in First Synthesis           Closed. 72,909 cells for three
-     (LANES=3), sections 1 and 4                     lanes. Four lanes are not built,
-                                                     because their SRAM stacks do not fit
+R8   Cell count by unit in First Synthesis           Closed. 71,692 cells for three
+     (LANES=3), sections 1 and 4, and the            lanes in the synthesis of the
+     specification, section 1.2                      frozen RTL. Four lanes are not
+                                                     built, because their SRAM stacks
+                                                     do not fit
 R9   ``+test=workload``: ``FIGURE                    Closed. 427 against the goal of 427
      interferogram_cycles`` 427
 ===  ==============================================  ====================================

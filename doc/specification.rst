@@ -857,15 +857,20 @@ the leaf buffers, are routed on Metal4 and Metal5 only, at double spacing.
 Over the SRAMs only Metal5 is free, so vertical trunk segments run in the
 strips beside the stacks. Each SRAM clock pin has its own buffer fed from the
 trunk, so that it arrives about 1 ns before the registers' leaves at the
-slow corner. The first layout measures 0.76 to 1.04 ns at slow and 0.27 to
-0.42 ns at fast. The two SRAMs of lane 2 nearest the east edge get the
-least (First Layout to GDS, section 3).
+slow corner. The closure layout measures 0.62 to 1.08 ns at slow and 0.22
+to 0.51 ns at fast, the least at lane 2's pong SRAM and the reference SRAM
+(Closure on the Fixed Outline, section 3).
 
-The rule check of the first layout finds 161,532 um of the 171,660 um of
-trunk wire on Metal4 and Metal5. It fails on 955 short Metal2 and Metal3
-shapes where a trunk net reaches the input pin of a clock buffer or clock
-gate, and on 22 trunk shapes closer than twice the minimum spacing to via
-landings of other nets. Both rules stay open.
+The router holds the trunks to the rule in four steps of the routing stage.
+Each trunk net gets its own Metal4-Metal5 layer range, since the clock layer
+range binds only the global route. Every pin of a trunk net gets a stack of
+Via1 to Via3, so the trunk leaves the pin straight up. Obstructions one
+spacing wide stand round the grid's via stacks and the SRAMs while the
+trunks are routed, since the router keeps the double spacing only from other
+wires. A trunk left with lower-layer or tapered wire beyond pin access is
+routed again. The rule check of the closure layout finds all 179,463 um of
+trunk wire outside pin access on Metal4 and Metal5 and no trunk shape closer
+than twice the minimum spacing (Clock Trunk Layers and Spacing).
 
 Every cell with five or more signal pins gets one site (0.48 um) of padding
 on each side. Scan flip-flops have at least five signal pins, so every
@@ -890,8 +895,9 @@ The specification and a bit-exact reference model came before the RTL. The
 self-checking testbench is written from the specification, independently of
 the RTL. It reassembles the output packets by ``out_lane``, checks each
 against the model, and is meant to run on the RTL and on the netlists. Its
-runs are listed below. All ten pass on the RTL in the sign-off bench check
-(40 s). They have not run on a netlist yet.
+runs are listed below. All eleven pass on the RTL in the sign-off bench
+check and on the synthesized and final netlists in the gate simulation
+check (Closure on the Fixed Outline, section 2).
 
 ===================  ========================================================
 Run                  Stimulus, checks and figures
@@ -928,6 +934,10 @@ Run                  Stimulus, checks and figures
 ``+test=peaks``      Peaks at every lag, every rounding of the fraction,
                      ties, ends at -8 and +8, and ``REF_BANK`` switched
                      under traffic
+``+test=backlog``    Shift held at 6 with one-pixel bins, ``out_ready``
+                     dropped for 400 cycles near the end of each lane 2
+                     packet, so that stage B of a pong pass stalls at its
+                     first step
 ``+test=axi``        Every register and strobe, unmapped addresses, a read
                      and a write offered together, reference memory access,
                      counters and sticky bits from traffic, and CLEAR
@@ -939,8 +949,12 @@ Run                  Stimulus, checks and figures
                      reset, and the bench loads it again before traffic
 ===================  ========================================================
 
-The sign-off coverage check passes its 90% bar on the RTL with the ten
-runs, with 99.8% of lines and 99.0% of branches covered.
+A second bench runs four of these with checkers bound to the SRAM models:
+no write with the read enable high, no word read twice in consecutive
+cycles, and reference macro writes equal to the register writes. The
+mutants check counts both benches (Surviving Mutants). The sign-off coverage
+check passes its 90% bar on the RTL, with 99.8% of lines and 99.0% of
+branches covered.
 
 The project's own scripts cover what the sign-off command does not measure.
 They are listed below with their last result.
@@ -953,18 +967,19 @@ Check                              Measures and result
 ``tests/xstate_tb.sv``             No control output unknown after reset, in a
                                    four-state run. Passed on the RTL: 12
                                    control outputs known in all 561 samples
-``scripts/check_floorplan.tcl``    Outline, utilization, keep-outs, macro
+``scripts/check_floorplan.tcl``    Outline and row count, routed utilization,
+                                   rows near SRAM edges, keep-outs, macro
                                    orientation (R0 and MX), pins, reserved
                                    tracks, rails without a via stack, routing
                                    layers, padding and scan chains, in CI on
-                                   the placed design. Passed on the first
-                                   layout: 0 rails without a stack, 16 chains
-                                   of one domain each
+                                   the final database. Passed on the closure
+                                   layout: 62.08%, 0 rails without a stack,
+                                   16 chains of one domain each
 ``scripts/check_rules.tcl``        The manufacturability rules on the routed
                                    block. Padding, reserved tracks and
-                                   TopMetal2 pass. Clock trunk layers (955
-                                   shapes) and trunk spacing (22) fail and stay
-                                   open (section 8.6)
+                                   TopMetal2 pass, and on the closure layout
+                                   the clock trunk layers and trunk spacing
+                                   pass too (section 8.6)
 ``scripts/check_route.tcl``        Unrouted nets, floating supply pins, macro
                                    placement, router violations, setup and
                                    hold. Passed on the first layout
