@@ -7,30 +7,40 @@ Stonefish-COADD Integration Notes
 ==================================
 
 ``coadd`` is the interferogram coadder of one spectral band. The chip holds
-two instances, one per band, each with its front-end decimator and downlink
-formatter to the south. The block is a hard macro, 2857.68 by 1428.84 um in
-its first layout, with signals on Metal1 to Metal5, supply pins on
-TopMetal1, and TopMetal2 left to the chip. The outline is not frozen yet: it
-is fixed at RTL freeze, and the figures below are those of the first
-layout. Its behaviour at the ports is specified in the
-Stonefish-COADD Interface Description, and its floorplan and clocking in the
-Stonefish-COADD Specification.
+two instances, one per band, each with its own front-end decimator and
+downlink formatter to the south. The block is a hard macro of
+2940.84 x 1470.42 um, with signals on Metal1 to Metal5, supply pins on
+TopMetal1, and TopMetal2 left to the chip. Its behaviour at the ports is
+specified in the Stonefish-COADD Interface Description, and its floorplan
+and clocking in the Stonefish-COADD Specification.
+
+The outline was fixed at RTL freeze (RTL Freeze and Outline, section 2).
+Figures that follow from the layout, such as pin positions, feed points,
+clock insertion and density, were read from the layout of commit 9e283e6,
+the closure run on the fixed outline. The rules that place pins and straps
+are stated with the figures.
 
 1 Placement
 ===========
 
-Each instance is placed R0, long side south, with its input pins facing the
-front end and its output pins facing the formatter. Mirrored placements are
-not allowed, because the pin sides and the phase of the reserved Metal5
-tracks depend on the orientation.
+Each instance is placed as listed below.
 
-The instance origin must lie on a multiple of 1.68 um in y (four Metal5
-tracks) and of 0.48 um in x. Every fourth Metal5 track, counted from the
-block's origin, is kept free across the block for the chip's band-to-band
-buses, and the alignment puts these tracks on the chip's own Metal5 grid.
-The chip may route over the block only on those tracks and on TopMetal2. The
-block's parasitics are extracted without the chip's wires on the reserved
-tracks.
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Die                         2940.84 x 1470.42 um, 2:1, long side south
+Orientation                 R0 only
+Instance origin             x on a multiple of 0.48 um, y on a multiple of
+                            1.68 um (four Metal5 tracks)
+Neighbours                  Front-end decimator south of the west part,
+                            downlink formatter south of the east part
+Pin edges                   South and west only
+Chip wires over the block   Reserved Metal5 tracks (section 3) and TopMetal2
+==========================  ====================================================
+
+Mirrored or rotated placements are not allowed. They would reverse the pin
+order against the neighbours or move the pins off the south edge, and they
+would change the phase of the reserved Metal5 tracks.
 
 2 Pins
 ======
@@ -41,8 +51,8 @@ tracks.
 The south edge carries the input bus in its west part and the output bus in
 its east part. Each bus follows its neighbour's pin order, with the control
 pins at the bus's west end and the bits of the four samples or sums
-interleaved, so that bit 0 of each comes first, then bit 1 of each. The order
-from west to east is listed below.
+interleaved, so that bit 0 of each comes first, then bit 1 of each. The
+order from west to east is listed below.
 
 =======  ============================================  ================================
 Group    Pins, west to east                            Data pin at position k
@@ -61,36 +71,265 @@ Output   ``out_valid``, ``out_ready``,                 ``out_data[32 (k mod 4) +
 =======  ============================================  ================================
 
 The input group holds 83 pins and the output group 134. South pins are on
-Metal2 at a pitch of 2.88 um, 0.20 um wide and 1.00 um deep. The input group
-spans x = 60.0 to 296.2 um and the output group x = 2414.9 to 2797.9 um
-(pin centres from the block's origin), so each lies within 500 um of its
-end of the edge. The exact positions are in the committed pin-order file,
-which is a hand-off view.
+Metal2 at a pitch of 2.88 um, 0.20 um wide and 1.00 um deep from the edge.
+The input group starts at x = 60.00 um. The output group ends 60 um from the
+east edge, with its first pin snapped to the 0.48 um grid. In the layout of
+commit 9e283e6 the input pins stand at x = 60.00 to 296.16 um and the
+output pins at x = 2497.92 to 2880.96 um (pin centres from the block's
+origin).
 
 2.2 West edge
 -------------
 
-The west edge carries the AXI4-Lite port (106 pins), ``clk``, ``rst_n``,
-``aclk``, ``aresetn``, ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``, 144 pins in all, on Metal3 at a pitch of 4.20 um, in
-three groups listed below from south to north.
+The west edge carries the AXI4-Lite port, the clocks and resets, and the
+test pins, 144 pins on Metal3 at a pitch of 4.20 um, 1.00 um deep and
+0.20 um wide. Each group starts at a fixed fraction of the die height,
+snapped to the 0.42 um grid. The groups are listed below from south to
+north, with their positions in the layout of commit 9e283e6.
 
-=========================================  ======  ==========================
-Group                                      Pins    y (pin centres)
-=========================================  ======  ==========================
-``test_mode``, ``scan_en``, scan chains    34      42.8 to 181.4 um
-``rst_n``, ``clk``, ``aclk``, ``aresetn``  4       500.2 to 512.8 um
-AXI4-Lite                                  106     785.8 to 1226.8 um
-=========================================  ======  ==========================
+=========================================  ======  ==========  ========================
+Group, south to north                      Pins    Start       y (pin centres)
+=========================================  ======  ==========  ========================
+``test_mode``, ``scan_en``, then           34      3%          44.10 to 182.70 um
+``scan_in[i]`` and ``scan_out[i]`` for
+i = 0 to 15
+``rst_n``, ``clk``, ``aclk``, ``aresetn``  4       35%         514.50 to 527.10 um
+AXI4-Lite, write address, write data,      106     55%         808.92 to 1249.92 um
+write response, read address, read data
+=========================================  ======  ==========  ========================
 
 The AXI4-Lite port has no ``AWPROT`` or ``ARPROT`` inputs, and the chip
-leaves those outputs of its interconnect open. No pins stand on the north or
-east edges.
+leaves those outputs of its interconnect open. The pin-order file lists
+every pin with its edge, layer and centre, and it is a hand-off view
+(section 11).
 
-3 Output Stream
+3 Reserved Metal5 Tracks
+========================
+
+Every fourth Metal5 track stays free across the block for the chip's
+band-to-band buses. The tracks and what the block keeps off them are listed
+below.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Direction                   East to west, over the full block width
+Position                    y = 1.68 k um from the block's origin, k = 0 to 875
+                            (track 0 lies on the south edge)
+Pitch                       1.68 um, every fourth track of the 0.42 um Metal5
+                            grid
+Chip wire                   0.20 um (minimum width), centred on the track
+Kept free by the block      No block shape of any kind (signal wire, via metal,
+                            strap, pin) within 0.10 um of the track centre.
+                            The router sees each track as a 0.20 um blockage,
+                            so its wires keep the Metal5 spacing to the chip's
+                            wire
+Abstract                    Metal5 blocked between y = 1.68 k + 0.31 um and
+                            1.68 (k + 1) - 0.31 um, so a corridor of 0.62 um
+                            stays open round each track, with
+                            ``DESIGNRULEWIDTH`` 0.20 um
+==========================  ====================================================
+
+The 0.31 um from the track centre to the blocked band is half the wire width
+and the Metal5 spacing of 0.21 um. The block's rule check found no block
+shape on a reserved track in the layout of commit 9e283e6 (Closure on the
+Fixed Outline, section 3).
+
+The chip can't connect to the block from these tracks, because Metal1 to
+Metal4 and TopMetal1 are blocked over the whole block. The block's
+parasitics are extracted without the chip's wires on the tracks, so the
+chip's timing of its buses must add their coupling to the block's Metal5
+wires.
+
+4 Power
+=======
+
+4.1 Block supply pins
+---------------------
+
+The block's supply pins are its TopMetal1 straps, listed below.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Direction                   North to south, over the full block height
+Width                       3.20 um
+Pitch                       VDD and VSS alternating 25.20 um apart, each net
+                            every 50.40 um
+First straps                VSS centred at x = 23.52 um, VDD at x = 48.72 um
+Last straps                 VSS centred at x = 2896.32 um, VDD at
+                            x = 2921.52 um
+Count                       58 of each net
+==========================  ====================================================
+
+The chip may not route TopMetal1 over the block, since the abstract blocks
+the layer everywhere except on the straps.
+
+4.2 Chip TopMetal2 straps and feed points
+-----------------------------------------
+
+The chip feeds the block from its own TopMetal2 straps, which cross the
+TopMetal1 straps east to west. The block's IR-drop analysis assumes the
+straps listed below, and the chip must provide them as stated.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Direction                   East to west, across the full block width
+Width                       10 um
+Pitch                       VDD and VSS alternating 50 um apart, each net every
+                            100 um
+Phase                       Centred on the block's height, VDD lowest, as many
+                            of each net as fit inside the die
+Position                    VDD at y = 10.21 + 100 k um and VSS at
+                            y = 60.21 + 100 k um, k = 0 to 14
+Gap between neighbours      40 um
+Connection                  A TopVia2 array at every crossing with a TopMetal1
+                            strap of the same net
+Feed points                 870 for each net (15 straps by 58 crossings)
+==========================  ====================================================
+
+The feed points are written from the final layout into the sign-off
+configuration, and the positions follow the outline. If the chip changes the
+pitch, width or phase of its straps over the block, the block's IR-drop
+analysis must be run again.
+
+4.3 TopMetal2 spacing
+---------------------
+
+TopMetal2 lines must be 5 um apart where one of them is wider than 5 um and
+they run side by side for more than 50 um (the kit's rule TM2.bR). The straps
+of section 4.2 are 10 um wide with 40 um gaps, so they meet the rule. The
+chip must also keep 5 um between these straps and every other TopMetal2 line
+that runs beside them for more than 50 um, such as rings, trunks and the
+straps of the other instance. The block has no TopMetal2 shape, and its rule
+check found none in the layout of commit 9e283e6.
+
+4.4 IR drop
+-----------
+
+The block's static IR-drop limit is 3% on each rail. It is the block's share
+of the chip's limit, measured from its TopMetal1 pins to the cell rails with
+the feed points as ideal sources. Sign-off measured its drop on the layout
+of commit 9e283e6 (Closure on the Fixed Outline, section 2). The drop in the
+chip's grid down to the feed points adds to it and must stay within the
+chip's own share.
+
+5 Clocks, Resets and Test
+=========================
+
+The clocks and resets enter on the west edge (section 2.2). Their use is
+listed below.
+
+============  ===========================================================
+Pin           Use
+============  ===========================================================
+``clk``       Core clock, 130 MHz (7.692 ns), 25 MHz in scan shift
+``aclk``      Register clock, 65 MHz (15.384 ns), asynchronous to
+              ``clk``, 25 MHz in scan shift
+``rst_n``     Core reset, asynchronous, active low
+``aresetn``   Register reset, asynchronous, active low
+============  ===========================================================
+
+The port budgets of section 6 count from the mean clock arrival at the
+block's registers, so the chip's clock tree must deliver the neighbours'
+clocks at the time that the block's registers see theirs. The mean arrival
+from the clock pin in the layout of commit 9e283e6 is listed below for
+each corner. Each figure comes from the arrival file of its corner
+(section 11) and goes with the Liberty model of the same corner, since both
+are written in one timing session with the same parasitics. The slow and
+fast figures are estimates, because their parasitics are scaled.
+
+=========  ========  ========  ========
+Clock      Slow      Typical   Fast
+=========  ========  ========  ========
+``clk``    2.005 ns  1.336 ns  0.945 ns
+``aclk``   0.410 ns  0.267 ns  0.189 ns
+=========  ========  ========  ========
+
+The Liberty model holds only the earliest and latest arrival, 0.925 to
+2.161 ns for ``clk`` at slow. The earliest is an SRAM clock pin, which is
+clocked about 1 ns ahead of the registers, so the chip must take the mean
+from the arrival file and not from the model.
+
+Each reset is asserted asynchronously and released inside the block through
+a synchronizer on its own clock, so the chip needs no release timing at the
+pins. The path from each reset pin to every clear pin is held to one core
+period. Each reset must be held for at least 8 ``aclk`` periods (123 ns)
+with both clocks running, and either may be asserted alone. The effect of
+each is stated in the Interface Description, section 7.
+
+In operation ``test_mode`` and ``scan_en`` are tied low. In scan shift both
+are high, both clocks run at 25 MHz, and the 16 chains run from
+``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk`` and chain 15 on
+``aclk``. The scan ports have 10 ns each way at the tester.
+
+6 Port Budgets
+==============
+
+The block is timed with the external delays, drivers and loads listed below.
+Each delay counts from the mean clock arrival at the block's registers. The
+clock uncertainty is 0.23 ns for setup and 0.05 ns for hold, and the block
+applies a 5% derate to its own cells and nets.
+
+=====================================  =====  ===========  ===========  =============  ========
+Ports                                  Clock  Input (ns)   Output (ns)  Driver         Load
+=====================================  =====  ===========  ===========  =============  ========
+``in_*`` (front-end decimator)         clk    0 to 3.1                  ``buf_4``
+``out_ready`` (formatter)              clk    0 to 4.2                  ``buf_4``
+``out_valid``, ``out_data``,           clk                 0 to 4.2                    20 fF
+``out_lane``, ``out_header``,
+``out_last`` (formatter)
+AXI4-Lite inputs                       aclk   0 to 7.7                  ``buf_4``
+AXI4-Lite outputs                      aclk                0 to 7.7                    10 fF
+``scan_in``, ``scan_out`` (shift)      both   0 to 10.0    0 to 10.0    ``buf_4``      10 fF
+=====================================  =====  ===========  ===========  =============  ========
+
+The driver is the kit's ``sg13g2_buf_4``. The neighbours must meet these
+budgets:
+
+* The front end's clock-to-output delay and wire must bring ``in_*`` to the
+  block's pins within 3.1 ns of the clock, and must not change them before
+  the clock edge.
+* The block delivers the output bus at its pins 4.2 ns before the next
+  clock edge, so the formatter's wire and setup together may take 4.2 ns.
+  The block's outputs change no earlier than the clock edge, so the
+  formatter's hold must be met by its wire and clock alone.
+* The formatter's clock-to-output delay and wire must bring ``out_ready``
+  to the block's pin within 4.2 ns, and must not change it before the clock
+  edge.
+* The AXI4-Lite interconnect has 7.7 ns of the 15.384 ns ``aclk`` period
+  each way, on the same terms.
+
+The Liberty models give each port's delay against its load and transition,
+so the chip times its real wires with them. Sign-off measured the port
+skew on the layout of commit 9e283e6 (Closure on the Fixed Outline,
+section 2).
+
+7 Front-End Input Contract
+==========================
+
+The input has no backpressure, so the front end must keep these rules:
+
+* At most one beat per cycle, a beat being a cycle with ``in_valid`` high.
+* ``in_start`` with beat 0 of each interferogram, and ``in_tag`` and
+  ``in_dir`` valid in that cycle.
+* Consecutive starts at least ceil(1,280 / ``LANES``) cycles apart, which is
+  640 with two lanes, 427 with three and 320 with four. The block is built
+  with three lanes.
+* All 256 beats of an interferogram before the next start. They may be
+  spread with gaps over that interval.
+
+An interferogram cut short by the next start is dropped and counted, and
+beats outside an interferogram are ignored and counted. Neither disturbs
+later interferograms or their bins. Starts are ignored while
+``CONTROL.ENABLE`` is clear and during a core reset. The cases are listed in
+the Interface Description, section 2.3.
+
+8 Output Stream
 ===============
 
-3.1 Packets and reassembly
+8.1 Packets and reassembly
 --------------------------
 
 Each bin leaves as one packet of 257 beats: a header beat with
@@ -115,11 +354,11 @@ A core reset drops ``out_valid`` at once and can cut packets short. The
 formatter discards any packet in progress when the block's core reset is
 asserted.
 
-3.2 Acceptance contract
------------------------
+8.2 Formatter acceptance contract
+---------------------------------
 
 A beat moves when ``out_valid`` and ``out_ready`` are both high. The
-formatter may hold ``out_ready`` low, within the limits listed below.
+formatter may hold ``out_ready`` low within the limits listed below.
 
 ============  ==================================================
 ``LANES``     ``out_ready`` low at most
@@ -135,90 +374,7 @@ pass. Beyond the contract the block stays correct, but its lanes slow and
 later interferograms are dropped as overruns and counted in ``OVERRUNS``.
 Nothing hangs. The limits are derived in the Specification, section 4.4.
 
-4 Front-End Input Contract
-==========================
-
-The input has no backpressure, so the front end must keep these rules:
-
-* At most one beat per cycle, a beat being a cycle with ``in_valid`` high.
-* ``in_start`` with beat 0 of each interferogram, and ``in_tag`` and
-  ``in_dir`` valid in that cycle.
-* Consecutive starts at least ceil(1,280 / ``LANES``) cycles apart, which is
-  640 with two lanes, 427 with three and 320 with four.
-* All 256 beats of an interferogram before the next start. They may be
-  spread with gaps over that interval.
-
-An interferogram cut short by the next start is dropped and counted, and
-beats outside an interferogram are ignored and counted. Neither disturbs
-later interferograms or their bins. Starts are ignored while
-``CONTROL.ENABLE`` is clear and during a core reset. The cases are listed in
-the Interface Description, section 2.3.
-
-5 Power
-=======
-
-The block's supply pins are its TopMetal1 straps, which run north to south
-over the full block height, 3.2 um wide, with VDD and VSS alternating
-25.2 um apart, so each net every 50.4 um. The first VSS strap is centred at
-x = 23.52 um and the first VDD strap at x = 48.72 um, 56 straps of each net
-in the first layout. The chip feeds them from its own TopMetal2 straps, which
-run east to west across the block and cross every TopMetal1 strap. The
-chip's TopMetal2 straps over the block are listed below, with positions from
-the block's origin.
-
-=============================  =============================================
-Item                           Value
-=============================  =============================================
-Direction                      East to west, across the full block width
-Width                          10 um
-Pitch                          VDD and VSS alternating 50 um apart, each net
-                               every 100 um (14 straps per net over the
-                               block)
-Position (strap centres)       VDD at y = 39.42 + 100 k um, VSS at
-                               y = 89.42 + 100 k um, k = 0 to 13
-Gap between neighbours         40 um
-Connection                     A TopVia2 array at every crossing with a
-                               TopMetal1 strap of the same net
-=============================  =============================================
-
-The straps are centred on the block's height, so their positions follow
-the outline and are stated again when it is frozen.
-
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um
-must be 5 um apart (the kit's rule TM2.bR). The 40 um gaps meet it with a
-wide margin, and the chip must keep the same 5 um between these straps and
-any other wide TopMetal2 wire, ring or bus that runs alongside them. The
-block itself has no shape on TopMetal2.
-
-The static IR-drop limit of 3% on each rail is the block's share. The block
-measures it from its TopMetal1 pins to the cell rails, with the TopMetal2
-crossings above as ideal sources at the positions in the table, 784 for each
-net, which ``scripts/power_sources.py`` writes from the block's layout into
-the sign-off configuration. Sign-off measured 0.11% on the routed block
-(Sign-off Runs, section 2). The
-drop in the chip's grid down to those crossings adds to it and must be held
-within the chip's own share. If the chip changes the pitch or position of its
-TopMetal2 straps, the block's IR analysis must be run again.
-
-6 Clocks, Resets and Test
-=========================
-
-``clk`` (130 MHz) and ``aclk`` (65 MHz) are asynchronous to each other. The
-port budgets (3.1 ns input from the front end, 4.2 ns each way to the
-formatter, 7.7 ns each way on AXI4-Lite) count from the mean clock arrival
-at the block's registers. The chip therefore balances the neighbours' clocks
-to the block's insertion delay, which the Liberty model gives.
-
-Both resets are asynchronous and active low. Each must be held for at least
-8 ``aclk`` periods (123 ns) with both clocks running. Either may be asserted
-alone, and its effect is stated in the Interface Description, section 7.
-
-In operation ``test_mode`` and ``scan_en`` are tied low. In scan shift both
-are high, both clocks run at 25 MHz, and the 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk`` and chain 15 on
-``aclk``.
-
-7 Software Start-Up
+9 Software Start-Up
 ===================
 
 After power-up or any core reset, software brings the block up in this
@@ -235,25 +391,85 @@ After a register reset alone the core keeps running, and nothing needs to be
 loaded again. A new reference is written into an unused bank and selected by
 ``REF_BANK``, which each interferogram samples at its start.
 
-8 Hand-Off Views
+10 Layer Density
 ================
 
-The block is handed over with the views listed below. Timing views cover
-the slow (1.08 V, 125 °C) and fast corners.
+The block contains no metal fill. Its density over the die, measured by
+``scripts/metal_density.py`` on the streamed GDS of the layout of commit
+9e283e6, is listed below with the lowest and highest density of a
+100 x 100 um tile and the kit's global range for the chip. Density counts
+drawn and fill shapes less slits.
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 The routed block
-LEF                 Abstract with size, pins and obstructions. Metal1 to
-                    Metal4 are blocked, Metal5 is blocked except the reserved
-                    tracks, and TopMetal2 is free
-Liberty             Timing model of the ports in ``func`` mode, with the
-                    clock insertion delay
-Netlist             Verilog, with the scan chains and SRAM instances
-SPEF                Parasitics of the routed block at each corner
-SDC                 Constraints for ``func`` and ``shift``
-Pin order           The committed pin-order file of section 2
-Rule script         The manufacturability rule check and its report on the
-                    routed block
-==================  ==========================================================
+==========  ========  ===================  ============================
+Layer       Die       Tiles, low to high   Kit global range (rules)
+==========  ========  ===================  ============================
+Activ       34.13%    17.51% to 42.58%     35% to 55% (AFil.g, AFil.g1)
+GatPoly     22.73%    15.24% to 36.37%     at least 15% (GFil.g)
+Metal1      28.53%    7.21% to 40.71%      35% to 60% (M1.j, M1.k)
+Metal2      16.02%    0.12% to 39.30%      35% to 60% (Mn.j, Mn.k)
+Metal3      21.23%    0.12% to 41.43%      35% to 60% (Mn.j, Mn.k)
+Metal4      19.38%    0.38% to 48.90%      35% to 60% (Mn.j, Mn.k)
+Metal5      7.69%     0.40% to 18.25%      35% to 60% (Mn.j, Mn.k)
+TopMetal1   12.62%    7.84% to 12.80%      25% to 70% (TM1.c, TM1.d)
+TopMetal2   0.00%     0.00%                25% to 70% (TM2.c, TM2.d)
+==========  ========  ===================  ============================
+
+The lowest tiles of Metal1 to Metal5 lie in the column along the east edge,
+which is 40.84 um wide. The chip's fill must bring every layer into its
+range over the chip, and the kit also sets
+25% to 75% for Metal1 to Metal5 in any 800 x 800 um window (MFil.h, MFil.k).
+Fill over the block must keep the kit's spacing to the block's shapes, and
+Metal5 fill must stay out of the corridors of the reserved tracks
+(section 3).
+
+11 Hand-Off Views
+=================
+
+``make views`` writes the hand-off views from the final layout. Each view,
+with the corner and parasitics that it rests on, is listed below. The
+extraction is OpenRCX with the kit's nominal rules, run once on the final
+layout. The slow and fast parasitics are that extraction with its
+capacitance multiplied by 1.12 and 0.88, the same rule that sign-off uses for
+its max RC and min RC corners, and the resistance is nominal in all three.
+The slow and fast figures are therefore estimates.
+
+=====================  ==============================  ============================================
+View                   File                            Corner and parasitics
+=====================  ==============================  ============================================
+GDS                    ``coadd.gds``                   Routed block with the kit's cell and SRAM
+                                                       layouts
+LEF abstract           ``coadd.lef``                   Size, pins and blockage (sections 2 to 4)
+Liberty, slow          ``coadd_slow.lib``              Cells and SRAMs at 1.08 V, 125 °C, slow
+                                                       parasitics (estimate)
+Liberty, typical       ``coadd_typical.lib``           Cells and SRAMs at 1.20 V, 25 °C, nominal
+                                                       parasitics
+Liberty, fast          ``coadd_fast.lib``              Cells at 1.32 V, -40 °C, SRAMs at 1.32 V,
+                                                       -55 °C (the kit's only fast SRAM model),
+                                                       fast parasitics (estimate)
+Clock arrival          ``coadd_slow_arrival.txt``,     Mean clock arrival at the registers, for
+                       ``coadd_typical_arrival.txt``,  the Liberty model of the same corner
+                       ``coadd_fast_arrival.txt``      (section 5)
+Netlist                ``coadd.v``                     Without supplies and fill cells, for
+                                                       simulation and timing
+Netlist with supplies  ``coadd_lvs.v``                 Every cell with its supply pins, for LVS
+SPEF                   ``coadd_slow.spef``,            Nominal extraction, capacitance x1.12,
+                       ``coadd_typical.spef``,         x1.00 and x0.88
+                       ``coadd_fast.spef``
+SDC                    ``func.sdc``, ``shift.sdc``     One file per mode, standing alone. The
+                                                       mean clock arrival of each clock is
+                                                       replaced by the register clock pin that
+                                                       stands for it on the final layout, chosen
+                                                       with the slow and fast corners loaded
+Pin order              ``pin_order.txt``               Section 2
+Layer density          ``density.rpt``                 Section 10
+=====================  ==============================  ============================================
+
+The Liberty models cover ``func`` mode with propagated clocks, so their
+arcs include the block's clock insertion. They leave out the path
+exceptions that name ``-through`` or ``-to`` points, so they can be tighter
+than the block at ``scan_out`` and on the paths between the two clocks.
+Scan shift is timed by the block's own sign-off with the ``shift``
+constraints.
+
+The manufacturability rule check of the routed block and its report are
+handed over with the views.

@@ -658,15 +658,18 @@ the factor carried in its capacitance unit, and the ECO stage repairs with
 these files.
 
 The two extractions differ only by their engines. On the twelve nets of
-largest capacitance the flow reads between 2.6% less and 2.6% more than
-sign-off, and on the worst paths the flow's slack is within 40 ps of
-sign-off's for setup and within 5 ps for hold (Closure on the Fixed
-Outline, section 2). The margins below are derived from these figures.
+largest capacitance the flow reads up to 2.7% more than sign-off. On the
+worst paths the flow reads setup 40 to 125 ps lower than sign-off, the most
+on port paths: with both corners in one session the flow's timer takes one
+reference register for the port budgets at both corners, where sign-off
+takes the best one at each. The flow reads hold within 11 ps of sign-off
+(Closure on the Fixed Outline, section 2). The margins below are derived
+from these figures.
 
 ===================  ==================  ==================================
 Item                 Where               Margin and reason
 ===================  ==================  ==================================
-Slew, capacitance    Global routing,     3% of the limit, above the 2.6%
+Slew, capacitance    Global routing,     3% of the limit, above the 2.7%
                      ECO                 extraction difference
 Hold                 Clock tree,         +0.10 ns at both corners. Hold
                      global routing      slack falls by up to about 0.08 ns
@@ -676,14 +679,13 @@ Hold                 Clock tree,         +0.10 ns at both corners. Hold
                                          estimated
 Hold                 ECO                 Repaired to +0.04 ns where it
                                          reads below +0.02 ns at either
-                                         corner. +0.02 ns covers the 5 ps
-                                         hold difference four times over
+                                         corner. +0.02 ns covers the 11 ps
+                                         hold difference with 9 ps to spare
 Setup                ECO                 Repaired to +0.10 ns where it
                                          reads below +0.05 ns at slow. The
-                                         flow reads setup up to 40 ps worse
-                                         than sign-off, so +0.05 ns in the
-                                         flow is at least +0.05 ns in
-                                         sign-off
+                                         flow reads setup lower than
+                                         sign-off, so +0.05 ns in the flow
+                                         is at least +0.05 ns in sign-off
 ===================  ==================  ==================================
 
 The flow times the functional constraints with the scan enable left free,

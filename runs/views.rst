@@ -6,24 +6,22 @@
 Hand-Off Views
 ==============
 
-The hand-off views were built with ``make views`` from the finished layout
-then in ``build/coadd/finish`` (die 2857.68 x 1428.84 um, the outline before
-RTL freeze). The database, DEF and GDS were copied into a build folder of
-their own, with the parasitics of each corner beside them, and make was
-kept from rebuilding the layout:
+The hand-off views were built with ``make views`` on the layout of commit
+9e283e6, build of the fixed outline (die 2940.84 x 1470.42 um). Its flow
+ran in a build folder of its own, and the final stage wrote the database,
+DEF, GDS and the parasitics of each corner side by side:
 
 ::
 
-   make views FLOW_BUILD=DIR -o DIR/finish/coadd.odb -o DIR/finish/coadd.def \
-     -o DIR/finish/coadd.gds
+   make -j2 views FLOW_BUILD=build/c4
 
-The final stage did not yet write its corner parasitics, so the three SPEF
-files were made from its nominal extraction by setting the capacitance unit
-to 1.12, 1 and 0.88 pF, as the stage now does. The cell views are those that
-``flow/settings.tcl`` names, the copies that sign-off times with. The whole
-target took 30 to 36 s on 4 threads, every check included. All views and
-checks below come from that run, and the figures will change with the
-frozen outline.
+Make rebuilt nothing of the layout. The slow and fast parasitics are the
+final stage's nominal extraction with its capacitance multiplied by 1.12
+and 0.88. The cell views are those that ``flow/settings.tcl`` names, the
+copies that sign-off times with. The whole target took 37 s as two
+parallel jobs, with the layout tool on 4 threads instead of the flow's 8,
+every check included, while a sign-off run shared the machine. The views
+and checks of sections 1 to 3 come from that run.
 
 1 Views
 =======
@@ -37,15 +35,15 @@ File                            Content
 ==============================  ==================================================
 ``coadd.gds``                   The GDS that sign-off reads, copied
 ``coadd.lef``                   Abstract: 361 signal pins where they are placed,
-                                56 VDD and 56 VSS straps on TopMetal1 as pins,
+                                58 VDD and 58 VSS straps on TopMetal1 as pins,
                                 Metal1 to Metal4 and TopMetal1 blocked less a
-                                spacing round each pin, Metal5 blocked in 851
+                                spacing round each pin, Metal5 blocked in 876
                                 bands between the reserved tracks, nothing on
                                 TopMetal2
 ``coadd.v``                     Netlist for simulation, without supply pins and
-                                fill cells (83,848 instances)
+                                fill cells (84,541 instances)
 ``coadd_lvs.v``                 Netlist for LVS, with supply pins and fill cells
-                                (225,460 instances)
+                                (242,394 instances)
 ``coadd_CORNER.lib``            Timing model at slow, typical and fast, one
                                 session a corner, from ``func.sdc`` without its
                                 driving cells
@@ -54,19 +52,22 @@ File                            Content
 ``coadd_CORNER.spef``           The final stage's parasitics, copied
 ``func.sdc``, ``shift.sdc``     Stand-alone constraints of each mode (section 3)
 ``pin_order.txt``               The committed pin order ``doc/pin_order.txt``
+``density.rpt``                 Layer density of the GDS over the die and its
+                                lowest and highest 100 x 100 um tile
 ==============================  ==================================================
 
 The mean clock arrival of each corner is listed below with the clock tree
 path that the model gives at an ideal clock edge. The model holds only the
 earliest and latest arrival, and the earliest one of ``clk`` is an SRAM
-clock pin, which is clocked about 1 ns early.
+clock pin (the window SRAM of lane 0 at slow), which is clocked about 1 ns
+early.
 
 ========  ============  =================  ============  =================
 Corner    ``clk``       ``clk`` tree       ``aclk``      ``aclk`` tree
 ========  ============  =================  ============  =================
-slow      1.802 ns      0.698 to 1.974 ns  0.416 ns      0.402 to 0.439 ns
-typical   1.135 ns      0.468 to 1.282 ns  0.266 ns      0.261 to 0.283 ns
-fast      0.758 ns      0.335 to 0.883 ns  0.182 ns      0.177 to 0.192 ns
+slow      2.005 ns      0.925 to 2.161 ns  0.410 ns      0.406 to 0.429 ns
+typical   1.336 ns      0.615 to 1.457 ns  0.267 ns      0.261 to 0.283 ns
+fast      0.945 ns      0.437 to 1.045 ns  0.189 ns      0.182 to 0.200 ns
 ========  ============  =================  ============  =================
 
 2 Checks
@@ -84,7 +85,7 @@ Check                          Measures                                         
                                along the edge, supply pins on TopMetal1 only,
                                Metal1 to Metal4 and TopMetal1 open only within
                                twice the spacing of a pin, no shape within
-                               0.31 um of the 851 reserved Metal5 tracks, and
+                               0.31 um of the 876 reserved Metal5 tracks, and
                                Metal5 open nowhere else, nothing on TopVia2 or
                                TopMetal2
 ``views_liberty.py``           Each budgeted port's setup, hold and clock-to-   pass
@@ -112,40 +113,40 @@ its late and early clock-to-output delays:
 * output hold: ke Dmin + Bmin - Uh >= kl M
 
 The model's setup and hold arcs already hold the derates, but its
-clock-to-output delays hold none: the arcs of ``out_data[63]`` came out the
-same from constraints without derates. A chip's timer derates them as cell
-delays, and the check does the same. The model holds no uncertainty, so Us
-(0.23 ns) and Uh (0.05 ns) are added. Checks are read at an ideal clock
-edge, worst over input transitions up to 0.2 ns, and outputs at the
-constraints' load. The four unread address bits
+clock-to-output delays hold none: on the earlier layout the arcs of
+``out_data[63]`` came out the same from constraints without derates. A
+chip's timer derates them as cell delays, and the check does the same. The
+model holds no uncertainty, so Us (0.23 ns) and Uh (0.05 ns) are added.
+Checks are read at an ideal clock edge, worst over input transitions up to
+0.2 ns, and outputs at the constraints' load. The four unread address bits
 that the sign-off configuration allows have no arc and are held to have
 none. The least margins are listed below.
 
 ========  ============  ============  ============  ============
 Corner    Input setup   Input hold    Output setup  Output hold
 ========  ============  ============  ============  ============
-slow      0.801 ns      0.379 ns      1.934 ns      0.338 ns
-typical   1.733 ns      0.211 ns      2.464 ns      0.190 ns
-fast      2.280 ns      0.089 ns      2.757 ns      0.111 ns
+slow      0.794 ns      0.305 ns      1.946 ns      0.373 ns
+typical   1.737 ns      0.177 ns      2.450 ns      0.211 ns
+fast      2.281 ns      0.094 ns      2.736 ns      0.120 ns
 ========  ============  ============  ============  ============
 
-The least input setup margin is ``out_ready``, the least output setup
-margin ``out_data[63]`` and the least output hold margin ``out_lane[1]`` at
-every corner. The least input hold margin is ``in_tag[6]`` at slow and
-typical and ``in_data[33]`` at fast. The timer was run on the same ports,
+At every corner the least input setup margin is ``out_ready``, the least
+input hold margin ``in_data[45]``, the least output setup margin
+``out_data[62]`` and the least output hold margin ``out_data[75]``. The
+timer was run on the same ports,
 one corner a session, with the model's constraints and the same
 parasitics, and its slack is compared with the check's margin below.
 
 ==============================  =======  =============  ==========
 Port and check                  Corner   Check margin   Timer slack
 ==============================  =======  =============  ==========
-``out_ready`` input setup       slow     0.801 ns       0.907 ns
-``in_tag[6]`` input hold        slow     0.379 ns       0.379 ns
-``out_data[63]`` output setup   slow     1.934 ns       1.966 ns
-``out_lane[1]`` output hold     slow     0.338 ns       0.386 ns
-``in_data[33]`` input hold      fast     0.089 ns       0.089 ns
-``out_lane[1]`` output hold     fast     0.111 ns       0.130 ns
-``out_ready`` input setup       fast     2.280 ns       2.346 ns
+``out_ready`` input setup       slow     0.794 ns       0.887 ns
+``in_data[45]`` input hold      slow     0.305 ns       0.305 ns
+``out_data[62]`` output setup   slow     1.946 ns       1.971 ns
+``out_data[75]`` output hold    slow     0.373 ns       0.409 ns
+``in_data[45]`` input hold      fast     0.094 ns       0.094 ns
+``out_data[75]`` output hold    fast     0.120 ns       0.137 ns
+``out_ready`` input setup       fast     2.281 ns       2.335 ns
 ==============================  =======  =============  ==========
 
 No margin of the check lies above the timer's slack. The input setup
@@ -175,8 +176,8 @@ same registers:
 ========  ==================================================================
 Clock     Reference pin
 ========  ==================================================================
-``clk``   ``g_lane[1].u_lane.u_spike.prod_sum[14]$_DFF_P_/CLK``
-``aclk``  ``u_axi.hold_wdata_q[4]$_DFFE_PP_/CLK``
+``clk``   ``g_lane[0].u_lane.u_accum.read_addr[6]$_DFFE_PN0P_/CLK``
+``aclk``  ``u_axi.axi_rdata[8]$_DFFE_PN0P_/CLK``
 ========  ==================================================================
 
 Every other line, clocks, budgets and exceptions with their reasons, is
@@ -186,7 +187,10 @@ copied unchanged (10 exceptions in ``func``, 8 in ``shift``).
 =====================
 
 Each check was run on damaged copies of its input, with the results
-listed below. Every run ended with exit status 1. With the damaged pin order
+listed below. These runs were made on the earlier layout of the outline
+before RTL freeze (die 2857.68 x 1428.84 um), whose coordinates and register
+names appear in the messages, and were not repeated on the layout of commit
+9e283e6. Every run ended with exit status 1. With the damaged pin order
 given to make (``PIN_ORDER``), ``make -k views`` failed on the abstract and
 pin-order checks and left neither stamp.
 
@@ -229,8 +233,11 @@ Check                    Damage                                  Message
 The views have not been read by a chip flow: the abstract was not routed
 against, the LVS netlist was not run through LVS, and the models were not
 timed at a top level. No check reads the two netlists, beyond reading the
-simulation netlist with each stand-alone SDC. The stand-alone constraints give one reference
-register for both corners, while sign-off picks it again at each corner.
-The pin order and every figure here come from the layout before the outline
-was frozen: ``doc/pin_order.txt`` must be written again from the frozen
-layout with ``make pin-order``, and ``make views`` run again on it.
+simulation netlist with each stand-alone SDC. The stand-alone constraints
+give one reference register for both corners, while sign-off picks it again
+at each corner.
+
+The pin order was written again from the layout of commit 9e283e6 with
+``make pin-order`` into a scratch file, which equals ``doc/pin_order.txt``
+line for line, so the committed file stands. The checks seen to fail in
+section 4 were not run again on this layout.
