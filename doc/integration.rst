@@ -210,8 +210,9 @@ check found none in the layout of commit 9e283e6.
 
 The block's static IR-drop limit is 3% on each rail. It is the block's share
 of the chip's limit, measured from its TopMetal1 pins to the cell rails with
-the feed points as ideal sources. Sign-off measured its drop on the layout
-of commit 9e283e6 (Closure on the Fixed Outline, section 2). The drop in the
+the feed points as ideal sources. Sign-off measured 0.074% (0.891 mV) on
+the layout of commit 9e283e6 at the workload's 96.5 mW (Closure on the
+Fixed Outline, section 2). The drop in the
 chip's grid down to the feed points adds to it and must stay within the
 chip's own share.
 
@@ -302,8 +303,9 @@ budgets:
   each way, on the same terms.
 
 The Liberty models give each port's delay against its load and transition,
-so the chip times its real wires with them. Sign-off measured the port
-skew on the layout of commit 9e283e6 (Closure on the Fixed Outline,
+so the chip times its real wires with them. Sign-off measured a port skew
+of 0.167 ns, the largest spread of the port registers' clock arrival about
+their mean, on the layout of commit 9e283e6 (Closure on the Fixed Outline,
 section 2).
 
 7 Front-End Input Contract

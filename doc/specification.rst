@@ -60,7 +60,7 @@ from the measured lane and shared logic for two and four.
 
 =========  ========  ===========  =====  =========  ========  ==================
 ``LANES``  Planned   Measured or  SRAMs  SRAM area  Start     Status
-           cells     scaled cells                   spacing
+           cells     cells                          spacing
 =========  ========  ===========  =====  =========  ========  ==================
 2          78,000    49,182       9      0.868 mm2  640       accepted
 3          115,000   71,692       13     1.254 mm2  427       built

@@ -6,16 +6,17 @@ coadd,bench_registration_cycles,710
 coadd,bench_stall_overruns,7
 coadd,bench_truncate_overruns,5
 coadd,bench_window_hold_cycles,916
-coadd,cell_area_um2,1.36235e+06
-coadd,core_area_um2,3.98629e+06
-coadd,die_area_um2,4.08317e+06
+coadd,cell_area_um2,1.36838e+06
+coadd,core_area_um2,4.22439e+06
+coadd,die_area_um2,4.32427e+06
+coadd,die_aspect,2
 coadd,excepted_endpoints,5852
 coadd,exceptions,18
-coadd,hold_slack_ns,0.025296
+coadd,hold_slack_ns,0.034011
 coadd,max_delays_ns,17.692
 coadd,period_ns,7.692
-coadd,power_mw,95.8724
-coadd,setup_slack_ns,0.928218
+coadd,power_mw,96.5181
+coadd,setup_slack_ns,0.901389
 coadd,synth_cells,71692
 coadd,timed_endpoints,45738
-coadd,wire_length_um,4.99286e+06
+coadd,wire_length_um,4.9788e+06
