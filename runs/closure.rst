@@ -242,7 +242,24 @@ the same hold paths at fast.
       0.0714  g_lane[0].u_lane.u_interp.word[15]$_DFF_P_/Q     g_lane[0].u_lane.data_q[29]$_DFFE_PP_/SCD
       0.0724  g_lane[0].u_lane.u_accum.old[21]$_DFF_P_/Q       g_lane[0].u_lane.u_interp.y[2]$_DFF_P_/SCD
 
-5 Pictures
+5 Release Run
+=============
+
+``signoff run signoff/coadd.toml --release`` ran on the closure run's
+build in the same checkout, moved to commit 53f566f, which adds the run's
+figures to ``runs/signoff.csv`` and changes no design file or script. It
+took 21 minutes; at a release the kit's extra DRC rules are not run for a
+block of over 10,000 cells, and the mutants and coverage bars bind on the
+main bench alone.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1259 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS coadd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+6 Pictures
 ==========
 
 ``runs/layout.png`` is the routed closure layout, drawn by
@@ -259,7 +276,7 @@ across the lanes are the reset, scan-enable and repair buffers.
    :width: 600
    :alt: Placement of coadd coloured by unit
 
-6 Not Checked
+7 Not Checked
 =============
 
 * The density of the block's layers is below the kit's minimums on Metal2

@@ -5,3 +5,4 @@ signoff_first,signoff,0.928,0.000,0.025,0,0,2616384
 fixed_outline_first,signoff,0.232,0.000,0.114,0,520,2660561
 liberty_aligned,eco,0.980,0.000,0.025,0,0,2618041
 closure,signoff,0.901,0.000,0.034,0,0,2622417
+release,signoff,0.901,0.000,0.034,0,0,2622417
