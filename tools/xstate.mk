@@ -8,8 +8,10 @@ XSTATE_SEED   ?= 1
 XSTATE_BENCH  := tests/xstate_tb.sv
 
 # ---------------------------------------------------------------- sources
-# The RTL list comes from design.json, package first, or else from rtl/.
-XSTATE_RTL    := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/coadd_pkg.sv $(filter-out rtl/coadd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+# The RTL list comes from the level's design file, package first, or else
+# from rtl/.
+XSTATE_DESIGN ?= design.json
+XSTATE_RTL    := $(if $(wildcard $(XSTATE_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(XSTATE_DESIGN)"))["files"]))'),rtl/coadd_pkg.sv $(filter-out rtl/coadd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # Kit models, read in place. FUNCTIONAL selects the SRAM models without
 # timing checks.
@@ -26,7 +28,7 @@ XSTATE_MODELS := $(XSTATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 xstate: $(XSTATE_DIR)/xstate.log
 
-$(XSTATE_DIR)/xstate.log: $(XSTATE_BENCH) tb/coadd_ports.svh $(XSTATE_RTL) $(wildcard design.json) tools/xstate.mk
+$(XSTATE_DIR)/xstate.log: $(call stamps,$(XSTATE_BENCH) tb/coadd_ports.svh $(XSTATE_RTL) $(XSTATE_DESIGN) tools/xstate.mk)
 	@for file in $(XSTATE_RTL) $(XSTATE_MODELS); do \
 	  test -f $$file || { echo "xstate: missing $$file" >&2; exit 1; }; \
 	done
