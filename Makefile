@@ -1,45 +1,95 @@
 # ============================================================================
-# Makefile : synthesis, layout and sign-off of coadd
+# Makefile : synthesis, layout and sign-off of coadd and its ECOs
 # ============================================================================
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 
+# ---------------------------------------------------------------- level
+# coadd is release 1.0, built from rtl/ by the layout flow. coadd_eco1 is
+# change 1, made as an ECO on release 1.0's final database (flow/eco1.mk).
+# Every target below works on the level that LEVEL names.
+LEVEL          ?= coadd
+LEVELS         := coadd coadd_eco1
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+
 # ---------------------------------------------------------------- design
 DESIGN         := coadd
 LANES          ?= 3
-RTL_FILES      := rtl/coadd_pkg.sv $(filter-out rtl/coadd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL    := rtl/coadd_pkg.sv $(filter-out rtl/coadd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC       := constraints/func.sdc
 SHIFT_SDC      := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # ---------------------------------------------------------------- build folders
 # build/ is a link to a cache outside the checkout.
-BUILD_DIR      := build/$(DESIGN)
+BUILD_DIR      := build/$(LEVEL)
 SYNTH_DIR      := $(BUILD_DIR)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
 EQUIV_DIR      := $(BUILD_DIR)/equiv
 EARLY_DIR      := $(BUILD_DIR)/early
 BENCH_DIR      := $(BUILD_DIR)/bench
 SIGNOFF_DIR    := $(BUILD_DIR)/signoff
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
-# The layout flow writes its final database here, where the sign-off
-# configuration reads it ([files] of signoff/coadd.toml).
-FINAL_DIR      ?= $(BUILD_DIR)/eco
-FINAL_DEF      ?= $(FINAL_DIR)/$(DESIGN).def
-FINAL_GDS      ?= $(FINAL_DIR)/$(DESIGN).gds
+# Each level's final database, where its sign-off configuration reads it.
+FINAL_DIR      := $(BUILD_DIR)/eco
+FINAL_DEF      := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS      := $(FINAL_DIR)/$(DESIGN).gds
 
-# The layout flow may name a later netlist for the equivalence check and a
-# placed database for the early constraint check.
-EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
-EARLY_DATABASE ?= $(SYNTH_NETLIST)
+# ---------------------------------------------------------------- content stamps
+# Stages depend on the stamps of their inputs rather than on the files. A
+# stamp is written again only when its file's content changes, so a file
+# that is touched but unchanged (a new checkout, say) rebuilds nothing.
+STAMP_DIR      := build/stamps
+stamps          = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ---------------------------------------------------------------- tools
 include tools/tools.mk
+
+# ---------------------------------------------------------------- sources
+# The release's RTL, or the patched copy that flow/eco1.mk makes.
+include flow/eco1.mk
+
+ifeq ($(LEVEL),coadd)
+RTL_FILES      := $(RELEASE_RTL)
+DESIGN_JSON    := design.json
+else
+RTL_FILES      := $(ECO1_RTL)
+DESIGN_JSON    := $(ECO1_DESIGN)
+endif
+
+# ---------------------------------------------------------------- own simulations
+XSTATE_DESIGN  := $(DESIGN_JSON)
+XSTATE_DIR     := $(BUILD_DIR)/xstate
+SCAN_DIR       := $(BUILD_DIR)/scan_shift
+SCAN_NETLIST   := $(FINAL_DIR)/$(DESIGN).v
+ifeq ($(LEVEL),coadd)
+SCAN_CHAINS    := build/coadd/place/scan_chains.rpt
+else
+SCAN_CHAINS    := $(FINAL_DIR)/scan_chains.rpt
+endif
 include tools/xstate.mk
 
-.PHONY: all synth floorplan place cts route final gds signoff early \
+# ---------------------------------------------------------------- hand-off views
+VIEW_DATABASE  := $(FINAL_DIR)/$(DESIGN).odb
+VIEW_DEF       := $(FINAL_DEF)
+VIEW_GDS       := $(FINAL_GDS)
+VIEW_SIGNOFF   := $(SIGNOFF_CONFIG)
+VIEW_DIR       := $(BUILD_DIR)/views
+
+.PHONY: all synth floorplan place cts route final gds signoff signoff-level early \
         check-floorplan equiv bench ci clean-synth rules clocks own-checks correlation worst-paths
 
 all: gds
@@ -47,7 +97,7 @@ all: gds
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -58,39 +108,52 @@ clean-synth:
 
 # ---------------------------------------------------------------- layout
 # The floorplan, placement, clock tree, routing and GDS steps, and the check
-# of the floorplan against its targets, come from the layout flow.
-ifeq ($(wildcard flow/flow.mk),)
-floorplan place cts route finish eco check-floorplan:
-	@echo "$@: flow/flow.mk is missing, so there is no layout flow" >&2
-	@exit 1
-else
+# of the floorplan against its targets, come from the layout flow. The
+# release's stages always build from build/coadd.
 include flow/flow.mk
+
+# The equivalence check proves the release's routed netlist and the ECO's
+# final one; the early constraint check reads the release's placed design
+# and the ECO's final one.
+ifeq ($(LEVEL),coadd)
+EQUIV_NETLIST  := $(FLOW_BUILD)/route/$(DESIGN).v
+EARLY_DATABASE := $(FLOW_BUILD)/place/$(DESIGN).def
+else
+EQUIV_NETLIST  := $(FINAL_DIR)/$(DESIGN).v
+EARLY_DATABASE := $(FINAL_DEF)
 endif
 
-final: eco
+final: $(FINAL_DIR)/$(DESIGN).odb
 
 gds: $(FINAL_GDS)
 
 # ---------------------------------------------------------------- equivalence
-equiv: $(EQUIV_NETLIST)
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIVALENCE)
 
 # ---------------------------------------------------------------- sign-off
 # The bench with its coverage and mutants, from the sources alone.
 BENCH_CHECKS  ?= lock,design,bench,coverage,mutants
 
-bench:
+bench: $(RTL_FILES) $(BENCH_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(BENCH_DIR)
 
-early: $(EARLY_DATABASE)
+early: $(EARLY_DATABASE) $(RTL_FILES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)
 
-# The whole sign-off run, then the project's own checks; either failing
-# fails the target, after both have run.
+# Every level in turn: the whole sign-off run, then the project's own
+# checks. Any failure fails the target, after all have run.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds power-sources
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: gds power-sources $(RTL_FILES) $(BENCH_SOURCES)
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -99,7 +162,8 @@ signoff: gds power-sources
 
 # ---------------------------------------------------------------- own checks
 # The manufacturability rules, the clock figures at each corner, the
-# four-state reset run and the scan shift through every chain.
+# four-state reset run, the scan shift through every chain and the
+# floorplan targets.
 rules: $(FINAL_DEF)
 	RULES_DEF=$(FINAL_DEF) RULES_REPORT=$(FINAL_DIR)/rules.rpt $(PNR) -exit scripts/check_rules.tcl
 
@@ -110,7 +174,7 @@ clocks: $(FINAL_DEF)
 	  $(PNR) -exit scripts/measure_clocks.tcl; \
 	done
 
-own-checks: rules clocks xstate scan-shift
+own-checks: rules clocks xstate scan-shift check-floorplan
 
 # The ten worst endpoints of each mode, setup at slow and hold at fast, with
 # the parasitics of the last sign-off run.
@@ -136,8 +200,18 @@ correlation:
 # The CI steps, each counted as passed or failed (scripts/ci.sh).
 .PHONY: check-route
 
-check-route: eco
-	$(PNR) -exit scripts/check_route.tcl
+# The release's router report is the routing stage's; the ECO routes in its
+# own stage.
+ifeq ($(LEVEL),coadd)
+ROUTE_DRC      := $(FLOW_BUILD)/route/drc.rpt
+else
+ROUTE_DRC      := $(FINAL_DIR)/drc.rpt
+endif
+
+check-route: $(FINAL_DIR)/$(DESIGN).odb
+	ROUTE_DB=$(FINAL_DIR)/$(DESIGN).odb ROUTE_DRC=$(ROUTE_DRC) \
+	ROUTE_TIMING=$(FINAL_DIR)/timing.rpt ROUTE_REPORT=$(FINAL_DIR)/check_route.rpt \
+	  $(PNR) -exit scripts/check_route.tcl
 
 ci:
 	scripts/ci.sh

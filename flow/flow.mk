@@ -1,10 +1,10 @@
 # ============================================================================
-# flow.mk : layout stages from netlist to routed database
+# flow.mk : layout stages of the release from netlist to final database
 # ============================================================================
 
-FLOW_BUILD   ?= build/coadd
-FLOW_NETLIST ?= $(FLOW_BUILD)/synth/coadd.v
-FLOW_SDC     ?= constraints/func.sdc
+FLOW_BUILD   := build/coadd
+FLOW_NETLIST := $(FLOW_BUILD)/synth/coadd.v
+FLOW_SDC     := constraints/func.sdc
 PICTURE      ?= $(FLOW_BUILD)/place/coadd.png
 OPENROAD     ?= openroad
 
@@ -17,37 +17,36 @@ export FLOW_SDC
 export PDK_ROOT
 export FLOW_HOME
 
-# The early constraint check reads the placed design with its scan ports, and
-# the equivalence check the routed netlist.
-EARLY_DATABASE = $(FLOW_BUILD)/place/coadd.def
-EQUIV_NETLIST  = $(FLOW_BUILD)/route/coadd.v
-
 FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/scan.tcl
 FLOOR_FILES  = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.tcl
 
 # ---------------------------------------------------------------- stages
-# Each stage reads the database of the one before it.
-$(FLOW_BUILD)/floorplan/coadd.odb: $(FLOOR_FILES) $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
+# Each stage reads the database of the one before it. Stages depend on the
+# content stamps of their scripts and of the database before them.
+$(FLOW_BUILD)/floorplan/coadd.odb: $(call stamps,$(FLOOR_FILES) $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC))
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/grid/coadd.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan/coadd.odb
+$(FLOW_BUILD)/grid/coadd.odb: $(call stamps,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/grid.log flow/pdn.tcl
 
-$(FLOW_BUILD)/place/coadd.def $(FLOW_BUILD)/place/coadd.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb
+$(FLOW_BUILD)/place/coadd.def $(FLOW_BUILD)/place/coadd.odb $(FLOW_BUILD)/place/scan_chains.rpt &: \
+    $(call stamps,flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/place.log flow/place.tcl
 
-$(FLOW_BUILD)/cts/coadd.odb: flow/cts.tcl flow/sram_clock.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb
+$(FLOW_BUILD)/cts/coadd.odb: $(call stamps,flow/cts.tcl flow/sram_clock.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/route/coadd.v $(FLOW_BUILD)/route/coadd.odb: flow/route.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts/coadd.odb
+$(FLOW_BUILD)/route/coadd.v $(FLOW_BUILD)/route/coadd.odb &: \
+    $(call stamps,flow/route.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/route.log flow/route.tcl
 
-$(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb $(FLOW_BUILD)/finish/coadd_slow.spef $(FLOW_BUILD)/finish/coadd_typical.spef $(FLOW_BUILD)/finish/coadd_fast.spef &: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route/coadd.odb
+$(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb $(FLOW_BUILD)/finish/coadd_slow.spef $(FLOW_BUILD)/finish/coadd_typical.spef $(FLOW_BUILD)/finish/coadd_fast.spef &: \
+    $(call stamps,flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/finish.log flow/finish.tcl
 
@@ -58,13 +57,15 @@ $(FLOW_BUILD)/finish/coadd.def $(FLOW_BUILD)/finish/coadd.odb $(FLOW_BUILD)/fini
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
-$(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb $(FLOW_BUILD)/eco/coadd_slow.spef $(FLOW_BUILD)/eco/coadd_typical.spef $(FLOW_BUILD)/eco/coadd_fast.spef &: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb
+$(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb $(FLOW_BUILD)/eco/coadd.v $(FLOW_BUILD)/eco/coadd_slow.spef $(FLOW_BUILD)/eco/coadd_typical.spef $(FLOW_BUILD)/eco/coadd_fast.spef &: \
+    $(call stamps,flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb)
 	mkdir -p $(@D)
 	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(PNR) -exit -log $(@D)/eco.log flow/eco.tcl
+	touch $(@D)/coadd_slow.spef $(@D)/coadd_typical.spef $(@D)/coadd_fast.spef
 
 # ---------------------------------------------------------------- GDS
-# The final DEF is streamed with the kit's cell and SRAM layouts, read where
-# the kit keeps them.
+# Each level's final DEF is streamed with the kit's cell and SRAM layouts,
+# read where the kit keeps them.
 KIT_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTERS  = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                 RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -74,25 +75,28 @@ STREAM_LEF    = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_
 STREAM_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
 STREAM_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(FLOW_BUILD)/eco/coadd.gds: flow/stream.py $(FLOW_BUILD)/eco/coadd.def
-	$(STREAM_PYTHON) flow/stream.py --def $(FLOW_BUILD)/eco/coadd.def --top coadd \
+$(FINAL_DIR)/coadd.gds: $(call stamps,flow/stream.py $(FINAL_DIR)/coadd.def)
+	$(STREAM_PYTHON) flow/stream.py --def $(FINAL_DIR)/coadd.def --top coadd \
 	  --map $(STREAM_MAP) $(STREAM_LEF:%=--lef %) $(STREAM_GDS:%=--gds %) \
 	  --report $(@D)/stream.rpt $@
 
 # ---------------------------------------------------------------- IR-drop feed points
 # The crossings of the chip's TopMetal2 straps with the block's TopMetal1
-# straps, for the sign-off configuration to include.
+# straps, for the sign-off configurations to include. Both levels share the
+# release's grid.
 POWER_SOURCES ?= signoff/power_sources.toml
 
-$(POWER_SOURCES): scripts/power_sources.py $(FLOW_BUILD)/eco/coadd.def
+$(POWER_SOURCES): $(call stamps,scripts/power_sources.py $(FLOW_BUILD)/eco/coadd.def)
 	$(STREAM_PYTHON) scripts/power_sources.py --def $(FLOW_BUILD)/eco/coadd.def \
 	  --report $(FLOW_BUILD)/eco/power_sources.rpt $@
 
 # ---------------------------------------------------------------- checks and views
 # The report stays for reading after a failure; only a pass leaves the stamp.
-# The check reads the final database, where utilization is the routed one.
-$(FLOW_BUILD)/eco/check_floorplan.ok: scripts/check_floorplan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco/coadd.odb
-	CHECK_STAGE=eco CHECK_REPORT=$(@:.ok=.rpt) $(PNR) -exit scripts/check_floorplan.tcl
+# The check reads the level's final database, where utilization is the
+# routed one.
+$(FINAL_DIR)/check_floorplan.ok: $(call stamps,scripts/check_floorplan.tcl $(FLOW_COMMON) $(FINAL_DIR)/coadd.odb)
+	CHECK_STAGE=eco CHECK_DB=$(FINAL_DIR)/coadd.odb CHECK_REPORT=$(@:.ok=.rpt) \
+	  $(PNR) -exit scripts/check_floorplan.tcl
 	touch $@
 
 $(PICTURE): flow/picture.tcl $(FLOW_BUILD)/place/coadd.odb
@@ -104,7 +108,7 @@ $(FLOW_BUILD)/place/coadd_units.png: flow/picture_units.tcl flow/settings.tcl $(
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/place/coadd.def) PICTURE=$(abspath $@) \
 	  $(OPENROAD) -no_splash -exit -log $(@D)/picture_units.log flow/picture_units.tcl
 
-.PHONY: floorplan grid place cts route finish eco check-floorplan picture picture-units power-sources
+.PHONY: floorplan grid place cts route finish eco eco1 check-floorplan picture picture-units power-sources
 floorplan:       $(FLOW_BUILD)/floorplan/coadd.odb
 grid:            $(FLOW_BUILD)/grid/coadd.odb
 place:           $(FLOW_BUILD)/place/coadd.odb
@@ -112,7 +116,8 @@ cts:             $(FLOW_BUILD)/cts/coadd.odb
 route:           $(FLOW_BUILD)/route/coadd.odb
 finish:          $(FLOW_BUILD)/finish/coadd.odb
 eco:             $(FLOW_BUILD)/eco/coadd.odb
-check-floorplan: $(FLOW_BUILD)/eco/check_floorplan.ok
+eco1:            $(ECO1_FINAL)/coadd.odb
+check-floorplan: $(FINAL_DIR)/check_floorplan.ok
 picture:         $(PICTURE)
 picture-units:   $(FLOW_BUILD)/place/coadd_units.png
 power-sources:   $(POWER_SOURCES)
