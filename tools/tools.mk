@@ -15,10 +15,10 @@ EQUIV_THREADS ?= 8
 SIGNOFF_CORES ?= 8
 
 # ---------------------------------------------------------------- synthesis
-# Writes the netlist, the stages for the equivalence check, the reference
-# of the RTL and the reports into SYNTH_DIR.
-SYNTHESIZE     = $(GATESYN) --run-record $(SYNTH_DIR)/run-record.json \
-                 tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(RTL_FILES)
+# $(call SYNTHESIZE,DIR,RTL_FILES) writes the netlist, the stages for the
+# equivalence check, the reference of the RTL and the reports into DIR.
+SYNTHESIZE     = $(GATESYN) --run-record $(1)/run-record.json \
+                 tools/synth.tcl $(1) $(LANES) $(SYNTH_THREADS) $(2)
 
 # A finished synthesis names its end and its self-proof in the log.
 SYNTH_CHECK    = grep -E 'FLOW-040|PROOF-001'
