@@ -95,13 +95,20 @@ VIEW_DIR       := $(BUILD_DIR)/views
 all: gds
 
 # ---------------------------------------------------------------- synthesis
-synth: $(SYNTH_NETLIST)
+# Both levels' netlists can be built at either level, since the ECO starts
+# from the release's layout.
+define synthesis_rule
+build/$(1)/synth/$(DESIGN).v: $$(call stamps,$(2) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$$(call SYNTHESIZE,$$(@D),$(2)) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	$$(SYNTH_CHECK) $$(@D)/synth.log
+endef
 
-$(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(SYNTH_CHECK) $(SYNTH_DIR)/synth.log
+$(eval $(call synthesis_rule,coadd,$(RELEASE_RTL)))
+$(eval $(call synthesis_rule,coadd_eco1,$(ECO1_RTL)))
+
+synth: $(SYNTH_NETLIST)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
