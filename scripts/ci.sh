@@ -6,17 +6,27 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # ---------------------------------------------------------------- steps
-# Each step is a make target; later steps read what earlier ones built, so
-# a failed step usually fails the ones after it too.
+# Each step is a make target at a level; later steps read what earlier ones
+# built, so a failed step usually fails the ones after it too. The ECO level
+# starts from the release's final database.
 steps=(
-  bench
-  xstate
-  synth
-  eco
-  check-route
-  check-floorplan
-  early
-  equiv
+  coadd:bench
+  coadd:xstate
+  coadd:synth
+  coadd:eco
+  coadd:check-route
+  coadd:check-floorplan
+  coadd:early
+  coadd:equiv
+  coadd_eco1:bench
+  coadd_eco1:xstate
+  coadd_eco1:synth
+  coadd_eco1:final
+  coadd_eco1:check-frozen-table
+  coadd_eco1:check-route
+  coadd_eco1:check-floorplan
+  coadd_eco1:early
+  coadd_eco1:equiv
 )
 
 mkdir -p build/ci
@@ -25,9 +35,11 @@ failed=0
 failed_steps=()
 
 for step in "${steps[@]}"; do
-  log="build/ci/$step.log"
+  level=${step%%:*}
+  target=${step#*:}
+  log="build/ci/$level-$target.log"
   start=$(date +%s)
-  if make --no-print-directory "$step" > "$log" 2>&1; then
+  if make --no-print-directory LEVEL="$level" "$target" > "$log" 2>&1; then
     result=pass
     passed=$((passed + 1))
   else
@@ -36,7 +48,7 @@ for step in "${steps[@]}"; do
     failed_steps+=("$step")
     tail -40 "$log"
   fi
-  printf '%-5s %-16s %5d s  %s\n' "$result" "$step" $(( $(date +%s) - start )) "$log"
+  printf '%-5s %-28s %5d s  %s\n' "$result" "$step" $(( $(date +%s) - start )) "$log"
 done
 
 # ---------------------------------------------------------------- summary
