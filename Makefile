@@ -98,7 +98,8 @@ all: gds
 # Both levels' netlists can be built at either level, since the ECO starts
 # from the release's layout.
 define synthesis_rule
-build/$(1)/synth/$(DESIGN).v: $$(call stamps,$(2) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+build/$(1)/synth/$(DESIGN).v build/$(1)/synth/registers.tsv &: \
+    $$(call stamps,$(2) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	$$(call SYNTHESIZE,$$(@D),$(2)) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
@@ -160,7 +161,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-level: gds power-sources $(RTL_FILES) $(BENCH_SOURCES)
+signoff-level: gds power-sources $(RTL_FILES) $(BENCH_SOURCES) $(SIGNOFF_INPUTS)
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
