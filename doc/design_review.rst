@@ -19,7 +19,7 @@ Each finding is open until the run or check that covers it has passed in
 full. Each section lists the findings first and then the runs and checks
 that now cover them, with the state of each. Bench runs are named by their
 ``+test`` entry and ran on the RTL in the sign-off bench check, where all
-ten pass. Run records are cited by title. References to the Specification
+eleven of release 1.0 pass. Run records are cited by title. References to the Specification
 are to the Stonefish-COADD Specification.
 
 1 First Review
@@ -228,3 +228,55 @@ S5   The documented rule. ``+test=resets`` and       Closed as a rule. Both runs
 S5 has no hardware fix, so it stays a documented rule in the Specification,
 section 5.2, and in the Interface Description, section 7.1. Its bench run
 shows that the rule is followed, not that the corruption is absent.
+
+3 Review of Change 1
+====================
+
+Change 1 (Specification, section 11) was reviewed with the released design
+in the same way, for faults in ordinary operation, at limits and mode
+changes, and against the budgets and sign-off. The plan was then fixed.
+
+===  ========  ================================  ============================
+ID   Severity  Failing case                      Fix
+===  ========  ================================  ============================
+E1   High      The setting was first planned in  A register of its own,
+               ``SPIKE_THRESHOLD[19:16]`` with   ``SPIKE_MIN_PIXELS`` at
+               reset 1 and 0 stored as 1. After  0x04C, which release 1.0
+               reset that register would read    leaves unmapped and its
+               0x0001FFFF where release 1.0      bench never accesses.
+               reads 0x0000FFFF, a threshold     ``SPIKE_THRESHOLD`` is
+               write read back would gain bit    unchanged.
+               16, and a write with strobes
+               1100, which release 1.0 ignores,
+               would store a value. Release
+               1.0's register checks, and a
+               driver that reads back its
+               writes, would fail.
+E2   Medium    A one-bit test enable carried to  The compare is folded into
+               the spike unit changes the next   the descriptor's count at
+               state of its ``hit`` and          the start: the count is
+               ``value`` registers. Their        written as 0 when m is below
+               fan-in cones take in the          the setting. The spike unit
+               threshold subtractors and the     is not touched and no lane
+               replace multiplexer, a few        gets a new flop.
+               hundred cells a lane on a path
+               that was 0.6 ns negative at the
+               first synthesis, rebuilt from
+               cells in free sites.
+===  ========  ================================  ============================
+
+The runs and checks that cover these findings are listed below.
+
+===  ==============================================  ====================================
+ID   Covered by                                      State
+===  ==============================================  ====================================
+E1   Release 1.0's bench, unchanged, as a second     Open
+     bench of ``coadd_eco1``.
+     ``+test=spike_start``: reset value, a write of
+     0, byte strobes and read-back of the new
+     register
+E2   The ``[frozen]`` figures of ``coadd_eco1``      Open
+     (cells added, removed, resized, moved) against
+     the ECO record's estimate, and sign-off setup
+     and hold on the ECO layout
+===  ==============================================  ====================================

@@ -134,8 +134,8 @@ h(0, 3) = 16,384 and 0 elsewhere, so that y(i) = x(i + s).
 --------------
 
 Let m be the number of pixels already added to the bin (accepted
-interferograms of the bin that came before this one). When m is 1 to 15,
-each y(i) is compared with the running mean
+interferograms of the bin that came before this one). When m is 1 to 15 and
+at least ``SPIKE_MIN_PIXELS``, each y(i) is compared with the running mean
 
    mean(i) = sat16((A(i) * R(m) + 2^15) >> 16)
 
@@ -143,7 +143,17 @@ where A(i) is the bin's sum for sample i so far and R(m) = round(65,536 /
 m): 65,536, 32,768, 21,845, 16,384, 13,107, 10,923, 9,362, 8,192, 7,282,
 6,554, 5,958, 5,461, 5,041, 4,681, 4,369. If \|y(i) - mean(i)\| is greater
 than ``SPIKE_THRESHOLD``, the sample is replaced by mean(i) and counted as
-a spike. The bin's first added pixel is not tested.
+a spike. The bin's first added pixel is never tested. A pixel with m below
+``SPIKE_MIN_PIXELS`` is not tested either: its samples are added as they are
+and none is counted. ``SPIKE_MIN_PIXELS`` and ``SPIKE_THRESHOLD`` are read
+at the interferogram's start.
+
+``SPIKE_MIN_PIXELS`` is part of change 1 (release 1.1). Its reset value 1
+tests every pixel from the bin's second on, exactly as release 1.0 does. At
+m = 1 the mean is the first pixel alone, so a spike in the first pixel makes
+the second pixel's samples near it fail the test, and each is replaced by
+the spiked value. A setting of 2 or more keeps the test off until the mean
+holds more than one pixel.
 
 3.4 Accumulation
 ----------------
@@ -178,6 +188,7 @@ A lane's start with the other direction                                    The o
 A dropped interferogram                                                    Keeps its position; the bin is sent with fewer pixels (header ``PIXELS``)
 ``COADD_PIXELS`` written during a bin                                      Applies from the next bin
 ``ZPD_NOMINAL``, ``SPIKE_THRESHOLD``, ``REF_BANK`` written during traffic  Apply from the next start; an interferogram uses the values read at its own start
+``SPIKE_MIN_PIXELS`` written during traffic                                Applies from the next start, as ``SPIKE_THRESHOLD`` does
 =========================================================================  ===============================================================================================================
 
 5 Output stream
@@ -235,32 +246,34 @@ through the clock-domain bridge.
 6.2 Map
 -------
 
-=========  ===================  ====  ==========  ==============================================
-Address    Name                 Type  Reset       Function
-=========  ===================  ====  ==========  ==============================================
-0x000      ``ID``               RO    0x434F4144  Identification
-0x004      ``RESET_STATUS``     RW    LANES << 8  [0] core in reset (RO); [1] core reset seen,
-                                                  write 1 to clear; [11:8] LANES (RO)
-0x010      ``CONTROL``          RW    0           [0] ENABLE; [1] FLUSH, [2] CLEAR: write 1,
-                                                  read 0
-0x014      ``COADD_PIXELS``     RW    1           [4:0], 1 to 16; 0 is stored as 1, above 16
-                                                  as 16
-0x018      ``ZPD_NOMINAL``      RW    512         [9:0], bits 1:0 stored as 0, then limited to
-                                                  72 .. 952
-0x01C      ``SPIKE_THRESHOLD``  RW    0xFFFF      [15:0]
-0x020      ``REF_BANK``         RW    0           [1:0]
-0x024      ``STATUS``           W1C   0           [0] TRUNCATED, [1] STRAY, [2] OVERRUN
-0x028      ``LANE_BUSY``        RO    0           [k] lane k holds an interferogram or an unsent
-                                                  bin
-0x030      ``INTERFEROGRAMS``   RO    0           Accepted interferograms
-0x034      ``TRUNCATED``        RO    0           Truncated interferograms
-0x038      ``OVERRUNS``         RO    0           Interferograms dropped by a busy lane
-0x03C      ``STRAY_BEATS``      RO    0           Beats outside an interferogram
-0x040      ``BINS``             RO    0           Bins sent (headers)
-0x044      ``SPIKES``           RO    0           Samples replaced
-0x800      ``REFERENCE``        RW    undefined   0x800 + 8w + 4h: half h of reference word w,
-                                                  w = 0 to 255, up to 0xFFF
-=========  ===================  ====  ==========  ==============================================
+=========  ====================  ====  ==========  ==============================================
+Address    Name                  Type  Reset       Function
+=========  ====================  ====  ==========  ==============================================
+0x000      ``ID``                RO    0x434F4144  Identification
+0x004      ``RESET_STATUS``      RW    LANES << 8  [0] core in reset (RO); [1] core reset seen,
+                                                   write 1 to clear; [11:8] LANES (RO)
+0x010      ``CONTROL``           RW    0           [0] ENABLE; [1] FLUSH, [2] CLEAR: write 1,
+                                                   read 0
+0x014      ``COADD_PIXELS``      RW    1           [4:0], 1 to 16; 0 is stored as 1, above 16
+                                                   as 16
+0x018      ``ZPD_NOMINAL``       RW    512         [9:0], bits 1:0 stored as 0, then limited to
+                                                   72 .. 952
+0x01C      ``SPIKE_THRESHOLD``   RW    0xFFFF      [15:0]
+0x020      ``REF_BANK``          RW    0           [1:0]
+0x024      ``STATUS``            W1C   0           [0] TRUNCATED, [1] STRAY, [2] OVERRUN
+0x028      ``LANE_BUSY``         RO    0           [k] lane k holds an interferogram or an unsent
+                                                   bin
+0x030      ``INTERFEROGRAMS``    RO    0           Accepted interferograms
+0x034      ``TRUNCATED``         RO    0           Truncated interferograms
+0x038      ``OVERRUNS``          RO    0           Interferograms dropped by a busy lane
+0x03C      ``STRAY_BEATS``       RO    0           Beats outside an interferogram
+0x040      ``BINS``              RO    0           Bins sent (headers)
+0x044      ``SPIKES``            RO    0           Samples replaced
+0x04C      ``SPIKE_MIN_PIXELS``  RW    1           [3:0], 1 to 15; 0 is stored as 1. Release
+                                                   1.1 only: release 1.0 reads 0 here
+0x800      ``REFERENCE``         RW    undefined   0x800 + 8w + 4h: half h of reference word w,
+                                                   w = 0 to 255, up to 0xFFF
+=========  ====================  ====  ==========  ==============================================
 
 Counters are 32 bits, wrap, and are cleared by ``CONTROL.CLEAR`` and by a
 core reset.
@@ -273,6 +286,7 @@ Case                                                                   Outcome
 =====================================================================  ===================================================================================
 Write to ``REFERENCE`` while a lane's correlation reads the same bank  Order free: the pass uses the old or the new word; write the unused bank instead
 ``CONTROL.FLUSH`` within 8 cycles of a start at the pins                Order free: the start goes to the closed bin or to the next one
+``SPIKE_MIN_PIXELS`` written within 8 cycles of a start at the pins    Order free: the interferogram uses the old or the new value
 ``CONTROL.FLUSH`` while a bin drains                                   No effect on that bin; it closes the open bin
 ``CONTROL.CLEAR`` with an event in the same cycle                      The counter reads 0 afterwards; the event is lost
 ``STATUS`` write 1 with the event in the same cycle                    The bit stays set

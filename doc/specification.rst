@@ -996,3 +996,95 @@ Check                              Measures and result
 
 The Stonefish-COADD Design Review Record maps each review finding to
 the run that covers it.
+
+11 Change 1: Spike Test Start
+=============================
+
+11.1 Function
+-------------
+
+Release 1.0 tests every pixel of a bin from the second on. At m = 1 the
+running mean is the first pixel alone, so a spike in the first pixel makes
+the second pixel's samples near it fail the test, and each is replaced by
+the spiked value. The bin then holds the spike twice. Change 1 adds the
+register ``SPIKE_MIN_PIXELS`` (0x04C, bits 3:0, reset 1, a write of 0
+stored as 1), and a pixel is tested only when m is at least its value. The
+register is read at the interferogram's start with ``SPIKE_THRESHOLD``.
+With the reset value every pixel is tested as in release 1.0. The
+Stonefish-COADD Interface Description states the register, the test and
+the requests that meet (sections 3.3, 4.2, 6.2 and 6.3). The change is
+release 1.1.
+
+11.2 Implementation
+-------------------
+
+The change is made as an ECO on release 1.0's final database, as a late
+functional change reaches a block that chip integration already holds. The
+release's RTL, bench, constraints and layout scripts stay as they are, so
+that ``make`` rebuilds release 1.0 exactly, and the patch
+``eco/change1.patch`` holds the RTL, model and bench changes. Make applies
+it to a copy of ``rtl/`` and ``tb/`` in the build folder.
+
+The RTL change is kept off the spike unit, whose datapath set the critical
+path at the first synthesis. The elements of the change are listed below.
+
+=========================  =====================================================
+Unit                       Change
+=========================  =====================================================
+``coadd_regs``             The 4-bit register ``cfg_spike_min_pixels`` at word
+                           0x013, its write rule, and its read-back
+``coadd_axi``              Word 0x013 is a core address, reached through the
+                           clock-domain bridge like the other core registers
+``lane_ctrl``              At each start, a descriptor's count is written as m
+                           when m is at least the setting and as 0 otherwise.
+                           The spike unit reads a count of 0 as untested, so
+                           its test enable and reciprocal table are unchanged
+``coadd``, ``coadd_lane``  The setting is carried to the lanes
+=========================  =====================================================
+
+No lane gets a new flop, clock sink or scan cell. The register block gains
+four flops, which join the ``clk`` tree at the nearest leaves with a load
+to spare and the nearest ``clk`` scan chain.
+
+11.3 ECO Method
+---------------
+
+No tool computes a functional patch. The patched RTL is synthesized with
+release 1.0's script and options, and the ECO stage (``flow/eco1.tcl``)
+takes the fan-in cones of the registers whose next state the change alters
+into release 1.0's final database, whose digest it checks first. Registers
+pair by name. A cone cell that repeats a cell of the database on the same
+inputs is not copied. Cells left without a load are swept. New cells are
+placed in free sites, with padding, without moving a cell of the release.
+The stage then repairs only what the change broke, routes incrementally,
+fills and streams the GDS. Its log lists every cell added, removed or
+resized and every new clock sink.
+
+The level ``coadd_eco1`` has its own sign-off configuration with the same
+limits as ``coadd``. Its ``[frozen]`` table keeps the release's ports,
+pins, pin order, outline, placement and clock tree, with each listed
+change excepted. Its goals on the frozen figures are set from the estimate
+made before the ECO ran (ECO record, section 2). Equivalence is proved
+against the synthesis of the patched RTL.
+
+11.4 Verification
+-----------------
+
+Release 1.0's bench runs unchanged on the patched design, as a second
+bench of the ECO level. The patched bench adds one run.
+
+=======================  ====================================================
+Run                      Stimulus, checks and figures
+=======================  ====================================================
+``+test=spike_start``    ``SPIKE_MIN_PIXELS`` at 1, 2 and 15, a write of 0,
+                         byte strobes and read-back, a write during traffic
+                         that applies from the next start, and a spike in a
+                         bin's first pixel at settings 1 and 2, with the
+                         bin's sums and the header's spike count checked
+                         against the model
+=======================  ====================================================
+
+The project's own checks run on the ECO layout as on the release's: the
+rule check, the clock figures at both corners, the four-state run on the
+patched RTL, the scan shift through all 16 chains of the ECO netlist, and
+the floorplan check.
