@@ -81,3 +81,12 @@ check-frozen-table: $(ECO1_FINAL)/frozen.toml
 ifeq ($(LEVEL),coadd_eco1)
 SIGNOFF_INPUTS  := $(ECO1_FINAL)/frozen.toml
 endif
+
+# ---------------------------------------------------------------- picture
+# The ECO layout with the cells of the change in red.
+$(ECO1_FINAL)/coadd_changes.png: $(call stamps,flow/picture_eco1.tcl $(ECO1_FINAL)/coadd.def)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO1_FINAL)/coadd.def) PICTURE=$(abspath $@) \
+	  $(OPENROAD) -no_splash -exit -log $(@D)/picture_eco1.log flow/picture_eco1.tcl
+
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_FINAL)/coadd_changes.png
