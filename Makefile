@@ -189,6 +189,11 @@ own-checks: rules clocks xstate scan-shift check-floorplan
 WORST_RUNS = func:slow:max:slow_1p08V_125C func:fast:min:fast_1p32V_m40C \
              shift:slow:max:slow_1p08V_125C shift:fast:min:fast_1p32V_m40C
 
+# At the ECO level the same again for the paths through the ECO's cells.
+ifeq ($(LEVEL),coadd_eco1)
+WORST_THROUGH := *eco1_*
+endif
+
 worst-paths:
 	for run in $(WORST_RUNS); do \
 	  IFS=: read mode corner delay spef <<< "$$run"; \
@@ -196,6 +201,12 @@ worst-paths:
 	  WORST_MODE=$$mode WORST_CORNER=$$corner WORST_DELAY=$$delay \
 	  WORST_REPORT=$(FINAL_DIR)/worst_$${mode}_$${corner}_$$delay.rpt \
 	    $(PNR) -exit scripts/worst_paths.tcl || exit 1; \
+	  if [ -n "$(WORST_THROUGH)" ]; then \
+	    WORST_DB=$(FINAL_DIR)/coadd.odb WORST_SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef \
+	    WORST_MODE=$$mode WORST_CORNER=$$corner WORST_DELAY=$$delay WORST_THROUGH='$(WORST_THROUGH)' \
+	    WORST_REPORT=$(FINAL_DIR)/worst_new_$${mode}_$${corner}_$$delay.rpt \
+	      $(PNR) -exit scripts/worst_paths.tcl || exit 1; \
+	  fi; \
 	done
 
 # The flow's parasitics against those that the sign-off run extracted.

@@ -16,6 +16,7 @@ set corner   [setting WORST_CORNER slow]
 set delay    [setting WORST_DELAY  max]
 set count    [setting WORST_COUNT  10]
 set report   [setting WORST_REPORT build/coadd/signoff/worst_${mode}_${corner}_$delay.rpt]
+set through  [setting WORST_THROUGH ""]
 
 foreach file [list $database $spef $root/constraints/$mode.sdc] {
   if {![file readable $file]} {
@@ -46,8 +47,18 @@ read_sdc $root/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- endpoints
-# One path an endpoint, the worst first, over every path group.
-set ends [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count -endpoint_path_count 1]
+# One path an endpoint, the worst first, over every path group. WORST_THROUGH
+# names cells (an ECO's, say) that every path must pass.
+set selection {}
+if {$through ne ""} {
+  set cells [get_cells -quiet $through]
+  if {![llength $cells]} {
+    error "worst_paths: no cell matches $through"
+  }
+  set selection [list -through $cells]
+}
+set ends [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count -endpoint_path_count 1 \
+  {*}$selection]
 set rows {}
 foreach end $ends {
   lappend rows [list [get_property $end slack] \
@@ -59,6 +70,9 @@ if {[llength $rows] < $count} {
 }
 set out [open $report w]
 puts $out "$mode mode, $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}], parasitics $spef"
+if {$through ne ""} {
+  puts $out "paths through cells $through"
+}
 puts $out [format "%9s  %-48s %s" "slack ns" startpoint endpoint]
 foreach row $rows {
   puts $out [format "%9.4f  %-48s %s" {*}$row]
