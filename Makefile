@@ -52,8 +52,7 @@ FORCE:
 
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $< | cut -d ' ' -f 1 > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ---------------------------------------------------------------- tools
 include tools/tools.mk
@@ -89,7 +88,7 @@ VIEW_GDS       := $(FINAL_GDS)
 VIEW_SIGNOFF   := $(SIGNOFF_CONFIG)
 VIEW_DIR       := $(BUILD_DIR)/views
 
-.PHONY: all synth floorplan place cts route final gds signoff signoff-level early \
+.PHONY: all synth floorplan place cts route final gds signoff signoff-inputs signoff-level early \
         check-floorplan equiv bench ci clean-synth rules clocks own-checks correlation worst-paths
 
 all: gds
@@ -149,19 +148,37 @@ bench: $(RTL_FILES) $(BENCH_SOURCES)
 early: $(EARLY_DATABASE) $(RTL_FILES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)
 
-# Every level in turn: the whole sign-off run, then the project's own
-# checks. Any failure fails the target, after all have run.
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
-SIGNOFF_FLAGS ?=
+# Every level: the whole sign-off run, then the project's own checks. The
+# levels are built one after the other, since the ECO starts from the
+# release's database, and then signed off side by side, each on part of the
+# cores and with its own log. Any failure fails the target, after all have
+# run. SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
+SIGNOFF_FLAGS       ?=
+SIGNOFF_LEVEL_CORES ?= 7
 
 signoff:
-	status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory signoff-inputs LEVEL=$$level; \
+	done
+	status=0; \
+	pids=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) \
+	    > build/signoff_$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  echo "$$level: build/signoff_$$level.log"; \
+	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |floorplan check)' build/signoff_$$level.log || status=1; \
 	done; \
 	exit $$status
 
-signoff-level: gds power-sources $(RTL_FILES) $(BENCH_SOURCES) $(SIGNOFF_INPUTS)
+signoff-inputs: gds power-sources $(RTL_FILES) $(BENCH_SOURCES) $(SIGNOFF_INPUTS)
+
+signoff-level: signoff-inputs
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
