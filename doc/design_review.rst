@@ -270,13 +270,14 @@ The runs and checks that cover these findings are listed below.
 ===  ==============================================  ====================================
 ID   Covered by                                      State
 ===  ==============================================  ====================================
-E1   Release 1.0's bench, unchanged, as a second     Open
-     bench of ``coadd_eco1``.
-     ``+test=spike_start``: reset value, a write of
-     0, byte strobes and read-back of the new
-     register
-E2   The ``[frozen]`` figures of ``coadd_eco1``      Open
-     (cells added, removed, resized, moved) against
-     the ECO record's estimate, and sign-off setup
-     and hold on the ECO layout
+E1   Release 1.0's bench, unchanged, as a second     Closed. The eleven runs of release
+     bench of ``coadd_eco1``.                        1.0's bench and the twelve of the
+     ``+test=spike_start``: reset value, a write of  patched bench pass on the patched
+     0, byte strobes and read-back of the new        RTL in the sign-off of
+     register                                        ``coadd_eco1``
+E2   The ``[frozen]`` figures of ``coadd_eco1``      Closed. 385 cells added and 253
+     (cells added, removed, resized, moved) against  removed, none resized or moved,
+     the ECO record's estimate, and sign-off setup   all within the goals. No register
+     and hold on the ECO layout                      of the spike unit changed. Setup
+                                                     +0.285 ns, hold +0.020 ns
 ===  ==============================================  ====================================

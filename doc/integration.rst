@@ -386,7 +386,8 @@ order:
 #. Load the reference memory. Its contents are undefined after every core
    reset.
 #. Write ``COADD_PIXELS``, ``ZPD_NOMINAL``, ``SPIKE_THRESHOLD`` and
-   ``REF_BANK``.
+   ``REF_BANK``, and from release 1.1 on ``SPIKE_MIN_PIXELS`` if the spike
+   test is to start later than the bin's second pixel.
 #. Set ``CONTROL.ENABLE``.
 
 After a register reset alone the core keeps running, and nothing needs to be
@@ -475,3 +476,23 @@ constraints.
 
 The manufacturability rule check of the routed block and its report are
 handed over with the views.
+
+12 Release 1.1
+==============
+
+Release 1.1 is change 1 (``SPIKE_MIN_PIXELS``), made as an ECO on release
+1.0's final database. For the chip it changes only what is listed below.
+
+=====================  ================================================================
+View                   Change from release 1.0
+=====================  ================================================================
+Ports, pins, outline   None; the pin order is the same file
+Abstract               Antenna figures of the pin ``aclk``, whose trunk the router
+                       moved; no shape
+Netlists, GDS          385 cells added and 253 removed, all inside the block
+Liberty, SPEF          New, from the ECO's final database; port budgets met as before
+SDC                    Unchanged
+Software               ``SPIKE_MIN_PIXELS`` at 0x04C (Interface Description, section
+                       6.2); its reset value keeps release 1.0's behaviour
+=====================  ================================================================
+
