@@ -1088,3 +1088,14 @@ The project's own checks run on the ECO layout as on the release's: the
 rule check, the clock figures at both corners, the four-state run on the
 patched RTL, the scan shift through all 16 chains of the ECO netlist, and
 the floorplan check.
+
+11.5 Results
+------------
+
+The ECO added 385 cells (362 copied from the cones, four flops and 19
+repair cells) and removed 253, and resized or moved no cell of the
+release. At sign-off the ECO layout has +0.285 ns of setup slack at the
+slow corner, on the read of the new register, and +0.020 ns of hold at the
+fast corner, on release scan paths beside rerouted wires. Figures, paths
+and what was not checked are in the record Change 1: Spike Test Start, ECO
+on Release 1.0.
