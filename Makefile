@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, layout and sign-off of coadd and its ECOs
+# Makefile : synthesis, layout and sign-off of coadd
 # ============================================================================
 
 SHELL := /bin/bash
@@ -7,11 +7,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------- level
-# coadd is release 1.0, built from rtl/ by the layout flow. coadd_eco1 is
-# change 1, made as an ECO on release 1.0's final database (flow/eco1.mk).
-# Every target below works on the level that LEVEL names.
+# coadd is built from rtl/ by the layout flow. A later metal-only change is
+# a level of its own on coadd's final database. Every target below works on
+# the level that LEVEL names.
 LEVEL          ?= coadd
-LEVELS         := coadd coadd_eco1
+LEVELS         := coadd
 
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
@@ -58,27 +58,16 @@ $(STAMP_DIR)/%.sha256: % FORCE
 include tools/tools.mk
 
 # ---------------------------------------------------------------- sources
-# The release's RTL, or the patched copy that flow/eco1.mk makes.
-include flow/eco1.mk
-
-ifeq ($(LEVEL),coadd)
 RTL_FILES      := $(RELEASE_RTL)
 DESIGN_JSON    := design.json
-else
-RTL_FILES      := $(ECO1_RTL)
-DESIGN_JSON    := $(ECO1_DESIGN)
-endif
+BENCH_SOURCES  := $(sort $(wildcard tb/*.sv tb/*.svh))
 
 # ---------------------------------------------------------------- own simulations
 XSTATE_DESIGN  := $(DESIGN_JSON)
 XSTATE_DIR     := $(BUILD_DIR)/xstate
 SCAN_DIR       := $(BUILD_DIR)/scan_shift
 SCAN_NETLIST   := $(FINAL_DIR)/$(DESIGN).v
-ifeq ($(LEVEL),coadd)
 SCAN_CHAINS    := build/coadd/place/scan_chains.rpt
-else
-SCAN_CHAINS    := $(FINAL_DIR)/scan_chains.rpt
-endif
 include tools/xstate.mk
 
 # ---------------------------------------------------------------- hand-off views
@@ -94,19 +83,12 @@ VIEW_DIR       := $(BUILD_DIR)/views
 all: gds
 
 # ---------------------------------------------------------------- synthesis
-# Both levels' netlists can be built at either level, since the ECO starts
-# from the release's layout.
-define synthesis_rule
-build/$(1)/synth/$(DESIGN).v build/$(1)/synth/registers.tsv &: \
-    $$(call stamps,$(2) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-	rm -rf $$(@D)
-	mkdir -p $$(@D)
-	$$(call SYNTHESIZE,$$(@D),$(2)) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
-	$$(SYNTH_CHECK) $$(@D)/synth.log
-endef
-
-$(eval $(call synthesis_rule,coadd,$(RELEASE_RTL)))
-$(eval $(call synthesis_rule,coadd_eco1,$(ECO1_RTL)))
+build/coadd/synth/$(DESIGN).v build/coadd/synth/registers.tsv &: \
+    $(call stamps,$(RELEASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call SYNTHESIZE,$(@D),$(RELEASE_RTL)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(SYNTH_CHECK) $(@D)/synth.log
 
 synth: $(SYNTH_NETLIST)
 
@@ -119,16 +101,10 @@ clean-synth:
 # release's stages always build from build/coadd.
 include flow/flow.mk
 
-# The equivalence check proves the release's routed netlist and the ECO's
-# final one; the early constraint check reads the release's placed design
-# and the ECO's final one.
-ifeq ($(LEVEL),coadd)
+# The equivalence check proves the routed netlist; the early constraint
+# check reads the placed design.
 EQUIV_NETLIST  := $(FLOW_BUILD)/route/$(DESIGN).v
 EARLY_DATABASE := $(FLOW_BUILD)/place/$(DESIGN).def
-else
-EQUIV_NETLIST  := $(FINAL_DIR)/$(DESIGN).v
-EARLY_DATABASE := $(FINAL_DEF)
-endif
 
 final: $(FINAL_DIR)/$(DESIGN).odb
 
@@ -149,12 +125,12 @@ early: $(EARLY_DATABASE) $(RTL_FILES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(EARLY_DIR)
 
 # Every level: the whole sign-off run, then the project's own checks. The
-# levels are built one after the other, since the ECO starts from the
-# release's database, and then signed off side by side, each on part of the
-# cores and with its own log. Any failure fails the target, after all have
-# run. SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
+# levels are built one after the other, since a metal-only change starts
+# from coadd's database, and then signed off side by side, each on part of
+# the cores and with its own log. Any failure fails the target, after all
+# have run. SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 SIGNOFF_FLAGS       ?=
-SIGNOFF_LEVEL_CORES ?= 7
+SIGNOFF_LEVEL_CORES ?= 12
 
 signoff:
 	for level in $(LEVELS); do \
@@ -206,11 +182,6 @@ own-checks: rules clocks xstate scan-shift check-floorplan
 WORST_RUNS = func:slow:max:slow_1p08V_125C func:fast:min:fast_1p32V_m40C \
              shift:slow:max:slow_1p08V_125C shift:fast:min:fast_1p32V_m40C
 
-# At the ECO level the same again for the paths through the ECO's cells.
-ifeq ($(LEVEL),coadd_eco1)
-WORST_THROUGH := *eco1_*
-endif
-
 worst-paths:
 	for run in $(WORST_RUNS); do \
 	  IFS=: read mode corner delay spef <<< "$$run"; \
@@ -236,13 +207,8 @@ correlation:
 # The CI steps, each counted as passed or failed (scripts/ci.sh).
 .PHONY: check-route
 
-# The release's router report is the routing stage's; the ECO routes in its
-# own stage.
-ifeq ($(LEVEL),coadd)
+# The router's report is the routing stage's.
 ROUTE_DRC      := $(FLOW_BUILD)/route/drc.rpt
-else
-ROUTE_DRC      := $(FINAL_DIR)/drc.rpt
-endif
 
 check-route: $(FINAL_DIR)/$(DESIGN).odb
 	ROUTE_DB=$(FINAL_DIR)/$(DESIGN).odb ROUTE_DRC=$(ROUTE_DRC) \

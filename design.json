@@ -57,7 +57,8 @@
       "+test=peaks +seed=8",
       "+test=axi +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=backlog +seed=11"
+      "+test=backlog +seed=11",
+      "+test=spike_start +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

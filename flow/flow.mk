@@ -108,7 +108,7 @@ $(FLOW_BUILD)/place/coadd_units.png: flow/picture_units.tcl flow/settings.tcl $(
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/place/coadd.def) PICTURE=$(abspath $@) \
 	  $(OPENROAD) -no_splash -exit -log $(@D)/picture_units.log flow/picture_units.tcl
 
-.PHONY: floorplan grid place cts route finish eco eco1 check-floorplan picture picture-units power-sources
+.PHONY: floorplan grid place cts route finish eco check-floorplan picture picture-units power-sources
 floorplan:       $(FLOW_BUILD)/floorplan/coadd.odb
 grid:            $(FLOW_BUILD)/grid/coadd.odb
 place:           $(FLOW_BUILD)/place/coadd.odb
@@ -116,7 +116,6 @@ cts:             $(FLOW_BUILD)/cts/coadd.odb
 route:           $(FLOW_BUILD)/route/coadd.odb
 finish:          $(FLOW_BUILD)/finish/coadd.odb
 eco:             $(FLOW_BUILD)/eco/coadd.odb
-eco1:            $(ECO1_FINAL)/coadd.odb
 check-floorplan: $(FINAL_DIR)/check_floorplan.ok
 picture:         $(PICTURE)
 picture-units:   $(FLOW_BUILD)/place/coadd_units.png

@@ -102,7 +102,8 @@ module coadd_axi
   function automatic logic is_core(input logic [11:2] word);
     is_core = word[11]
             | ((word >= 10'd4) & (word <= 10'd10))
-            | ((word >= 10'd12) & (word <= 10'd17));
+            | ((word >= 10'd12) & (word <= 10'd17))
+            | (word == 10'd19);
   endfunction
 
   // ---------------------------------------------------------------- slave states

@@ -19,5 +19,6 @@ package coadd_pkg;
   localparam logic [9:0]  ZPD_MIN             = 10'd72;
   localparam logic [9:0]  ZPD_MAX             = 10'd952;
   localparam logic [15:0] THRESHOLD_RESET     = 16'hFFFF;
+  localparam logic [3:0]  MIN_PIXELS_RESET    = 4'd1;
 
 endpackage

@@ -8,6 +8,7 @@ module coadd_regs
   import coadd_pkg::ZPD_MIN;
   import coadd_pkg::ZPD_MAX;
   import coadd_pkg::THRESHOLD_RESET;
+  import coadd_pkg::MIN_PIXELS_RESET;
 #(
   parameter int LANES = 3
 ) (
@@ -37,6 +38,7 @@ module coadd_regs
   output logic [4:0]             cfg_coadd_pixels,
   output logic [9:0]             cfg_zpd_nominal,
   output logic [15:0]            cfg_spike_threshold,
+  output logic [3:0]             cfg_spike_min_pixels,
   output logic [1:0]             cfg_ref_bank,
   output logic                   flush,
 
@@ -65,6 +67,7 @@ module coadd_regs
   localparam logic [9:0] W_STRAY     = 10'h00F;
   localparam logic [9:0] W_BINS      = 10'h010;
   localparam logic [9:0] W_SPIKES    = 10'h011;
+  localparam logic [9:0] W_SPIKE_MIN = 10'h013;
 
   // ---------------------------------------------------------------- access decode
   logic local_access;
@@ -84,6 +87,7 @@ module coadd_regs
   logic [9:0] zpd_aligned;
   logic [9:0] zpd_limited;
   logic [4:0] pixels_limited;
+  logic [3:0] min_pixels_limited;
 
   assign zpd_merged  = {reg_wstrb[1] ? reg_wdata[9:8] : cfg_zpd_nominal[9:8],
                         reg_wstrb[0] ? reg_wdata[7:2] : cfg_zpd_nominal[7:2]};
@@ -105,6 +109,12 @@ module coadd_regs
     end else begin
       pixels_limited = reg_wdata[4:0];
     end
+
+    if (reg_wdata[3:0] == 4'd0) begin
+      min_pixels_limited = 4'd1;
+    end else begin
+      min_pixels_limited = reg_wdata[3:0];
+    end
   end
 
   // ---------------------------------------------------------------- configuration registers
@@ -117,23 +127,25 @@ module coadd_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_enable          <= 1'b0;
-      cfg_coadd_pixels    <= PIXELS_RESET;
-      cfg_zpd_nominal     <= ZPD_RESET;
-      cfg_spike_threshold <= THRESHOLD_RESET;
-      cfg_ref_bank        <= '0;
-      flush               <= 1'b0;
-      status_q            <= '0;
+      cfg_enable           <= 1'b0;
+      cfg_coadd_pixels     <= PIXELS_RESET;
+      cfg_zpd_nominal      <= ZPD_RESET;
+      cfg_spike_threshold  <= THRESHOLD_RESET;
+      cfg_spike_min_pixels <= MIN_PIXELS_RESET;
+      cfg_ref_bank         <= '0;
+      flush                <= 1'b0;
+      status_q             <= '0;
     end else begin
       flush         <= local_write & (reg_addr == W_CONTROL) & reg_wstrb[0] & reg_wdata[1];
       status_q      <= (status_q & ~status_clear) | status_set;
 
       if (local_write & reg_wstrb[0]) begin
         case (reg_addr)
-          W_CONTROL:  cfg_enable       <= reg_wdata[0];
-          W_PIXELS:   cfg_coadd_pixels <= pixels_limited;
-          W_REF_BANK: cfg_ref_bank     <= reg_wdata[1:0];
-          default:    ;
+          W_CONTROL:   cfg_enable           <= reg_wdata[0];
+          W_PIXELS:    cfg_coadd_pixels     <= pixels_limited;
+          W_REF_BANK:  cfg_ref_bank         <= reg_wdata[1:0];
+          W_SPIKE_MIN: cfg_spike_min_pixels <= min_pixels_limited;
+          default:     ;
         endcase
       end
 
@@ -254,6 +266,7 @@ module coadd_regs
       W_STRAY:     read_value = count_stray_q;
       W_BINS:      read_value = count_bins_q;
       W_SPIKES:    read_value = count_spikes_q;
+      W_SPIKE_MIN: read_value = {28'd0, cfg_spike_min_pixels};
       default:     read_value = 32'd0;
     endcase
   end

@@ -20,6 +20,7 @@ module lane_ctrl
   input  logic [4:0]   cfg_coadd_pixels,
   input  logic [9:0]   cfg_zpd_nominal,
   input  logic [15:0]  cfg_spike_threshold,
+  input  logic [3:0]   cfg_spike_min_pixels,
   input  logic [1:0]   cfg_ref_bank,
   input  logic         flush,
 
@@ -308,6 +309,12 @@ module lane_ctrl
   assign done_now  = pass_run & pass_done;
 
   // ---------------------------------------------------------------- descriptors
+  // Pixels below the set minimum get a count of 0, which the spike unit
+  // reads as untested.
+  logic [3:0] test_count;
+
+  assign test_count = (added_now[3:0] >= cfg_spike_min_pixels) ? added_now[3:0] : 4'd0;
+
   logic [1:0][1:0] state_next;
 
   always_comb begin
@@ -350,7 +357,7 @@ module lane_ctrl
           d_dir[b]        <= in_dir;
           d_threshold[b]  <= cfg_spike_threshold;
           d_first[b]      <= added_now == 5'd0;
-          d_mean_count[b] <= added_now[3:0];
+          d_mean_count[b] <= test_count;
           d_reg_done[b]   <= 1'b0;
         end
         if (reg_done & reg_run & (reg_buf == b[0])) begin

@@ -7,8 +7,7 @@ cd "$(dirname "$0")/.."
 
 # ---------------------------------------------------------------- steps
 # Each step is a make target at a level; later steps read what earlier ones
-# built, so a failed step usually fails the ones after it too. The ECO level
-# starts from the release's final database.
+# built, so a failed step usually fails the ones after it too.
 steps=(
   coadd:bench
   coadd:xstate
@@ -18,15 +17,6 @@ steps=(
   coadd:check-floorplan
   coadd:early
   coadd:equiv
-  coadd_eco1:bench
-  coadd_eco1:xstate
-  coadd_eco1:synth
-  coadd_eco1:final
-  coadd_eco1:check-frozen-table
-  coadd_eco1:check-route
-  coadd_eco1:check-floorplan
-  coadd_eco1:early
-  coadd_eco1:equiv
 )
 
 mkdir -p build/ci

@@ -11,22 +11,23 @@ package coadd_model_pkg;
   localparam int REF_LEN   = 128;
 
   // ---------------------------------------------------------------- register map
-  localparam logic [11:0] ADDR_ID              = 12'h000;
-  localparam logic [11:0] ADDR_RESET_STATUS    = 12'h004;
-  localparam logic [11:0] ADDR_CONTROL         = 12'h010;
-  localparam logic [11:0] ADDR_COADD_PIXELS    = 12'h014;
-  localparam logic [11:0] ADDR_ZPD_NOMINAL     = 12'h018;
-  localparam logic [11:0] ADDR_SPIKE_THRESHOLD = 12'h01C;
-  localparam logic [11:0] ADDR_REF_BANK        = 12'h020;
-  localparam logic [11:0] ADDR_STATUS          = 12'h024;
-  localparam logic [11:0] ADDR_LANE_BUSY       = 12'h028;
-  localparam logic [11:0] ADDR_INTERFEROGRAMS  = 12'h030;
-  localparam logic [11:0] ADDR_TRUNCATED       = 12'h034;
-  localparam logic [11:0] ADDR_OVERRUNS        = 12'h038;
-  localparam logic [11:0] ADDR_STRAY_BEATS     = 12'h03C;
-  localparam logic [11:0] ADDR_BINS            = 12'h040;
-  localparam logic [11:0] ADDR_SPIKES          = 12'h044;
-  localparam logic [11:0] ADDR_REFERENCE       = 12'h800;
+  localparam logic [11:0] ADDR_ID               = 12'h000;
+  localparam logic [11:0] ADDR_RESET_STATUS     = 12'h004;
+  localparam logic [11:0] ADDR_CONTROL          = 12'h010;
+  localparam logic [11:0] ADDR_COADD_PIXELS     = 12'h014;
+  localparam logic [11:0] ADDR_ZPD_NOMINAL      = 12'h018;
+  localparam logic [11:0] ADDR_SPIKE_THRESHOLD  = 12'h01C;
+  localparam logic [11:0] ADDR_REF_BANK         = 12'h020;
+  localparam logic [11:0] ADDR_STATUS           = 12'h024;
+  localparam logic [11:0] ADDR_LANE_BUSY        = 12'h028;
+  localparam logic [11:0] ADDR_INTERFEROGRAMS   = 12'h030;
+  localparam logic [11:0] ADDR_TRUNCATED        = 12'h034;
+  localparam logic [11:0] ADDR_OVERRUNS         = 12'h038;
+  localparam logic [11:0] ADDR_STRAY_BEATS      = 12'h03C;
+  localparam logic [11:0] ADDR_BINS             = 12'h040;
+  localparam logic [11:0] ADDR_SPIKES           = 12'h044;
+  localparam logic [11:0] ADDR_SPIKE_MIN_PIXELS = 12'h04C;
+  localparam logic [11:0] ADDR_REFERENCE        = 12'h800;
 
   localparam logic [31:0] ID_VALUE = 32'h434F_4144;
 
@@ -107,6 +108,7 @@ package coadd_model_pkg;
     bit          dir;
     int          zpd;
     int          threshold;
+    int          min_pixels;
     int          ref_bank;
     int          beats;
     fate_t       fate;
@@ -225,6 +227,7 @@ package coadd_model_pkg;
     int pixels;
     int zpd;
     int threshold;
+    int min_pixels;
     int ref_bank;
 
     // reference memory and which bytes are defined
@@ -295,6 +298,7 @@ package coadd_model_pkg;
       pixels = 1;
       zpd = 512;
       threshold = 16'hFFFF;
+      min_pixels = 1;
       ref_bank = 0;
       clear_counters();
       status = '0;
@@ -386,6 +390,14 @@ package coadd_model_pkg;
           end
           threshold = int'(merged[15:0]);
         end
+        ADDR_SPIKE_MIN_PIXELS: begin
+          if (strobe[0]) begin
+            min_pixels = int'(data[3:0]);
+            if (min_pixels == 0) begin
+              min_pixels = 1;
+            end
+          end
+        end
         ADDR_REF_BANK: begin
           if (strobe[0]) begin
             ref_bank = int'(data[1:0]);
@@ -418,20 +430,21 @@ package coadd_model_pkg;
         return;
       end
       case (addr)
-        ADDR_CONTROL:         value = {31'b0, enable};
-        ADDR_COADD_PIXELS:    value = pixels;
-        ADDR_ZPD_NOMINAL:     value = zpd;
-        ADDR_SPIKE_THRESHOLD: value = threshold;
-        ADDR_REF_BANK:        value = ref_bank;
-        ADDR_STATUS:          value = {29'b0, status};
-        ADDR_LANE_BUSY:       care = '0;
-        ADDR_INTERFEROGRAMS:  value = count_accepted;
-        ADDR_TRUNCATED:       value = count_truncated;
-        ADDR_OVERRUNS:        value = count_overruns;
-        ADDR_STRAY_BEATS:     value = count_stray;
-        ADDR_BINS:            value = count_bins;
-        ADDR_SPIKES:          value = count_spikes;
-        default:              value = '0;
+        ADDR_CONTROL:          value = {31'b0, enable};
+        ADDR_COADD_PIXELS:     value = pixels;
+        ADDR_ZPD_NOMINAL:      value = zpd;
+        ADDR_SPIKE_THRESHOLD:  value = threshold;
+        ADDR_REF_BANK:         value = ref_bank;
+        ADDR_STATUS:           value = {29'b0, status};
+        ADDR_LANE_BUSY:        care = '0;
+        ADDR_INTERFEROGRAMS:   value = count_accepted;
+        ADDR_TRUNCATED:        value = count_truncated;
+        ADDR_OVERRUNS:         value = count_overruns;
+        ADDR_STRAY_BEATS:      value = count_stray;
+        ADDR_BINS:             value = count_bins;
+        ADDR_SPIKES:           value = count_spikes;
+        ADDR_SPIKE_MIN_PIXELS: value = min_pixels;
+        default:               value = '0;
       endcase
     endfunction
 
@@ -501,6 +514,7 @@ package coadd_model_pkg;
         item.dir = dir;
         item.zpd = zpd;
         item.threshold = threshold;
+        item.min_pixels = min_pixels;
         item.ref_bank = ref_bank;
         item.t_start = now;
         taken++;
@@ -667,7 +681,7 @@ package coadd_model_pkg;
         register(bin.members[m]);
         for (int i = 0; i < SAMPLES; i++) begin
           sample = bin.members[m].y[i];
-          if (added >= 1 && added <= 15) begin
+          if (added >= bin.members[m].min_pixels && added <= 15) begin
             mean = sat16((longint'(sums[i]) * RECIPROCAL[added] + 32768) >>> 16);
             if (magnitude(longint'(sample) - longint'(mean)) > longint'(bin.members[m].threshold)) begin
               sample = mean;

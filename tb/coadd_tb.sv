@@ -570,7 +570,7 @@ module coadd_tb;
   // ---------------------------------------------------------------- accesses
   function automatic bit config_register(logic [11:0] addr);
     return addr == ADDR_CONTROL || addr == ADDR_COADD_PIXELS || addr == ADDR_ZPD_NOMINAL ||
-           addr == ADDR_SPIKE_THRESHOLD || addr == ADDR_REF_BANK;
+           addr == ADDR_SPIKE_THRESHOLD || addr == ADDR_SPIKE_MIN_PIXELS || addr == ADDR_REF_BANK;
   endfunction
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] value, logic [3:0] strobe = 4'hF);
@@ -825,6 +825,7 @@ module coadd_tb;
     reg_check(ADDR_COADD_PIXELS);
     reg_check(ADDR_ZPD_NOMINAL);
     reg_check(ADDR_SPIKE_THRESHOLD);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
     reg_check(ADDR_REF_BANK);
     note($sformatf("interferograms %0d, truncated %0d, overruns %0d, stray %0d, bins %0d, spikes %0d",
                    model.count_accepted, model.count_truncated, model.count_overruns, model.count_stray,
@@ -1910,6 +1911,223 @@ module coadd_tb;
     finish_traffic();
   endtask
 
+  // ---------------------------------------------------------------- spike_start
+  // Two-pixel bins that follow a shaped reference, each first pixel with two
+  // spikes far from the window. Returns the number of spikes.
+  task automatic first_pixel_spikes(int lane_bins, output int planted);
+    shortint spiked[SAMPLES];
+    int position;
+    int jump;
+    planted = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int b = 0; b < lane_bins; b++) begin
+        stim.follow(model.ref_bank, 0, model.zpd, any_shift(7.5), 1.0, 300, 0, samples);
+        spiked = samples;
+        for (int k = 0; k < 2; k++) begin
+          position = (k == 0) ? random.range(16, model.zpd - 100) : random.range(model.zpd + 100, SAMPLES - 17);
+          jump = random.range(6000, 20000);
+          spiked[position] = clip16(real'(samples[position]) + (random.chance(50) ? jump : -jump));
+          planted++;
+        end
+        lane_pixels[lane].push_back(stim.interferogram(spacing, 0, spiked, BEATS, random.range(0, 1)));
+        lane_pixels[lane].push_back(stim.interferogram(spacing, 0, samples, BEATS, random.range(0, 1)));
+      end
+    end
+    for (int n = 0; n < 2 * lane_bins; n++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        push(lane_pixels[lane].pop_front());
+      end
+    end
+  endtask
+
+  // Bins whose pixels repeat one pattern, with the shift held at 0 by an impulse
+  // reference. A sample differs from the pattern in one pixel at most, by the
+  // threshold or one more. Beyond the threshold it is replaced when m >= setting.
+  // In the first pixel it is replaced in every later one with setting 1, and in
+  // none otherwise, because the mean then moves by half of it at most.
+  task automatic start_edges(int pixels, int setting, int threshold);
+    int pattern[SAMPLES];
+    int changed[SAMPLES];
+    int delta[SAMPLES];
+    int picks[4];
+    int planned;
+    int spikes_before;
+    int zpd;
+    zpd = model.zpd;
+    reg_write(ADDR_COADD_PIXELS, pixels);
+    reg_write(ADDR_SPIKE_THRESHOLD, threshold);
+    reg_write(ADDR_SPIKE_MIN_PIXELS, setting);
+    picks = '{0, setting - 1, setting, 0};
+    spikes_before = model.count_spikes;
+    planned = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int n = 0; n < SAMPLES; n++) begin
+        pattern[n] = random.range(-8000, 8000);
+        changed[n] = -1;
+        delta[n] = 0;
+        if (random.chance(25) && (n < zpd - 72 || n > zpd - 56)) begin
+          picks[3] = random.range(1, pixels - 1);
+          changed[n] = picks[random.range(0, 3)];
+          if (changed[n] > pixels - 1) begin
+            changed[n] = pixels - 1;
+          end
+          delta[n] = random.chance(50) ? threshold : threshold + 1;
+          if (delta[n] > threshold) begin
+            if (changed[n] == 0 && setting == 1) begin
+              planned += pixels - 1;
+            end
+            else if (changed[n] > 0 && changed[n] >= setting) begin
+              planned++;
+            end
+          end
+          if (random.chance(50)) begin
+            delta[n] = -delta[n];
+          end
+        end
+      end
+      for (int lag = -8; lag <= 8; lag++) begin
+        pattern[zpd - 64 + lag] = 1000 - 100 * ((lag < 0) ? -lag : lag);
+      end
+      for (int k = 0; k < pixels; k++) begin
+        for (int n = 0; n < SAMPLES; n++) begin
+          samples[n] = shortint'(pattern[n] + ((changed[n] == k) ? delta[n] : 0));
+        end
+        lane_pixels[lane].push_back(stim.interferogram(spacing, 0, samples, BEATS, random.range(0, 1)));
+      end
+    end
+    for (int k = 0; k < pixels; k++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        push(lane_pixels[lane].pop_front());
+      end
+    end
+    wait_driver_idle();
+    finish_traffic();
+    if (model.count_spikes - spikes_before != planned) begin
+      fail($sformatf("bench: %0d pixels, setting %0d: planned %0d replacements, the model made %0d", pixels,
+                     setting, planned, model.count_spikes - spikes_before));
+    end
+  endtask
+
+  task automatic run_spike_start();
+    int outcome;
+    int planted;
+    int spikes_before;
+    int first_id;
+    int second_pixels[2];
+    int setting;
+    int base;
+    int total;
+    real opened_at;
+    int field_values [12] = '{2, 15, 0, 4, 8, 14, 0, 13, 11, 7, 1, 6};
+    logic [11:0] neighbours [10] = '{12'h048, 12'h044, 12'h05C, 12'h06C, 12'h00C, 12'h0CC, 12'h14C, 12'h24C,
+                                     12'h44C, 12'h84C};
+
+    // reset value, every field bit both ways, 0 stored as 1, upper bits ignored
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+    foreach (field_values[i]) begin
+      reg_write(ADDR_SPIKE_MIN_PIXELS, field_values[i] | (random.next() & 32'hFFFF_FFF0));
+      reg_check(ADDR_SPIKE_MIN_PIXELS);
+    end
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'hFFFF_FFF0);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+
+    // strobes: only byte 0 holds the field
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'h0000_0006);
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'hFFFF_FF0B, 4'b1110);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'h0000_0000, 4'b1110);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'h0000_000C, 4'b0000);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'hFFFF_FF09, 4'b0001);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'hFFFF_FF00, 4'b0001);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+
+    // neighbouring addresses and the other settings leave it alone
+    reg_write(ADDR_SPIKE_MIN_PIXELS, 32'h0000_000A);
+    foreach (neighbours[i]) begin
+      reg_write(neighbours[i], random.next() | 32'h0000_0005);
+      reg_check(neighbours[i]);
+      reg_check(ADDR_SPIKE_MIN_PIXELS);
+    end
+    configure(5, 600, 32'h0000_1230, 1);
+    check_counters();
+
+    // a core reset: SLVERR while it lasts, then the reset value
+    assert_core_reset();
+    repeat (4) begin
+      @(negedge aclk);
+    end
+    judged_read(ADDR_SPIKE_MIN_PIXELS, 32'hx, 32'h0, "read during the core reset");
+    opened_at = $realtime;
+    u_axi.write(ADDR_SPIKE_MIN_PIXELS, 32'h0000_0003, 4'hF, outcome);
+    if (core_window(opened_at, $realtime) == 1 && outcome != SLVERR) begin
+      fail($sformatf("write to %03h during the core reset answered %0d, not SLVERR", ADDR_SPIKE_MIN_PIXELS,
+                     outcome));
+    end
+    #(reset_length);
+    release_core_reset();
+    @(negedge aclk);
+    idle_cycles(40);
+    reg_check(ADDR_SPIKE_MIN_PIXELS);
+    reg_check(ADDR_RESET_STATUS);
+    reg_write(ADDR_RESET_STATUS, 32'h2);
+
+    // a spike in each first pixel: replaced in the second pixel with 1, kept with 2
+    start_traffic(2, 512, 400, 0);
+    for (setting = 1; setting <= 2; setting++) begin
+      reg_write(ADDR_SPIKE_MIN_PIXELS, setting);
+      spikes_before = model.count_spikes;
+      first_pixel_spikes(2, planted);
+      wait_driver_idle();
+      finish_traffic();
+      if (setting == 1 && model.count_spikes - spikes_before < planted) begin
+        fail($sformatf("bench: %0d first-pixel spikes with setting 1, the model replaced only %0d samples", planted,
+                       model.count_spikes - spikes_before));
+      end
+      if (setting == 2 && model.count_spikes != spikes_before) begin
+        fail($sformatf("bench: the model replaced %0d samples of second pixels with setting 2",
+                       model.count_spikes - spikes_before));
+      end
+    end
+
+    // written under traffic, at random points of the slots
+    first_id = model.taken;
+    base = next_slot();
+    total = 8 * lanes;
+    first_pixel_spikes(4, planted);
+    setting = 1;
+    for (int n = 0; n < total - 1; n++) begin
+      if (random.chance(60)) begin
+        wait_slot(base + n, random.range(20, spacing - 60));
+        setting = 3 - setting;
+        reg_write(ADDR_SPIKE_MIN_PIXELS, setting);
+      end
+    end
+    wait_driver_idle();
+    finish_traffic();
+    second_pixels = '{0, 0};
+    foreach (started[i]) begin
+      if (started[i].id >= first_id && ((started[i].id - first_id) / lanes) % 2 == 1) begin
+        second_pixels[started[i].min_pixels - 1]++;
+      end
+    end
+    if (second_pixels[0] == 0 || second_pixels[1] == 0) begin
+      fail($sformatf("bench: second pixels under traffic took setting 1 %0d times and 2 %0d times",
+                     second_pixels[0], second_pixels[1]));
+    end
+
+    // exact counts on both sides of settings 1, 2, 8 and 15
+    stim.use_impulse(3, 0);
+    load_reference(3, 0);
+    reg_write(ADDR_REF_BANK, 3);
+    start_edges(2, 1, random.range(50, 3000));
+    start_edges(3, 2, random.range(50, 3000));
+    start_edges(9, 8, random.range(50, 3000));
+    start_edges(16, 15, random.range(50, 3000));
+  endtask
+
   // ============================================================================
   // Sequence
   // ============================================================================
@@ -1949,18 +2167,19 @@ module coadd_tb;
     $display("NOTE test %s, seed %0d, clk %0.3f ns, aclk %0.3f ns", test_name, seed, clk_period, aclk_period);
 
     case (test_name)
-      "workload":  run_workload();
-      "stall":     run_stall();
-      "spread":    run_spread();
-      "truncate":  run_truncate();
-      "flush":     run_flush();
-      "direction": run_direction();
-      "pixels":    run_pixels();
-      "peaks":     run_peaks();
-      "backlog":   run_backlog();
-      "axi":       run_axi();
-      "resets":    run_resets();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":    run_workload();
+      "stall":       run_stall();
+      "spread":      run_spread();
+      "truncate":    run_truncate();
+      "flush":       run_flush();
+      "direction":   run_direction();
+      "pixels":      run_pixels();
+      "peaks":       run_peaks();
+      "backlog":     run_backlog();
+      "axi":         run_axi();
+      "resets":      run_resets();
+      "spike_start": run_spike_start();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     check_reference_writes();
