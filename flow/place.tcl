@@ -3,9 +3,11 @@
 # ============================================================================
 
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/regions.tcl
 load_stage grid
 
 # ---------------------------------------------------------------- first placement
+create_placement_regions
 global_placement -density $place_density
 
 # ---------------------------------------------------------------- scan chains
@@ -23,6 +25,7 @@ foreach net [reset_nets $reset_tree_least] {
 }
 
 # ---------------------------------------------------------------- timing-driven placement
+join_regions
 global_placement -incremental -timing_driven -density $place_density
 
 # ---------------------------------------------------------------- repair
@@ -41,10 +44,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_touch [get_nets $port_nets]
 estimate_parasitics -placement
 repair_design
+join_regions
 detailed_placement
 repair_timing -setup
+join_regions
 detailed_placement
 check_placement -verbose
+remove_placement_regions
 
 # ---------------------------------------------------------------- report
 estimate_parasitics -placement

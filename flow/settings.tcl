@@ -101,6 +101,20 @@ set scan_out_port         scan_out
 set scan_enable_buffer    sg13g2_buf_4
 set scan_enable_fanout    8
 
+# ---------------------------------------------------------------- lane columns
+# Global placement holds each lane in its column and each shared unit in
+# its zone (flow/regions.tcl). Bands at the column boundaries stay free of
+# every region, and a lane keeps at least the share below in its column.
+set column_band           30.0
+set column_share_least    0.90
+set zone_input_margin     60.0
+set zone_input_height     160.0
+set zone_output_margin    60.0
+set zone_output_height    160.0
+set zone_register_width   90.0
+set zone_register_south   400.0
+set zone_reference_depth  80.0
+
 # ---------------------------------------------------------------- placement
 set place_density         0.70
 set padding_pin_count     5
