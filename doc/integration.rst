@@ -42,6 +42,30 @@ Mirrored or rotated placements are not allowed. They would reverse the pin
 order against the neighbours or move the pins off the south edge, and they
 would change the phase of the reserved Metal5 tracks.
 
+The 13 SRAMs stand in the block as listed below, in the final layouts of
+releases 1.0 and 1.1. The position is the lower-left corner of the placed
+macro from the block's origin. Later releases keep every SRAM's macro,
+orientation and position exactly, and ``scripts/check_srams.tcl`` compares
+a layout with this table to the database unit.
+
+===========  ======  ===============================  ===========  ========  ========
+Role         Lane    Macro                            Orientation  x (um)    y (um)
+===========  ======  ===============================  ===========  ========  ========
+accumulator  0       RM_IHPSG13_1P_512x64_c2_bm_bist  R0           105.60    1266.30
+window       0       RM_IHPSG13_1P_64x64_c2_bm_bist   MX           105.60    1062.08
+ping         0       RM_IHPSG13_1P_256x64_c2_bm_bist  R0           105.60    933.66
+pong         0       RM_IHPSG13_1P_256x64_c2_bm_bist  MX           105.60    675.02
+accumulator  1       RM_IHPSG13_1P_512x64_c2_bm_bist  R0           1078.08   1266.30
+window       1       RM_IHPSG13_1P_64x64_c2_bm_bist   MX           1078.08   1062.08
+ping         1       RM_IHPSG13_1P_256x64_c2_bm_bist  R0           1078.08   933.66
+pong         1       RM_IHPSG13_1P_256x64_c2_bm_bist  MX           1078.08   675.02
+accumulator  2       RM_IHPSG13_1P_512x64_c2_bm_bist  R0           2051.04   1266.30
+window       2       RM_IHPSG13_1P_64x64_c2_bm_bist   MX           2051.04   1062.08
+ping         2       RM_IHPSG13_1P_256x64_c2_bm_bist  R0           2051.04   933.66
+pong         2       RM_IHPSG13_1P_256x64_c2_bm_bist  MX           2051.04   675.02
+reference    shared  RM_IHPSG13_1P_256x64_c2_bm_bist  R0           1078.08   548.10
+===========  ======  ===============================  ===========  ========  ========
+
 2 Pins
 ======
 

@@ -18,7 +18,7 @@ export PDK_ROOT
 export FLOW_HOME
 
 FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/scan.tcl
-FLOOR_FILES  = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.tcl
+FLOOR_FILES  = flow/floorplan.tcl flow/macros.tcl flow/sram_roles.tcl flow/pins.tcl flow/pin_order.tcl
 
 # ---------------------------------------------------------------- stages
 # Each stage reads the database of the one before it. Stages depend on the
@@ -32,7 +32,7 @@ $(FLOW_BUILD)/grid/coadd.odb: $(call stamps,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_B
 	$(PNR) -exit -log $(@D)/grid.log flow/pdn.tcl
 
 $(FLOW_BUILD)/place/coadd.def $(FLOW_BUILD)/place/coadd.odb $(FLOW_BUILD)/place/scan_chains.rpt &: \
-    $(call stamps,flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
+    $(call stamps,flow/place.tcl flow/regions.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/place.log flow/place.tcl
 
@@ -93,10 +93,20 @@ $(POWER_SOURCES): $(call stamps,scripts/power_sources.py $(FLOW_BUILD)/eco/coadd
 # ---------------------------------------------------------------- checks and views
 # The report stays for reading after a failure; only a pass leaves the stamp.
 # The check reads the level's final database, where utilization is the
-# routed one.
-$(FINAL_DIR)/check_floorplan.ok: $(call stamps,scripts/check_floorplan.tcl $(FLOW_COMMON) $(FINAL_DIR)/coadd.odb)
+# routed one. The lane column shares are measured on the placed and on the
+# final layout, and the SRAM places against the integration notes.
+CHECK_FILES = scripts/check_floorplan.tcl scripts/check_columns.tcl scripts/check_srams.tcl \
+              flow/regions.tcl flow/sram_roles.tcl doc/integration.rst
+
+$(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb $(FINAL_DIR)/coadd.odb)
 	CHECK_STAGE=eco CHECK_DB=$(FINAL_DIR)/coadd.odb CHECK_REPORT=$(@:.ok=.rpt) \
 	  $(PNR) -exit scripts/check_floorplan.tcl
+	COLUMNS_DB=$(FLOW_BUILD)/place/coadd.odb COLUMNS_REPORT=$(FLOW_BUILD)/place/columns.rpt \
+	  $(PNR) -exit scripts/check_columns.tcl
+	COLUMNS_DB=$(FINAL_DIR)/coadd.odb COLUMNS_REPORT=$(FINAL_DIR)/columns.rpt \
+	  $(PNR) -exit scripts/check_columns.tcl
+	SRAMS_DB=$(FINAL_DIR)/coadd.odb SRAMS_DOC=doc/integration.rst SRAMS_REPORT=$(FINAL_DIR)/srams.rpt \
+	  $(PNR) -exit scripts/check_srams.tcl
 	touch $@
 
 $(PICTURE): flow/picture.tcl $(FLOW_BUILD)/place/coadd.odb
