@@ -32,7 +32,7 @@ $(FLOW_BUILD)/grid/coadd.odb: $(call stamps,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_B
 	$(PNR) -exit -log $(@D)/grid.log flow/pdn.tcl
 
 $(FLOW_BUILD)/place/coadd.def $(FLOW_BUILD)/place/coadd.odb $(FLOW_BUILD)/place/scan_chains.rpt &: \
-    $(call stamps,flow/place.tcl flow/regions.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
+    $(call stamps,flow/place.tcl flow/regions.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/place.log flow/place.tcl
 
@@ -96,7 +96,8 @@ $(POWER_SOURCES): $(call stamps,scripts/power_sources.py $(FLOW_BUILD)/eco/coadd
 # routed one. The lane column shares are measured on the placed and on the
 # final layout, and the SRAM places against the integration notes.
 CHECK_FILES = scripts/check_floorplan.tcl scripts/check_columns.tcl scripts/check_srams.tcl \
-              flow/regions.tcl flow/sram_roles.tcl doc/integration.rst
+              scripts/check_spares.tcl flow/regions.tcl flow/spares.tcl flow/sram_roles.tcl \
+              doc/integration.rst
 
 $(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb $(FINAL_DIR)/coadd.odb)
 	CHECK_STAGE=eco CHECK_DB=$(FINAL_DIR)/coadd.odb CHECK_REPORT=$(@:.ok=.rpt) \
@@ -107,6 +108,8 @@ $(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(F
 	  $(PNR) -exit scripts/check_columns.tcl
 	SRAMS_DB=$(FINAL_DIR)/coadd.odb SRAMS_DOC=doc/integration.rst SRAMS_REPORT=$(FINAL_DIR)/srams.rpt \
 	  $(PNR) -exit scripts/check_srams.tcl
+	SPARES_DB=$(FINAL_DIR)/coadd.odb SPARES_REPORT=$(FINAL_DIR)/spares.rpt \
+	  $(PNR) -exit scripts/check_spares.tcl
 	touch $@
 
 $(PICTURE): flow/picture.tcl $(FLOW_BUILD)/place/coadd.odb

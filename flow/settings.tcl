@@ -124,6 +124,33 @@ set reset_tree_least      64
 set reset_tree_buffer     sg13g2_buf_4
 set reset_tree_fanout     8
 
+# ---------------------------------------------------------------- spare cells
+# Clusters for metal-only changes (flow/spares.tcl). Each holds the cells
+# below and as many tie-low cells as its tied inputs need at the fanout
+# limit. Channels and strips get one cluster per pitch of length, rounded
+# up, and the area south of the stacks a grid at the south pitch.
+# A 784 um channel needs four clusters: with three, sites at its edges lie
+# 159 um from the nearest one on the eight-neighbour grid. A strip needs
+# four for its corners (164 um with three).
+set spare_cells           {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1
+                           sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1
+                           sg13g2_sdfrbp_1 1}
+set spare_tie_cell        sg13g2_tielo
+set spare_tie_fanout      8
+set spare_flop_pins       {CLK RESET_B}
+set spare_cluster_rows    2
+set spare_channel_least   2
+set spare_channel_pitch   200.0
+set spare_strip_pitch     260.0
+set spare_south_pitch     200.0
+set spare_distance        150.0
+set spare_map_step        4.0
+set spare_extra_limit     20
+set spare_bridge_unit     u_axi
+set spare_bridge_clusters 2
+set spare_core_reset      u_rst_core
+set spare_bridge_reset    u_rst_axi
+
 # ---------------------------------------------------------------- clock tree
 set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16

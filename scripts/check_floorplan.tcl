@@ -508,11 +508,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   incr chain_flops $length
 }
+# Spare flops stay off the chains, so they are counted apart. One that a
+# chain reaches still counts in chain_flops and fails the coverage.
 set scan_cells 0
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   if {[is_scan_cell $inst]} {
-    incr scan_cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_cells
+    }
   } elseif {[scan_twin [$inst getMaster]] ne ""} {
     incr plain_flops
   }
@@ -520,7 +527,7 @@ foreach inst [$block getInsts] {
 result scan_chains [expr {[llength $chain_errors] == 0}] \
   [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 3] {, }] : "$scan_chain_count chains, one domain each"}]
 result scan_coverage [expr {$chain_flops == $scan_cells && $scan_cells > 0 && $plain_flops == 0}] \
-  "$chain_flops of $scan_cells scan flops on chains, $plain_flops flops without scan"
+  "$chain_flops of $scan_cells scan flops on chains, $spare_flops spare flops outside the chains (spare_*), $plain_flops flops without scan"
 
 # ---------------------------------------------------------------- verdict
 set verdict [expr {$failures ? "floorplan check FAILED ($failures)" : "floorplan check passed"}]
