@@ -170,8 +170,8 @@ set repair_margin         3
 # Slack below its target after extraction is repaired to the margin.
 set eco_setup_target      0.05
 set eco_setup_margin      0.10
-set eco_hold_target       0.02
-set eco_hold_margin       0.04
+set eco_hold_target       0.04
+set eco_hold_margin       0.06
 
 # ---------------------------------------------------------------- routing
 set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
