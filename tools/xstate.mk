@@ -40,6 +40,27 @@ $(XSTATE_DIR)/xstate.log: $(call stamps,$(XSTATE_BENCH) tb/coadd_ports.svh $(XST
 	grep '^xstate: PASS' $(XSTATE_DIR)/run.log
 	cp $(XSTATE_DIR)/run.log $@
 
+# ---------------------------------------------------------------- four-state run on the netlist
+# The same bench on the final netlist, spare cells in place. The spare
+# flops reset with their domain and drive nothing, and the scan outputs,
+# which carry the chains' last flops there, are not judged.
+XSTATE_NETLIST     ?= build/coadd/eco/coadd.v
+XSTATE_NETLIST_DIR ?= build/coadd/xstate_netlist
+
+.PHONY: xstate-netlist
+
+xstate-netlist:
+	@for file in rtl/coadd_pkg.sv $(XSTATE_NETLIST) $(XSTATE_MODELS); do \
+	  test -f $$file || { echo "xstate: missing $$file" >&2; exit 1; }; \
+	done
+	mkdir -p $(XSTATE_NETLIST_DIR)
+	printf '%s\n' +define+FUNCTIONAL -nospecify --timescale 1ns/1ps rtl/coadd_pkg.sv $(XSTATE_NETLIST) \
+	  $(XSTATE_BENCH) $(addprefix -v ,$(XSTATE_MODELS)) > $(XSTATE_NETLIST_DIR)/files.f
+	$(POPPY) sim -f $(XSTATE_NETLIST_DIR)/files.f --top xstate_tb --seed $(XSTATE_SEED) +netlist \
+	  > $(XSTATE_NETLIST_DIR)/run.log 2>&1 || { tail -40 $(XSTATE_NETLIST_DIR)/run.log; exit 1; }
+	grep '^xstate: PASS' $(XSTATE_NETLIST_DIR)/run.log | sed 's/^xstate:/xstate: netlist:/'
+	@echo "xstate: netlist: $$(grep -c '^ *sg13g2_sdfrbp_1 spare_' $(XSTATE_NETLIST)) spare flops (spare_*) in the run, reset with their domain, outputs open"
+
 # ---------------------------------------------------------------- scan shift
 # The stitched netlist of the last layout stage and the chain list that the
 # placement stage writes.
@@ -62,3 +83,4 @@ scan-shift:
 	  +chains=$(SCAN_CHAINS) +seed=$(SCAN_SEED) \
 	  > $(SCAN_DIR)/run.log 2>&1 || { tail -40 $(SCAN_DIR)/run.log; exit 1; }
 	grep '^scan: PASS' $(SCAN_DIR)/run.log
+	@echo "scan: $$(grep -c '^ *sg13g2_sdfrbp_1 spare_' $(SCAN_NETLIST)) spare flops (spare_*) in the netlist, on no chain, not shifted"
