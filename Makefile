@@ -67,6 +67,8 @@ XSTATE_DESIGN  := $(DESIGN_JSON)
 XSTATE_DIR     := $(BUILD_DIR)/xstate
 SCAN_DIR       := $(BUILD_DIR)/scan_shift
 SCAN_NETLIST   := $(FINAL_DIR)/$(DESIGN).v
+XSTATE_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+XSTATE_NETLIST_DIR := $(BUILD_DIR)/xstate_netlist
 SCAN_CHAINS    := build/coadd/place/scan_chains.rpt
 include tools/xstate.mk
 
@@ -163,8 +165,8 @@ signoff-level: signoff-inputs
 
 # ---------------------------------------------------------------- own checks
 # The manufacturability rules, the clock figures at each corner, the
-# four-state reset run, the scan shift through every chain and the
-# floorplan targets.
+# four-state reset run on the RTL and on the final netlist, the scan shift
+# through every chain and the floorplan targets.
 rules: $(FINAL_DEF)
 	RULES_DEF=$(FINAL_DEF) RULES_REPORT=$(FINAL_DIR)/rules.rpt $(PNR) -exit scripts/check_rules.tcl
 
@@ -175,7 +177,7 @@ clocks: $(FINAL_DEF)
 	  $(PNR) -exit scripts/measure_clocks.tcl; \
 	done
 
-own-checks: rules clocks xstate scan-shift check-floorplan
+own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan
 
 # The ten worst endpoints of each mode, setup at slow and hold at fast, with
 # the parasitics of the last sign-off run.

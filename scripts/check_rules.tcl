@@ -645,6 +645,8 @@ set padding_gap [expr {$padding_sites * $site_width}]
 set row_cells   [dict create]
 set padded      0
 set padded_area 0
+set spares      0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
@@ -655,6 +657,10 @@ foreach inst [$block getInsts] {
   if {$needs_padding} {
     incr padded
     set padded_area [expr {$padded_area + 2.0 * $padding_gap * [$bbox getDY]}]
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    incr spare_flops $needs_padding
   }
   set record [list [$bbox xMin] [$bbox xMax] $needs_padding [$inst getName] [$master getName]]
   if {[$master isBlock]} {
@@ -746,6 +752,7 @@ puts $channel [format "%-18s %s" "pin access" "within $pin_access_reach um of a 
 puts $channel [format "%-18s %s" "reserved tracks" "$reserved_layer y = [um $track_origin] + [um $track_period] k um (track n = $reserved_period k, pitch [um $track_pitch] um from the die origin), band [um [expr {2 * $band_half}]] um"]
 puts $channel [format "%-18s %s" "router grid" "[llength $grid_tracks] $reserved_layer tracks, $grid_reserved on reserved positions"]
 puts $channel [format "%-18s %s" "padding" "$padded cells padded by $padding_sites site ([um $padding_gap] um), padding area [format %.4f [expr {$padded_area / double($units) / $units / 1e6}]] mm2 outside utilization"]
+puts $channel [format "%-18s %s" "spare cells" "$spares (spare_*), checked like every other cell; $spare_flops of them padded"]
 puts $channel [format "%-18s %s" "shapes tested" "$shape_count on [join $watched_layers {, }]"]
 puts $channel [format "%-18s %s" "counts" "shapes (wire segments, via metal and patches), each trunk shape once"]
 puts $channel ""

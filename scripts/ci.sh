@@ -15,6 +15,7 @@ steps=(
   coadd:eco
   coadd:check-route
   coadd:check-floorplan
+  coadd:xstate-netlist
   coadd:early
   coadd:equiv
 )

@@ -72,7 +72,16 @@ module xstate_tb;
   assign unknown[8]  = $isunknown(axi_arready);
   assign unknown[9]  = $isunknown(axi_rvalid);
   assign unknown[10] = $isunknown(axi_rresp);
-  assign unknown[11] = $isunknown(scan_out);
+  // On a netlist each scan output is driven by the last flop of its chain,
+  // which may hold data without a reset, so only the RTL's tied scan
+  // outputs are judged.
+  bit netlist;
+
+  initial begin
+    netlist = $test$plusargs("netlist");
+  end
+
+  assign unknown[11] = netlist ? 1'b0 : $isunknown(scan_out);
 
   // Outputs are sampled half a period after each edge of either clock.
   task automatic sample_controls();
@@ -261,9 +270,12 @@ module xstate_tb;
         failures++;
       end
     end
+    if (netlist) begin
+      $display("xstate: scan_out not judged on a netlist");
+    end
     if (failures == 0) begin
       $display("xstate: PASS, %0d control outputs known in all %0d samples after reset",
-               CONTROLS, samples);
+               netlist ? CONTROLS - 1 : CONTROLS, samples);
       $finish;
     end else begin
       $display("xstate: FAIL, %0d faults", failures);
