@@ -27,7 +27,7 @@ insert_spares
 
 # ---------------------------------------------------------------- reset trees
 foreach net [reset_nets $reset_tree_least] {
-  buffer_tree $net $reset_tree_buffer $reset_tree_fanout reset_tree_[$net getId]
+  buffer_tree $net $reset_tree_buffer $reset_tree_fanout reset_tree_[$net getId] $reset_tree_leaf_span
 }
 join_spare_resets
 

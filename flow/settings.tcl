@@ -123,6 +123,7 @@ set reset_pin             RESET_B
 set reset_tree_least      64
 set reset_tree_buffer     sg13g2_buf_4
 set reset_tree_fanout     8
+set reset_tree_leaf_span  150.0
 
 # ---------------------------------------------------------------- spare cells
 # Clusters for metal-only changes (flow/spares.tcl). Each holds the cells

@@ -183,23 +183,27 @@ proc apply_padding {} {
 # A net with many sinks over the die (scan enable, resets) is split by
 # location into groups of at most the fanout limit, one buffer a group, and
 # the buffers are grouped again until the root drives few enough. The tree's
-# cells are kept from later repairs, which else rebuild such nets as chains.
-proc split_group {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# cells are kept from later repairs, which else rebuild such nets as chains,
+# so a leaf group is also split until its sinks span at most leaf_span um
+# (half perimeter): sparse sinks, such as the SRAMs' tied pins on the
+# tie-high net, else shared one leaf over up to 1.7 mm and broke the slew
+# limit where no repair could reach.
+proc split_group {sinks limit {span 0}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && ($span == 0 || $dx + $dy <= $span || [llength $sinks] == 1)} {
+    return [list $sinks]
+  }
   set axis [expr {$dx >= $dy ? 1 : 2}]
   set sinks [lsort -integer -index $axis $sinks]
   set middle [expr {[llength $sinks] / 2}]
-  return [concat [split_group [lrange $sinks 0 [expr {$middle - 1}]] $limit] \
-    [split_group [lrange $sinks $middle end] $limit]]
+  return [concat [split_group [lrange $sinks 0 [expr {$middle - 1}]] $limit $span] \
+    [split_group [lrange $sinks $middle end] $limit $span]]
 }
 
-proc buffer_tree {root buffer_name fanout prefix} {
+proc buffer_tree {root buffer_name fanout prefix {leaf_span 0}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
   set sinks  {}
@@ -214,7 +218,7 @@ proc buffer_tree {root buffer_name fanout prefix} {
   while {[llength $sinks] > $fanout} {
     set next {}
     set index 0
-    foreach group [split_group $sinks $fanout] {
+    foreach group [split_group $sinks $fanout [expr {$level == 0 ? [dbu $leaf_span] : 0}]] {
       set name   "${prefix}_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
       set net    [odb::dbNet_create $block "${name}_net"]
