@@ -14,18 +14,23 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- units
 # Highlight groups have fixed colours in the layout viewer. Shared logic takes
-# magenta, so that a fourth lane falls on red.
+# magenta, so that a fourth lane falls on red; with fewer lanes the spare
+# cells take red.
 set group_colour {0 green 1 yellow 2 cyan 3 magenta 4 red}
 set shared_group 3
+set spare_group  4
 set lane_groups  {0 1 2 4}
 
 set shared_names {}
+set spare_names  {}
 set instance_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   incr instance_count
   if {[regexp {^g_lane\\\[([0-9]+)\\\]\.} $name -> lane]} {
     incr lane_instances($lane)
+  } elseif {[string match spare_* $name] && $lane_count < 4} {
+    lappend spare_names $name
   } else {
     lappend shared_names $name
   }
@@ -61,6 +66,9 @@ gui::show {
   foreach name $shared_names {
     gui::highlight_inst $name $shared_group
   }
+  foreach name $spare_names {
+    gui::highlight_inst $name $spare_group
+  }
   gui::clear_selections
 
   set label_x 0.0
@@ -73,6 +81,11 @@ gui::show {
   }
   add_label -position [list $label_x $legend_y] -anchor "bottom left" -size 24 \
     -color [dict get $group_colour $shared_group] "shared  [llength $shared_names]"
+  if {[llength $spare_names]} {
+    set label_x [expr {$label_x + 0.6 * $label_step}]
+    add_label -position [list $label_x $legend_y] -anchor "bottom left" -size 24 \
+      -color [dict get $group_colour $spare_group] "spare  [llength $spare_names]"
+  }
 
   # supply wiring hides the cells at this scale
   save_image -area $area -resolution $resolution \
@@ -89,6 +102,9 @@ foreach lane $lanes {
   puts [format "%-6d %-8s %-8s %10d" $group "lane $lane" [dict get $group_colour $group] $lane_instances($lane)]
 }
 puts [format "%-6d %-8s %-8s %10d" $shared_group shared [dict get $group_colour $shared_group] [llength $shared_names]]
+if {[llength $spare_names]} {
+  puts [format "%-6d %-8s %-8s %10d" $spare_group spare [dict get $group_colour $spare_group] [llength $spare_names]]
+}
 puts [format "%-6s %-8s %-8s %10d" "" total "" $instance_count]
 
 if {![file exists $::env(PICTURE)]} {
