@@ -19,7 +19,7 @@ Each finding is open until the run or check that covers it has passed in
 full. Each section lists the findings first and then the runs and checks
 that now cover them, with the state of each. Bench runs are named by their
 ``+test`` entry and ran on the RTL in the sign-off bench check, where all
-eleven of release 1.0 pass. Run records are cited by title. References to the Specification
+twelve of release 2.0 pass. Run records are cited by title. References to the Specification
 are to the Stonefish-COADD Specification.
 
 1 First Review
@@ -280,4 +280,80 @@ E2   The ``[frozen]`` figures of ``coadd_eco1``      Closed. 385 cells added and
      the ECO record's estimate, and sign-off setup   all within the goals. No register
      and hold on the ECO layout                      of the spike unit changed. Setup
                                                      +0.285 ns, hold +0.020 ns
+===  ==============================================  ====================================
+
+4 Review of Release 2.0
+=======================
+
+The plan for release 2.0 (lane columns, spare cells, change 1 in the RTL)
+was reviewed with the rest of the plan and release 1.0's measured figures,
+for faults in ordinary operation, at limits and mode changes, and against
+the budgets. Cell sizes and pin names were checked in the kit's LEF and
+Liberty. The plan was then fixed.
+
+===  ========  ================================  ============================
+ID   Severity  Failing case                      Fix
+===  ========  ================================  ============================
+F1   Medium    The lane columns tile the core's  Regions never tile the core.
+               whole width. The detailed placer  Each lane's region leaves a
+               treats a region as a fence and    30 um band at each column
+               pushes every other cell out of    boundary and the shared
+               it, so with one region a column   zones free, and the regions
+               the dispatch at the south-west    are removed once the
+               (x < 972.7 um) is pushed to       placement stage has
+               x = 972.7 um, inside lane 1's     legalized, so that every
+               region, and no legal site is      later cell finds a legal
+               left for the shared cells, the    site. The 90% measurement
+               spares or any later buffer. A     is the gate.
+               fence also leaves no room for
+               the 10% that the bar allows.
+F2   Medium    One 200 um grid puts nodes at     Clusters placed by row
+               y = 700, 900, 1,100 and 1,300     area: at least two in each
+               um, so the upper pin channel of   pin channel of each lane,
+               every lane gets no cluster. A     about one per 260 um of
+               point in lane 0's channel at      height in each strip beside
+               (533, 1,186) um is 287 um from    the stacks, and the grid
+               the nearest cluster, and its      only over the open area
+               wire cannot cross the SRAMs,      south of the stacks. The
+               about 1,070 um of route.          bound of about 150 um is
+                                                 measured from every row
+                                                 site along a path round the
+                                                 SRAMs.
+F3   Low       ``sg13g2_sdfrbp_1`` has pins D,   The plan names the
+               SCE and SCD, not SE and SD. A     library's pins. The spare
+               script that ties SE and SD by     check asserts that every
+               name finds nothing, and SCE and   spare input other than CLK
+               SCD float on silicon. Nothing     and RESET_B is on a
+               else catches it: the outputs are  tie-low net.
+               open, so no unknown reaches a
+               port, and LVS matches the
+               netlist as written.
+===  ========  ================================  ============================
+
+The review also noted that with every spare flop on ``clk`` a fix in the
+register bridge would have no flop in its own domain. The two clusters
+beside the bridge clock their flops from ``aclk``.
+
+The runs and checks that cover these findings are listed below.
+
+===  ==============================================  ====================================
+ID   Covered by                                      State
+===  ==============================================  ====================================
+F1   The column share check on the placed and on     Closed. 99.97 to 100% of each
+     the final layout, the unit picture, and a       lane's cell area in its column on
+     legal detailed placement with every cell        both layouts, every shared unit
+     placed                                          99.7% or more in its zone, and
+                                                     check_placement clean at every
+                                                     stage (Release 2.0, section 2).
+                                                     Release 1.x's placement fails the
+                                                     check at 79.2%, 71.4% and 86.6%
+F2   The spare check on the final layout: count,     Closed. 86 clusters, four in each
+     contents and the distance bound from every row  pin channel, farthest row site
+     site                                            146.7 um from a cluster
+                                                     (Release 2.0, section 3)
+F3   The spare check, seen to fail once on a         Closed. 2,150 of 2,150 spare
+     layout with one spare input left open           inputs on a tie-low net of their
+                                                     own cluster; with
+                                                     ``spare_c12_nand2_1/B`` left open
+                                                     the check fails on that pin
 ===  ==============================================  ====================================

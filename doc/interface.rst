@@ -148,7 +148,8 @@ a spike. The bin's first added pixel is never tested. A pixel with m below
 and none is counted. ``SPIKE_MIN_PIXELS`` and ``SPIKE_THRESHOLD`` are read
 at the interferogram's start.
 
-``SPIKE_MIN_PIXELS`` is part of change 1 (release 1.1). Its reset value 1
+``SPIKE_MIN_PIXELS`` came with change 1 (release 1.1) and is part of every
+later release. Its reset value 1
 tests every pixel from the bin's second on, exactly as release 1.0 does. At
 m = 1 the mean is the first pixel alone, so a spike in the first pixel makes
 the second pixel's samples near it fail the test, and each is replaced by
@@ -269,8 +270,8 @@ Address    Name                  Type  Reset       Function
 0x03C      ``STRAY_BEATS``       RO    0           Beats outside an interferogram
 0x040      ``BINS``              RO    0           Bins sent (headers)
 0x044      ``SPIKES``            RO    0           Samples replaced
-0x04C      ``SPIKE_MIN_PIXELS``  RW    1           [3:0], 1 to 15; 0 is stored as 1. Release
-                                                   1.1 only: release 1.0 reads 0 here
+0x04C      ``SPIKE_MIN_PIXELS``  RW    1           [3:0], 1 to 15; 0 is stored as 1. From
+                                                   release 1.1 on: release 1.0 reads 0 here
 0x800      ``REFERENCE``         RW    undefined   0x800 + 8w + 4h: half h of reference word w,
                                                    w = 0 to 255, up to 0xFFF
 =========  ====================  ====  ==========  ==============================================

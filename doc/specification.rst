@@ -20,11 +20,12 @@ registers and numerics are specified in the Stonefish-COADD Interface
 Description, and the signals between units in the Stonefish-COADD
 Microarchitecture. Figures below are for ``LANES`` = 3 unless stated.
 
-The block has been synthesized and taken through a first layout to GDS.
-Measured figures name the run that made them: the record First Synthesis
-(LANES=3), the record First Layout to GDS, or a bench run by its ``+test``
-entry. Figures that name no run are plan estimates, and the plan's budgets
-are kept beside the measured figures for comparison.
+This is the specification of release 2.0, which holds change 1 (section
+11) in the RTL, each lane's logic in its own column (section 8.2) and
+spare cells for metal-only changes (section 8.7). Measured figures name the
+run that made them, by the title of its record in ``runs/`` or by a bench
+run's ``+test`` entry. Figures that name no run are plan estimates, and the
+plan's budgets are kept beside the measured figures for comparison.
 
 1 Design
 ========
@@ -677,10 +678,13 @@ Hold                 Clock tree,         +0.10 ns at both corners. Hold
                                          routed layout, because routed
                                          clock nets are slower than
                                          estimated
-Hold                 ECO                 Repaired to +0.04 ns where it
-                                         reads below +0.02 ns at either
-                                         corner. +0.02 ns covers the 11 ps
-                                         hold difference with 9 ps to spare
+Hold                 ECO                 Repaired to +0.06 ns where it
+                                         reads below +0.04 ns at either
+                                         corner. +0.04 ns covers the 11 ps
+                                         hold difference with 29 ps to
+                                         spare. Release 1.1 signed off with
+                                         +0.020 ns under the earlier
+                                         target of +0.02 ns
 Setup                ECO                 Repaired to +0.10 ns where it
                                          reads below +0.05 ns at slow. The
                                          flow reads setup lower than
@@ -731,37 +735,84 @@ columns, which are 972.64 um wide.
 8.2 Lane columns
 ----------------
 
-The lanes occupy three columns of 944.96 um, lane 0 west, lane 1 centre
-and lane 2 east. Each lane's four SRAMs stand in one stack against the
-north core edge, centred in the column, in two pairs that face each other
-across a pin channel. The stack is listed below from north to south, with
-the lower edges of the first layout.
+The lanes occupy three columns of 972.64 um, a third of the core each, lane 0
+west, lane 1 centre and lane 2 east. Each lane's four SRAMs stand in one
+stack against the north core edge, centred in the column, in two pairs that
+face each other across a pin channel. The stack is listed below from north
+to south, with the lower edges of the fixed outline.
 
 ====================  =========  ===========  ==========  ===========
 Item                  Orient     Pins         Height      Lower edge
 ====================  =========  ===========  ==========  ===========
-Accumulator           R0         South        191.34 um   1224.72 um
+Accumulator           R0         South        191.34 um   1266.30 um
 Channel A                                     139.86 um
-Window                MX         North        64.36 um    1020.50 um
+Window                MX         North        64.36 um    1062.08 um
 Gap                                           9.64 um
-Ping                  R0         South        118.78 um   892.08 um
+Ping                  R0         South        118.78 um   933.66 um
 Channel B                                     139.86 um
-Pong                  MX         North        118.78 um   633.44 um
+Pong                  MX         North        118.78 um   675.02 um
 Stack                                         782.62 um
 ====================  =========  ===========  ==========  ===========
 
 The gap between window and ping is set at 7.56 um at least and comes to
 9.64 um on the row grid. The reference SRAM stands under lane 1's stack,
-R0, with its pins facing the lane logic and its lower edge at 506.52 um.
+R0, with its pins facing the lane logic and its lower edge at 548.10 um.
 Only R0 and MX are used. The strips beside each stack are
-(944.96 - 784.48) / 2 = 80.24 um wide. Lane logic fills each column south of
-its stack, about 622 um (about 495 um under the reference in lane 1), and
-the strips beside it.
+(972.64 - 784.48) / 2 = 94.08 um wide. Lane logic fills each column south of
+its stack, about 664 um (about 537 um under the reference in lane 1), and
+the strips beside it. The Integration Notes, section 1, list every SRAM's
+place, which later releases keep.
 
-Dispatch and the input registers belong at the south-west, the merge and
-the output registers at the south-east, and the AXI slave and registers on
-the west edge. No region holds them there: timing-driven placement draws
-them towards their pins, and every port gets a buffer beside its pin.
+Each lane's standard cells lie in its column. At least 90% of a lane's cell
+area must lie there, counting the tree, repair and hold buffers whose loads
+all belong to the lane. The shared units sit where their pins and memory
+are:
+
+* the dispatch and input registers by the input pins at the south-west
+* the merge and output registers by the output pins at the south-east
+* the register block and the AXI4-Lite bridge along the west edge, by the
+  AXI4-Lite pins
+* the reference read logic under the reference SRAM's pin edge
+
+Global placement holds them there with placement regions, one for each
+lane and one for each shared unit. A lane's region is its column less a
+band of 30 um on each side of a column boundary and less the shared zones
+that lie in the column. The shared zones are listed below.
+
+==========  ================================  ==========================
+Zone        Box                               Units
+==========  ================================  ==========================
+Input       Core south-west corner to 60 um   ``u_dispatch``
+            past the last input pin, 160 um
+            high
+Output      From 60 um before the first       ``u_merge``
+            output pin to the core's east
+            edge, 160 um high
+Registers   90 um wide along the west edge,   ``u_regs``, ``u_axi``
+            from 400 um above the core's
+            south edge to its north edge
+Reference   Under the reference SRAM, 80 um   ``u_reference``
+            deep, less the SRAM's halo
+==========  ================================  ==========================
+
+Regions were chosen over a seeded start or weighted guides because the
+placer keeps a region's cells inside its boxes in every round, so the
+column share does not depend on how far the timing-driven rounds pull a
+lane towards the shared logic. In release 1.x, without regions, the lanes
+kept only 79%, 71% and 87% of their area in their columns (Release 2.0,
+section 2). The detailed placer treats a region as a fence and moves every
+other cell out of it, so the regions never tile the core. The bands at the
+column boundaries and the rest of the core outside the zones belong to no
+region. Cells that the placement stage adds after the first global
+placement (scan enable and reset trees, port buffers, repair buffers, spare
+cells) join the region that they lie in before each legalization. Once the
+placement stage has legalized, the regions are removed, so the tree, repair
+and hold buffers of later stages find a legal site anywhere, next to the
+cells that they serve.
+
+The floorplan check measures each lane's share on the placed and on the
+final layout, and each shared unit's synthesized cells in its zone, and
+fails below 90%.
 
 8.3 Pin channels
 ----------------
@@ -880,6 +931,80 @@ flip-flop is padded. Padding is not in the utilization figure. In the first
 layout 18,833 cells are padded, 0.0683 mm2, and the rule check finds none
 without its free site.
 
+8.7 Spare cells
+---------------
+
+The block holds clusters of spare cells, so that a fix found after
+tape-out can be made on Metal1 to Metal5 and their vias alone. Every
+cluster holds the cells listed below on two rows, 30.24 x 7.56 um.
+
+===================  ======  ==============================================
+Cell                 Count   Connection
+===================  ======  ==============================================
+``sg13g2_inv_2``     2       Inputs tied low, outputs open
+``sg13g2_nand2_2``   2       Inputs tied low, outputs open
+``sg13g2_nor2_2``    2       Inputs tied low, outputs open
+``sg13g2_a21oi_1``   1       Inputs tied low, outputs open
+``sg13g2_o21ai_1``   1       Inputs tied low, outputs open
+``sg13g2_mux2_1``    1       Inputs tied low, outputs open
+``sg13g2_xor2_1``    1       Inputs tied low, outputs open
+``sg13g2_buf_4``     1       Input tied low, output open
+``sg13g2_sdfrbp_1``  1       CLK on the clock tree, RESET_B on the reset
+                             tree, D, SCE and SCD tied low, outputs open
+``sg13g2_tielo``     4       Each drives at most 7 of the cluster's 25
+                             tied inputs, under the fanout limit of 8
+===================  ======  ==============================================
+
+Cell and net names start with ``spare_``, for example ``spare_c12_nand2_1``
+and ``spare_c12_tie_0``. The gates and tie cells are dont_touch and FIRM.
+The flop is left free, so that the tree builder takes it as a clock sink.
+It is padded like every other cell with five or more signal pins, and the
+cluster leaves its free site on each side. Its reset pin joins the nearest
+leaf of the reset tree with a load to spare, since a spare flop on the
+tree's root gets a long branch of its own and leads the recovery checks.
+The flops stand on no scan chain.
+
+The clusters are placed by row area, so that a fix anywhere finds one
+near. The rule is that no row site lies more than about 150 um from a
+cluster along a path that avoids the SRAMs, since no wire crosses an SRAM
+below Metal5. The placement is listed below.
+
+====================================  ========  ===========================
+Area                                  Clusters  Pitch
+====================================  ========  ===========================
+Each SRAM pin channel (6)             4 each    About 196 um along the
+                                                channel. Three leave sites
+                                                at the channel's ends 159
+                                                um from a cluster
+Each strip beside a stack (4)         4 each    About 193 um of height
+Open area south of the stacks         46        Grid of about 200 um
+Total                                 86        1,376 cells, 19,037 um2
+====================================  ========  ===========================
+
+The two clusters nearest the register bridge (``u_axi``), both in the west
+strip, clock their flops from ``aclk`` and reset them from the register
+side's synchronizer, so that a fix in the bridge has a flop in its own
+domain. Every other spare flop is a ``clk`` sink on the core reset.
+
+The placement stage places the clusters after the first global placement
+and the scan chains, and before the reset trees and the timing-driven
+placement. The spares are 1.4% of the cell area and are counted in
+utilization.
+
+The spare check (``scripts/check_spares.tcl``) reads the final layout and
+asserts the cluster count in each area, each cluster's contents, every
+tied input on a tie-low cell of its own cluster, open outputs, dont_touch,
+the flops' clocks and resets, their padding, their absence from the
+chains, and the distance bound. It measures the distance on a 4 um grid
+with eight neighbours round the SRAMs, from every row site. It runs in the
+floorplan check in CI.
+
+A metal-only change is made as a level of its own on the release's final
+database, with the same limits. It reconnects spare cells and tie cells on
+Metal1 to Metal5 and their vias, and keeps every cell, fill cell included,
+in its place, and TopMetal1 unchanged. The Integration Notes, section 13,
+state what such a change keeps.
+
 9 Interpolation Coefficients
 ============================
 
@@ -897,9 +1022,9 @@ The specification and a bit-exact reference model came before the RTL. The
 self-checking testbench is written from the specification, independently of
 the RTL. It reassembles the output packets by ``out_lane``, checks each
 against the model, and is meant to run on the RTL and on the netlists. Its
-runs are listed below. All eleven pass on the RTL in the sign-off bench
-check and on the synthesized and final netlists in the gate simulation
-check (Closure on the Fixed Outline, section 2).
+runs are listed below, and section 11.3 adds ``+test=spike_start``. All
+twelve pass on the RTL in the sign-off bench check and on the synthesized
+and final netlists in the gate simulation check (Release 2.0, section 6).
 
 ===================  ========================================================
 Run                  Stimulus, checks and figures
@@ -964,41 +1089,43 @@ They are listed below with their last result.
 =================================  ==============================================
 Check                              Measures and result
 =================================  ==============================================
-``tests/scan_shift_tb.sv``         A pattern through each of the 16 chains.
-                                   Passed on a routed netlist
+``tests/scan_shift_tb.sv``         A pattern through each of the 16 chains, on
+                                   the final netlist; the spare flops stand on
+                                   no chain and are not shifted
 ``tests/xstate_tb.sv``             No control output unknown after reset, in a
-                                   four-state run. Passed on the RTL: 12
-                                   control outputs known in all 561 samples
+                                   four-state run, on the RTL (12 control
+                                   outputs) and on the final netlist with the
+                                   spares (11, the scan outputs not judged)
 ``scripts/check_floorplan.tcl``    Outline and row count, routed utilization,
                                    rows near SRAM edges, keep-outs, macro
                                    orientation (R0 and MX), pins, reserved
                                    tracks, rails without a via stack, routing
                                    layers, padding and scan chains, in CI on
-                                   the final database. Passed on the closure
-                                   layout: 62.08%, 0 rails without a stack,
-                                   16 chains of one domain each
+                                   the final database
+``scripts/check_columns.tcl``      Each lane's cell area in its column and each
+                                   shared unit's in its zone, on the placed and
+                                   the final layout, at least 90% (section 8.2)
+``scripts/check_srams.tcl``        Every SRAM's macro, orientation and place
+                                   against the Integration Notes, section 1
+``scripts/check_spares.tcl``       The spare clusters (section 8.7)
 ``scripts/check_rules.tcl``        The manufacturability rules on the routed
-                                   block. Padding, reserved tracks and
-                                   TopMetal2 pass, and on the closure layout
-                                   the clock trunk layers and trunk spacing
-                                   pass too (section 8.6)
+                                   block: clock trunk layers and spacing,
+                                   padding, reserved tracks and TopMetal2
 ``scripts/check_route.tcl``        Unrouted nets, floating supply pins, macro
                                    placement, router violations, setup and
-                                   hold. Passed on the first layout
+                                   hold
 ``scripts/measure_clocks.tcl``     Insertion delay, skew and SRAM clock offset
                                    at one corner a run, against the mean of all
-                                   registers of the clock, and utilization. On
-                                   the first layout with its extraction: skew
-                                   of ``clk`` 0.392 ns at slow and 0.324 ns at
-                                   fast, SRAM clock pins 0.71 to 1.07 ns early
-                                   at slow and 0.29 to 0.48 ns at fast
+                                   registers of the clock, and utilization
 =================================  ==============================================
+
+The last result of each is in the record Release 2.0, section 5.
 
 The Stonefish-COADD Design Review Record maps each review finding to
 the run that covers it.
 
-11 Change 1: Spike Test Start
-=============================
+11 Spike Test Start
+===================
 
 11.1 Function
 -------------
@@ -1006,27 +1133,19 @@ the run that covers it.
 Release 1.0 tests every pixel of a bin from the second on. At m = 1 the
 running mean is the first pixel alone, so a spike in the first pixel makes
 the second pixel's samples near it fail the test, and each is replaced by
-the spiked value. The bin then holds the spike twice. Change 1 adds the
+the spiked value. The bin then holds the spike twice. Change 1 added the
 register ``SPIKE_MIN_PIXELS`` (0x04C, bits 3:0, reset 1, a write of 0
 stored as 1), and a pixel is tested only when m is at least its value. The
 register is read at the interferogram's start with ``SPIKE_THRESHOLD``.
 With the reset value every pixel is tested as in release 1.0. The
 Stonefish-COADD Interface Description states the register, the test and
-the requests that meet (sections 3.3, 4.2, 6.2 and 6.3). The change is
-release 1.1.
+the requests that meet (sections 3.3, 4.2, 6.2 and 6.3).
 
 11.2 Implementation
 -------------------
 
-The change is made as an ECO on release 1.0's final database, as a late
-functional change reaches a block that chip integration already holds. The
-release's RTL, bench, constraints and layout scripts stay as they are, so
-that ``make`` rebuilds release 1.0 exactly, and the patch
-``eco/change1.patch`` holds the RTL, model and bench changes. Make applies
-it to a copy of ``rtl/`` and ``tb/`` in the build folder.
-
-The RTL change is kept off the spike unit, whose datapath set the critical
-path at the first synthesis. The elements of the change are listed below.
+The change is kept off the spike unit, whose datapath set the critical path
+at the first synthesis. Its elements are listed below.
 
 =========================  =====================================================
 Unit                       Change
@@ -1042,36 +1161,22 @@ Unit                       Change
 ``coadd``, ``coadd_lane``  The setting is carried to the lanes
 =========================  =====================================================
 
-No lane gets a new flop, clock sink or scan cell. The register block gains
-four flops, which join the ``clk`` tree at the nearest leaves with a load
-to spare and the nearest ``clk`` scan chain.
+No lane gets a new flop, clock sink or scan cell, and the register block
+gains four flops.
 
-11.3 ECO Method
----------------
+Release 1.1 made the change as an ECO on release 1.0's final database, with
+the RTL and bench changes as a patch and a sign-off level of its own
+(record Change 1: Spike Test Start, ECO on Release 1.0). Release 2.0 holds
+the change in the RTL, and the layout flow builds it like the rest of the
+design. The merged RTL differs from release 1.0's RTL with the patch
+applied only in white space, where the patch had left port lists and a
+reset block out of alignment.
 
-No tool computes a functional patch. The patched RTL is synthesized with
-release 1.0's script and options, and the ECO stage (``flow/eco1.tcl``)
-takes the fan-in cones of the registers whose next state the change alters
-into release 1.0's final database, whose digest it checks first. Registers
-pair by name. A cone cell that repeats a cell of the database on the same
-inputs is not copied. Cells left without a load are swept. New cells are
-placed in free sites, with padding, without moving a cell of the release.
-The stage then repairs only what the change broke, routes incrementally,
-fills and streams the GDS. Its log lists every cell added, removed or
-resized and every new clock sink.
-
-The level ``coadd_eco1`` has its own sign-off configuration with the same
-limits as ``coadd``. Its ``[frozen]`` table keeps the release's ports,
-pins, pin order, outline, placement and clock tree, with each listed
-change excepted. Its goals on the frozen figures are set from the estimate
-made before the ECO ran (ECO record, section 2). Equivalence is proved
-against the synthesis of the patched RTL.
-
-11.4 Verification
+11.3 Verification
 -----------------
 
-Release 1.0's bench runs unchanged on the patched design, as a second
-bench of the ECO level. The patched bench adds one run.
+Release 1.1's bench is release 1.0's with one run added, and release 2.0's
+design file lists all twelve.
 
 =======================  ====================================================
 Run                      Stimulus, checks and figures
@@ -1083,19 +1188,3 @@ Run                      Stimulus, checks and figures
                          bin's sums and the header's spike count checked
                          against the model
 =======================  ====================================================
-
-The project's own checks run on the ECO layout as on the release's: the
-rule check, the clock figures at both corners, the four-state run on the
-patched RTL, the scan shift through all 16 chains of the ECO netlist, and
-the floorplan check.
-
-11.5 Results
-------------
-
-The ECO added 385 cells (362 copied from the cones, four flops and 19
-repair cells) and removed 253, and resized or moved no cell of the
-release. At sign-off the ECO layout has +0.285 ns of setup slack at the
-slow corner, on the read of the new register, and +0.020 ns of hold at the
-fast corner, on release scan paths beside rerouted wires. Figures, paths
-and what was not checked are in the record Change 1: Spike Test Start, ECO
-on Release 1.0.
