@@ -259,8 +259,8 @@ Pin           Use
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver the neighbours'
 clocks at the time that the block's registers see theirs. The mean arrival
-from the clock pin in the layout of commit 9e283e6 is listed below for
-each corner. Each figure comes from the arrival file of its corner
+from the clock pin in release 2.0's layout is listed below for each
+corner. Each figure comes from the arrival file of its corner
 (section 11) and goes with the Liberty model of the same corner, since both
 are written in one timing session with the same parasitics. The slow and
 fast figures are estimates, because their parasitics are scaled.
@@ -268,12 +268,12 @@ fast figures are estimates, because their parasitics are scaled.
 =========  ========  ========  ========
 Clock      Slow      Typical   Fast
 =========  ========  ========  ========
-``clk``    2.005 ns  1.336 ns  0.945 ns
-``aclk``   0.410 ns  0.267 ns  0.189 ns
+``clk``    1.980 ns  1.314 ns  0.931 ns
+``aclk``   0.560 ns  0.360 ns  0.249 ns
 =========  ========  ========  ========
 
-The Liberty model holds only the earliest and latest arrival, 0.925 to
-2.161 ns for ``clk`` at slow. The earliest is an SRAM clock pin, which is
+The Liberty model holds only the earliest and latest arrival, 0.936 to
+2.434 ns for ``clk`` at slow. The earliest is an SRAM clock pin, which is
 clocked about 1 ns ahead of the registers, so the chip must take the mean
 from the arrival file and not from the model.
 
@@ -422,21 +422,21 @@ loaded again. A new reference is written into an unused bank and selected by
 ================
 
 The block contains no metal fill. Its density over the die, measured by
-``scripts/metal_density.py`` on the streamed GDS of the layout of commit
-9e283e6, is listed below with the lowest and highest density of a
+``scripts/metal_density.py`` on the streamed GDS of release 2.0's layout,
+is listed below with the lowest and highest density of a
 100 x 100 um tile and the kit's global range for the chip. Density counts
 drawn and fill shapes less slits.
 
 ==========  ========  ===================  ============================
 Layer       Die       Tiles, low to high   Kit global range (rules)
 ==========  ========  ===================  ============================
-Activ       34.13%    17.51% to 42.58%     35% to 55% (AFil.g, AFil.g1)
-GatPoly     22.73%    15.24% to 36.37%     at least 15% (GFil.g)
-Metal1      28.53%    7.21% to 40.71%      35% to 60% (M1.j, M1.k)
-Metal2      16.02%    0.12% to 39.30%      35% to 60% (Mn.j, Mn.k)
-Metal3      21.23%    0.12% to 41.43%      35% to 60% (Mn.j, Mn.k)
-Metal4      19.38%    0.38% to 48.90%      35% to 60% (Mn.j, Mn.k)
-Metal5      7.69%     0.40% to 18.25%      35% to 60% (Mn.j, Mn.k)
+Activ       34.26%    17.51% to 42.64%     35% to 55% (AFil.g, AFil.g1)
+GatPoly     22.60%    14.95% to 36.04%     at least 15% (GFil.g)
+Metal1      28.75%    7.21% to 40.71%      35% to 60% (M1.j, M1.k)
+Metal2      16.65%    0.12% to 39.30%      35% to 60% (Mn.j, Mn.k)
+Metal3      22.15%    0.12% to 41.43%      35% to 60% (Mn.j, Mn.k)
+Metal4      20.36%    0.38% to 48.90%      35% to 60% (Mn.j, Mn.k)
+Metal5      9.51%     0.40% to 19.03%      35% to 60% (Mn.j, Mn.k)
 TopMetal1   12.62%    7.84% to 12.80%      25% to 70% (TM1.c, TM1.d)
 TopMetal2   0.00%     0.00%                25% to 70% (TM2.c, TM2.d)
 ==========  ========  ===================  ============================
@@ -520,3 +520,64 @@ Software               ``SPIKE_MIN_PIXELS`` at 0x04C (Interface Description, sec
                        6.2); its reset value keeps release 1.0's behaviour
 =====================  ================================================================
 
+
+13 Spare Cells and Metal-Only Changes
+=====================================
+
+From release 2.0 on, the block holds 86 clusters of spare cells for fixes
+made on metal alone. Each cluster holds two ``sg13g2_inv_2``, two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_a21oi_1``, one
+``sg13g2_o21ai_1``, one ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, one
+``sg13g2_buf_4``, one ``sg13g2_sdfrbp_1`` and four ``sg13g2_tielo``. Every
+input is tied low but the flop's clock and reset, and every output is open.
+Cell and net names start with ``spare_``. The clusters stand four in each
+SRAM pin channel, four in each strip beside a stack and on a grid of about
+200 um south of the stacks, so that no row site is more than 150 um from
+one along a path round the SRAMs. The flops are ``clk`` sinks on the core
+reset, except in the two clusters beside the register bridge in the west
+strip, which are ``aclk`` sinks on the register-side reset. The
+Specification, section 8.7, gives the placement and the check.
+
+The spares are timed and checked with the rest of the block. Their outputs
+load nothing, so they add no path at the ports, and the views carry them
+like any other cell.
+
+A metal-only change is delivered as a new release of the block with the
+same outline, pins and views. What it changes and keeps for the chip is
+listed below.
+
+=========================  ==================================================
+Layers                     In a metal-only change
+=========================  ==================================================
+Activ, GatPoly, implants,  Unchanged: every cell, spare and fill cell stays
+wells, Cont               where it is
+Metal1 to Metal5, Via1     Changed where spare or tie cells are connected and
+to Via4                    nets are cut or rerouted
+TopVia1, TopMetal1         Unchanged: the supply straps and pins stay
+TopMetal2                  Not used by the block
+=========================  ==================================================
+
+The reserved Metal5 tracks stay free in a metal-only change, and the
+manufacturability rule check runs on it as on any release.
+
+14 Release 2.0
+==============
+
+Release 2.0 holds change 1 in the RTL, places each lane's logic in its own
+column and adds the spare cells of section 13. Its function and register
+map are release 1.1's. For the chip it changes only what is listed below,
+against the views of release 1.1.
+
+=====================  ================================================================
+View                   Change from release 1.1
+=====================  ================================================================
+Ports, pins, outline   None; the pin order is the same file, and the SRAMs keep their
+                       places (section 1)
+Abstract               Antenna figures of the pins only; no shape, pin or obstruction
+Netlists, GDS          Placed and routed anew, with the 86 spare clusters
+Liberty, SPEF          New, from release 2.0's final database; port budgets met as
+                       before. The mean clock arrival at slow is 1.980 ns for ``clk``
+                       and 0.560 ns for ``aclk`` (release 1.1: 2.008 and 0.408 ns)
+SDC                    Unchanged
+Software               Unchanged from release 1.1
+=====================  ================================================================
