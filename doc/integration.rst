@@ -15,10 +15,11 @@ specified in the Stonefish-COADD Interface Description, and its floorplan
 and clocking in the Stonefish-COADD Specification.
 
 The outline was fixed at RTL freeze (RTL Freeze and Outline, section 2).
-Figures that follow from the layout, such as pin positions, feed points,
-clock insertion and density, were read from the layout of commit 9e283e6,
-the closure run on the fixed outline. The rules that place pins and straps
-are stated with the figures.
+Figures that follow from the layout were read from the layout of commit
+9e283e6, the closure run on the fixed outline, where a section names that
+commit, and from release 2.0's layout (Release 2.0) elsewhere. Pins, feed
+points, SRAM places and the grid are the same in both. The rules that place
+pins and straps are stated with the figures.
 
 1 Placement
 ===========
@@ -234,9 +235,9 @@ check found none in the layout of commit 9e283e6.
 
 The block's static IR-drop limit is 3% on each rail. It is the block's share
 of the chip's limit, measured from its TopMetal1 pins to the cell rails with
-the feed points as ideal sources. Sign-off measured 0.074% (0.891 mV) on
-the layout of commit 9e283e6 at the workload's 96.5 mW (Closure on the
-Fixed Outline, section 2). The drop in the
+the feed points as ideal sources. Sign-off measured 0.070% (0.84 mV, on
+VSS) on release 2.0's layout at the workload's 99.8 mW (Release 2.0,
+section 6), and 0.074% on the layout of commit 9e283e6. The drop in the
 chip's grid down to the feed points adds to it and must stay within the
 chip's own share.
 
@@ -328,9 +329,9 @@ budgets:
 
 The Liberty models give each port's delay against its load and transition,
 so the chip times its real wires with them. Sign-off measured a port skew
-of 0.167 ns, the largest spread of the port registers' clock arrival about
-their mean, on the layout of commit 9e283e6 (Closure on the Fixed Outline,
-section 2).
+of 0.280 ns, the largest spread of the port registers' clock arrival about
+their mean, on release 2.0's layout (Release 2.0, section 5), against
+0.167 ns on the layout of commit 9e283e6.
 
 7 Front-End Input Contract
 ==========================

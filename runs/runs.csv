@@ -10,3 +10,11 @@ eco1_stage,eco1,0.170,0.000,0.023,0,0,2623860
 eco1_signoff,signoff,0.285,0.000,0.020,0,0,2623859
 closure_eco1,signoff,0.285,0.000,0.020,0,0,2623859
 release_eco1,signoff,0.285,0.000,0.020,0,0,2623859
+regions_first,eco,0.401,0.000,0.061,0,0,2627904
+spares_reset_root,eco,0.075,0.000,0.045,0,0,2645340
+spares_reset_leaf,eco,0.599,0.000,0.116,0,0,
+release2_signoff_first,signoff,0.599,0.000,0.117,0,0,
+reset_leaf_span,signoff,0.830,0.000,0.083,0,0,2653024
+cts_max_skew_trial,eco,0.594,0.000,0.053,0,0,
+cts_buffer_distance_trial,eco,0.724,0.000,0.070,0,0,
+closure_2.0,signoff,0.830,0.000,0.083,0,0,2653024
