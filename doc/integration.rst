@@ -551,7 +551,7 @@ listed below.
 Layers                     In a metal-only change
 =========================  ==================================================
 Activ, GatPoly, implants,  Unchanged: every cell, spare and fill cell stays
-wells, Cont               where it is
+wells, Cont                where it is
 Metal1 to Metal5, Via1     Changed where spare or tie cells are connected and
 to Via4                    nets are cut or rerouted
 TopVia1, TopMetal1         Unchanged: the supply straps and pins stay
