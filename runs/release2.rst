@@ -343,9 +343,34 @@ the SRAM pin-check bench. DRC ran 862 rules with no marker, and static IR
 drop was 0.060% on VDD and 0.070% on VSS.
 
 ``make views`` on the same layout built every hand-off view and passed
-each view's check. The pin order file equals ``doc/pin_order.txt``, and the
-abstract differs from release 1.1's only in the antenna figures of its
-pins.
+each view's check:
+
+.. code-block:: text
+
+   metal_density: PASS, every layer measured
+   views_lef_check: PASS
+   views_liberty: PASS, report build/coadd/views/checks/liberty.rpt
+   pin_order_check: PASS
+   views_sdc_check: PASS
+   views_sdc_check: PASS
+
+The pin order file equals ``doc/pin_order.txt``, and the abstract differs
+from release 1.1's only in the antenna figures of its pins.
+
+``signoff run signoff/coadd.toml --release`` on commit fb436df, which
+records these figures in ``runs/signoff.csv``, ran in the closure run's
+build folder in 18 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 745 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS coadd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the main bench alone counts: 27 of 30 and 17 of 20 mutants,
+99.8% of lines and 99.3% of branches. The release run's DRC left out the
+kit's extra rules, as it does for a release of over 10,000 cells; the
+closure run had run them with no marker.
 
 CI (``bash .ci/run`` in a clean clone of commit 7d05313, with no HOME) gave
 9 passed, 0 failed in about 11 minutes.

@@ -18,3 +18,4 @@ reset_leaf_span,signoff,0.830,0.000,0.083,0,0,2653024
 cts_max_skew_trial,eco,0.594,0.000,0.053,0,0,
 cts_buffer_distance_trial,eco,0.724,0.000,0.070,0,0,
 closure_2.0,signoff,0.830,0.000,0.083,0,0,2653024
+release_2.0,signoff,0.830,0.000,0.083,0,0,2653024
