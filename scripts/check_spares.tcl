@@ -137,15 +137,86 @@ result contents [expr {![llength $wrong] && ![llength $strays] && $total > 0}] \
   [expr {[llength $wrong] || [llength $strays] ? [first_faults [concat $wrong [lmap name $strays {list stray $name}]]] : \
   "$total of $total clusters hold exactly $contents"}]
 
+# ---------------------------------------------------------------- ledger
+# Spare gates that a change has used, one row each under the header. No
+# ledger means no spare is used.
+set used          [dict create]
+set ledger_faults {}
+set ledger        [expr {[info exists ::env(SPARES_LEDGER)] ? $::env(SPARES_LEDGER) : ""}]
+set header        [join {instance cluster master change use} \t]
+set changes       {}
+if {$ledger ne "" && ![file isfile $ledger]} {
+  lappend ledger_faults "no file $ledger"
+} elseif {$ledger ne ""} {
+  set file [open $ledger r]
+  set rows [split [read -nonewline $file] \n]
+  close $file
+  if {[lindex $rows 0] ne $header} {
+    lappend ledger_faults "line 1 is not the header"
+  }
+  set line 1
+  foreach row [lrange $rows 1 end] {
+    incr line
+    set fields [split $row \t]
+    if {[llength $fields] != 5 || "" in $fields} {
+      lappend ledger_faults "line $line unparsable"
+      continue
+    }
+    lassign $fields name cluster master_name change
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_c([0-9]+)_} $name -> number]} {
+      lappend ledger_faults "no spare cell $name"
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] ne "NULL"} {
+      lappend ledger_faults "$name is a flop"
+    } elseif {[$master getName] eq $spare_tie_cell} {
+      lappend ledger_faults "$name is a tie cell"
+    } elseif {$cluster ne $number} {
+      lappend ledger_faults "$name in cluster $cluster, not $number"
+    } elseif {$master_name ne [$master getName]} {
+      lappend ledger_faults "$name as $master_name, not [$master getName]"
+    } elseif {[dict exists $used $name]} {
+      lappend ledger_faults "$name twice"
+    } else {
+      dict set used $name $number
+      lappend changes $change
+    }
+  }
+}
+result ledger [expr {![llength $ledger_faults]}] \
+  [expr {[llength $ledger_faults] ? [first_faults $ledger_faults] : $ledger eq "" ? "none given, so no spare cell may be in use" : \
+  "$ledger: [dict size $used] used cells ([join [lsort -unique $changes] {, }])"}]
+
 # ---------------------------------------------------------------- ties
-# Every tied input on a net that a tie-low cell of its own cluster drives
-# alone, within the fanout limit.
-set tied      0
-set untied    {}
-set tie_nets  [dict create]
-set gates     {}
-set flops     {}
-set tie_cells {}
+# Every tied input of an unused cell on a net that a tie-low cell of its own
+# cluster drives alone, within the fanout limit. An input of a cell outside
+# the ledger that is open or on a driven net other than a tie is a use that
+# the ledger does not record.
+proc input_source {net} {
+  if {[$net getSigType] in {POWER GROUND}} {
+    return tie
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] in {INPUT INOUT}} {
+      return signal
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return undriven
+  }
+  return [expr {[is_tie $driver] ? "tie" : "signal"}]
+}
+
+set tied       0
+set untied     {}
+set tie_nets   [dict create]
+set gates      {}
+set flops      {}
+set tie_cells  {}
+set unrecorded [dict create]
 dict for {number insts} $clusters {
   foreach inst $insts {
     set master [$inst getMaster]
@@ -158,11 +229,16 @@ dict for {number insts} $clusters {
     } else {
       lappend gates $inst
     }
+    set in_use [dict exists $used [$inst getName]]
     foreach pin [spare_tied_pins $master] {
       set name "[$inst getName]/$pin"
       set net [[$inst findITerm $pin] getNet]
-      if {$net eq "NULL"} {
+      if {$net eq "NULL" && !$in_use} {
         lappend untied "$name open"
+        dict lappend unrecorded [$inst getName] $pin
+        continue
+      }
+      if {$net eq "NULL"} {
         continue
       }
       set drivers {}
@@ -175,11 +251,18 @@ dict for {number insts} $clusters {
       if {[llength $drivers] != 1 || [llength [$net getBTerms]] \
           || [[$driver getMaster] getName] ne $spare_tie_cell \
           || ![string match "spare_c${number}_*" [$driver getName]]} {
-        lappend untied "$name on [$net getName]"
+        if {!$in_use} {
+          lappend untied "$name on [$net getName]"
+          if {[input_source $net] ne "tie"} {
+            dict lappend unrecorded [$inst getName] $pin
+          }
+        }
         continue
       }
       dict set tie_nets [$net getName] [$net getITerms]
-      incr tied
+      if {!$in_use} {
+        incr tied
+      }
     }
   }
 }
@@ -188,8 +271,12 @@ foreach cell $layout {
   incr pins_expected [llength [spare_tied_pins [lindex $cell 1]]]
 }
 set pins_expected [expr {$pins_expected * $total}]
+dict for {name number} $used {
+  incr pins_expected -[llength [spare_tied_pins [[$block findInst $name] getMaster]]]
+}
+set apart [expr {[dict size $used] ? ", [dict size $used] used cells apart" : ""}]
 result tie_inputs [expr {![llength $untied] && $tied == $pins_expected && $tied > 0}] \
-  [expr {[llength $untied] ? [first_faults $untied] : "$tied of $pins_expected inputs on a tie-low net of their own cluster"}]
+  [expr {[llength $untied] ? [first_faults $untied] : "$tied of $pins_expected inputs on a tie-low net of their own cluster$apart"}]
 
 set widest 0
 set crowded {}
@@ -208,27 +295,124 @@ result tie_fanout [expr {![llength $crowded] && [dict size $tie_nets] > 0}] \
 set driven {}
 set outputs 0
 foreach inst [concat $gates [lmap flop $flops {lindex $flop 1}]] {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   foreach pin [spare_signal_pins [$inst getMaster] OUTPUT] {
     incr outputs
     set net [[$inst findITerm $pin] getNet]
     if {$net ne "NULL"} {
       lappend driven "[$inst getName]/$pin on [$net getName]"
+      dict lappend unrecorded [$inst getName] $pin
     }
   }
 }
 result outputs_open [expr {![llength $driven] && $outputs > 0}] \
-  [expr {[llength $driven] ? [first_faults $driven] : "$outputs outputs without a net"}]
+  [expr {[llength $driven] ? [first_faults $driven] : "$outputs outputs without a net$apart"}]
 
 # ---------------------------------------------------------------- dont touch
 set loose {}
+set kept  0
 foreach inst [concat $gates $tie_cells] {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
+  incr kept
   if {![$inst isDoNotTouch]} {
     lappend loose [$inst getName]
   }
 }
-set kept [expr {[llength $gates] + [llength $tie_cells]}]
 result dont_touch [expr {![llength $loose] && $kept > 0}] \
-  [expr {[llength $loose] ? [first_faults $loose] : "$kept of $kept gates and tie cells dont_touch"}]
+  [expr {[llength $loose] ? [first_faults $loose] : "$kept of $kept gates and tie cells dont_touch$apart"}]
+
+# ---------------------------------------------------------------- unrecorded use
+set uses {}
+dict for {name pins} $unrecorded {
+  lappend uses "$name ([join [lsort -unique $pins]])"
+}
+result unrecorded_use [expr {![llength $uses]}] \
+  [expr {[llength $uses] ? "not in the ledger: [first_faults $uses]" : "no spare cell outside the ledger is connected"}]
+
+# ---------------------------------------------------------------- used cells
+# A used gate is free of dont_touch and drives a net with a load. An input
+# may stay tied on purpose (a nor2 with one input tied low works as an
+# inverter), which the ledger cannot show, so tied inputs pass as long as
+# one input of the gate is on a signal net.
+set used_faults {}
+set on_signal   0
+set still_tied  0
+dict for {name number} $used {
+  set inst        [$block findInst $name]
+  set master      [$inst getMaster]
+  set faults      {}
+  set unconnected 1
+  foreach pin [spare_signal_pins $master OUTPUT] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "$name/$pin open"
+      continue
+    }
+    set unconnected 0
+    set loads       0
+    set drivers     0
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      lappend faults "$name/$pin on [$net getName] without a load"
+    } elseif {$drivers != 1} {
+      lappend faults "$name/$pin on [$net getName] with $drivers drivers"
+    }
+  }
+  set signal 0
+  set tie    0
+  foreach pin [spare_tied_pins $master] {
+    set net [[$inst findITerm $pin] getNet]
+    set kind [expr {$net eq "NULL" ? "open" : [input_source $net]}]
+    switch $kind {
+      signal {incr signal}
+      tie    {incr tie}
+      default {lappend faults "$name/$pin $kind"}
+    }
+  }
+  if {!$signal} {
+    lappend faults "$name with every input tied"
+  }
+  if {[$inst isDoNotTouch]} {
+    lappend faults "$name dont_touch"
+  }
+  # A row for a gate that the layout never touched is reported as such.
+  if {$unconnected && !$signal && $tie == [llength [spare_tied_pins $master]] && [$inst isDoNotTouch]} {
+    set faults [list "$name left unused (inputs tied, output open)"]
+  }
+  set used_faults [concat $used_faults $faults]
+  incr on_signal  $signal
+  incr still_tied $tie
+}
+result used_cells [expr {![llength $used_faults]}] \
+  [expr {[llength $used_faults] ? [first_faults $used_faults] : ![dict size $used] ? "no cell in the ledger" : \
+  "[dict size $used] used gates free of dont_touch and driving a load, $on_signal inputs on signal nets, $still_tied left tied"}]
+
+set by_cluster [dict create]
+foreach name [lsort -dictionary [dict keys $used]] {
+  dict lappend by_cluster [dict get $used $name] [regsub {^spare_c[0-9]+_} $name {}]
+}
+set listed {}
+foreach number [lsort -integer [dict keys $by_cluster]] {
+  set kinds [dict get $by_cluster $number]
+  lappend listed "spare_c$number [llength $kinds] ([join $kinds])"
+}
+result clusters_used 1 \
+  [expr {[llength $listed] ? "[llength $listed] of $total clusters: [join $listed {, }]" : "none of $total clusters"}]
 
 # ---------------------------------------------------------------- domains
 # The bridge clusters are those nearest the bridge's cells.
@@ -436,6 +620,30 @@ set farthest [expr {$worst < $spare_map::far ? [format "%.1f um from a cluster" 
 result distance [expr {$worst >= 0 && $worst <= [spare_dbu $spare_distance] && $sites > 0}] \
   [format "farthest row site %s at (%.1f, %.1f) um, bound %.0f um, %d sites on a %.0f um grid" \
   $farthest [spare_um $worst_x] [spare_um $worst_y] $spare_distance $sites $spare_map_step]
+
+# The same map from the clusters whose gates are all still unused, counting
+# unrecorded uses too. It is reported only, as the bound above holds for
+# the clusters as placed.
+set taken [dict values $used]
+foreach name [dict keys $unrecorded] {
+  regexp {^spare_c([0-9]+)_} $name -> number
+  lappend taken $number
+}
+set whole {}
+dict for {number centre} $centres {
+  if {$number ni $taken} {
+    lappend whole $centre
+  }
+}
+if {[llength $whole] < $total} {
+  spare_map_init $spare_map_step
+  spare_map_add $whole
+  lassign [spare_map_worst] worst worst_x worst_y sites
+}
+set farthest [expr {$worst < $spare_map::far ? [format "%.1f um from an unused cluster" [spare_um $worst]] : "out of reach of every unused cluster"}]
+result distance_left 1 \
+  [format "farthest row site %s at (%.1f, %.1f) um, %d of %d clusters unused, reported only" \
+  $farthest [spare_um $worst_x] [spare_um $worst_y] [llength $whole] $total]
 
 # ---------------------------------------------------------------- area
 set spare_count 0
