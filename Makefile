@@ -7,11 +7,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------- level
-# coadd is built from rtl/ by the layout flow. A later metal-only change is
-# a level of its own on coadd's final database. Every target below works on
-# the level that LEVEL names.
+# coadd is release 2.0, built from rtl/ by the layout flow. coadd_eco2 is
+# change 2, a metal-only ECO on coadd's final database (flow/eco2.mk).
+# Every target below works on the level that LEVEL names.
 LEVEL          ?= coadd
-LEVELS         := coadd
+LEVELS         := coadd coadd_eco2
 
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
@@ -58,9 +58,17 @@ $(STAMP_DIR)/%.sha256: % FORCE
 include tools/tools.mk
 
 # ---------------------------------------------------------------- sources
+# The release's RTL, or the patched copy that flow/eco2.mk makes.
+BENCH_SOURCES  := $(sort $(wildcard tb/*.sv tb/*.svh))
+include flow/eco2.mk
+
+ifeq ($(LEVEL),coadd)
 RTL_FILES      := $(RELEASE_RTL)
 DESIGN_JSON    := design.json
-BENCH_SOURCES  := $(sort $(wildcard tb/*.sv tb/*.svh))
+else
+RTL_FILES      := $(ECO2_RTL)
+DESIGN_JSON    := $(ECO2_DESIGN)
+endif
 
 # ---------------------------------------------------------------- own simulations
 XSTATE_DESIGN  := $(DESIGN_JSON)
@@ -85,12 +93,18 @@ VIEW_DIR       := $(BUILD_DIR)/views
 all: gds
 
 # ---------------------------------------------------------------- synthesis
-build/coadd/synth/$(DESIGN).v build/coadd/synth/registers.tsv &: \
-    $(call stamps,$(RELEASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(call SYNTHESIZE,$(@D),$(RELEASE_RTL)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	$(SYNTH_CHECK) $(@D)/synth.log
+# The release's RTL and the patched copy, each at its own level.
+define synthesis_rule
+build/$(1)/synth/$(DESIGN).v build/$(1)/synth/registers.tsv &: \
+    $$(call stamps,$(2) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$$(call SYNTHESIZE,$$(@D),$(2)) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	$$(SYNTH_CHECK) $$(@D)/synth.log
+endef
+
+$(eval $(call synthesis_rule,coadd,$(RELEASE_RTL)))
+$(eval $(call synthesis_rule,coadd_eco2,$(ECO2_RTL)))
 
 synth: $(SYNTH_NETLIST)
 
@@ -103,10 +117,16 @@ clean-synth:
 # release's stages always build from build/coadd.
 include flow/flow.mk
 
-# The equivalence check proves the routed netlist; the early constraint
-# check reads the placed design.
+# The equivalence check proves the release's routed netlist and the ECO's
+# final one; the early constraint check reads the release's placed design
+# and the ECO's final one.
+ifeq ($(LEVEL),coadd)
 EQUIV_NETLIST  := $(FLOW_BUILD)/route/$(DESIGN).v
 EARLY_DATABASE := $(FLOW_BUILD)/place/$(DESIGN).def
+else
+EQUIV_NETLIST  := $(FINAL_DIR)/$(DESIGN).v
+EARLY_DATABASE := $(FINAL_DEF)
+endif
 
 final: $(FINAL_DIR)/$(DESIGN).odb
 
@@ -209,8 +229,13 @@ correlation:
 # The CI steps, each counted as passed or failed (scripts/ci.sh).
 .PHONY: check-route
 
-# The router's report is the routing stage's.
+# The release's router report is the routing stage's; the ECO checks the
+# whole layout in its own stage.
+ifeq ($(LEVEL),coadd)
 ROUTE_DRC      := $(FLOW_BUILD)/route/drc.rpt
+else
+ROUTE_DRC      := $(FINAL_DIR)/drc.rpt
+endif
 
 check-route: $(FINAL_DIR)/$(DESIGN).odb
 	ROUTE_DB=$(FINAL_DIR)/$(DESIGN).odb ROUTE_DRC=$(ROUTE_DRC) \

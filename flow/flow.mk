@@ -75,10 +75,19 @@ STREAM_LEF    = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_
 STREAM_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
 STREAM_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(FINAL_DIR)/coadd.gds: $(call stamps,flow/stream.py $(FINAL_DIR)/coadd.def)
-	$(STREAM_PYTHON) flow/stream.py --def $(FINAL_DIR)/coadd.def --top coadd \
-	  --map $(STREAM_MAP) $(STREAM_LEF:%=--lef %) $(STREAM_GDS:%=--gds %) \
-	  --report $(@D)/stream.rpt $@
+define stream_rule
+$(1)/coadd.gds: $$(call stamps,flow/stream.py $(1)/coadd.def)
+	$$(STREAM_PYTHON) flow/stream.py --def $(1)/coadd.def --top coadd \
+	  --map $$(STREAM_MAP) $$(STREAM_LEF:%=--lef %) $$(STREAM_GDS:%=--gds %) \
+	  --report $$(@D)/stream.rpt $$@
+endef
+
+# The ECO level also streams the release's layout, which its mask
+# comparison reads.
+$(eval $(call stream_rule,$(FINAL_DIR)))
+ifneq ($(FINAL_DIR),$(FLOW_BUILD)/eco)
+$(eval $(call stream_rule,$(FLOW_BUILD)/eco))
+endif
 
 # ---------------------------------------------------------------- IR-drop feed points
 # The crossings of the chip's TopMetal2 straps with the block's TopMetal1
@@ -97,7 +106,7 @@ $(POWER_SOURCES): $(call stamps,scripts/power_sources.py $(FLOW_BUILD)/eco/coadd
 # final layout, and the SRAM places against the integration notes.
 CHECK_FILES = scripts/check_floorplan.tcl scripts/check_columns.tcl scripts/check_srams.tcl \
               scripts/check_spares.tcl flow/regions.tcl flow/spares.tcl flow/sram_roles.tcl \
-              doc/integration.rst
+              doc/integration.rst $(SPARES_LEDGER)
 
 $(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb $(FINAL_DIR)/coadd.odb)
 	CHECK_STAGE=eco CHECK_DB=$(FINAL_DIR)/coadd.odb CHECK_REPORT=$(@:.ok=.rpt) \
@@ -108,7 +117,7 @@ $(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(F
 	  $(PNR) -exit scripts/check_columns.tcl
 	SRAMS_DB=$(FINAL_DIR)/coadd.odb SRAMS_DOC=doc/integration.rst SRAMS_REPORT=$(FINAL_DIR)/srams.rpt \
 	  $(PNR) -exit scripts/check_srams.tcl
-	SPARES_DB=$(FINAL_DIR)/coadd.odb SPARES_REPORT=$(FINAL_DIR)/spares.rpt \
+	SPARES_DB=$(FINAL_DIR)/coadd.odb SPARES_REPORT=$(FINAL_DIR)/spares.rpt SPARES_LEDGER=$(SPARES_LEDGER) \
 	  $(PNR) -exit scripts/check_spares.tcl
 	touch $@
 
