@@ -60,6 +60,9 @@ xstate-netlist:
 	  > $(XSTATE_NETLIST_DIR)/run.log 2>&1 || { tail -40 $(XSTATE_NETLIST_DIR)/run.log; exit 1; }
 	grep '^xstate: PASS' $(XSTATE_NETLIST_DIR)/run.log | sed 's/^xstate:/xstate: netlist:/'
 	@echo "xstate: netlist: $$(grep -c '^ *sg13g2_sdfrbp_1 spare_' $(XSTATE_NETLIST)) spare flops (spare_*) in the run, reset with their domain, outputs open"
+ifneq ($(SPARES_LEDGER),)
+	@echo "xstate: netlist: $$(($$(wc -l < $(SPARES_LEDGER)) - 1)) spare gates in use ($(SPARES_LEDGER)) in the run as the change's logic"
+endif
 
 # ---------------------------------------------------------------- scan shift
 # The stitched netlist of the last layout stage and the chain list that the
@@ -84,3 +87,7 @@ scan-shift:
 	  > $(SCAN_DIR)/run.log 2>&1 || { tail -40 $(SCAN_DIR)/run.log; exit 1; }
 	grep '^scan: PASS' $(SCAN_DIR)/run.log
 	@echo "scan: $$(grep -c '^ *sg13g2_sdfrbp_1 spare_' $(SCAN_NETLIST)) spare flops (spare_*) in the netlist, on no chain, not shifted"
+ifneq ($(SPARES_LEDGER),)
+	@! grep -q 'sdfrbp' $(SPARES_LEDGER) || { echo "scan: FAIL, a spare flop is in use and no chain holds it" >&2; exit 1; }
+	@echo "scan: $$(($$(wc -l < $(SPARES_LEDGER)) - 1)) spare gates in use ($(SPARES_LEDGER)), no flop among them, so the chains are the release's"
+endif
