@@ -11,6 +11,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/eco2_settings.tcl
+source $flow_dir/clock_trunks.tcl
 set_thread_count $eco_route_threads
 
 set edit_dir  $::env(FLOW_BUILD)/edit
@@ -75,6 +76,41 @@ if {$routed != [dict size $changed]} {
   error "eco route: [dict size $changed] changed nets listed, $routed found"
 }
 
+# ---------------------------------------------------------------- trunk spacing
+# Held trunks keep their shapes but lose the trunk rule's double spacing,
+# so each of their Metal4 and Metal5 shapes gets a copy grown by one
+# spacing, which the router then keeps its own spacing from.
+set trunk_layers [lmap name [split $clock_layers -] {[[ord::get_db] getTech] findLayer $name}]
+set grown_count 0
+foreach net [trunk_nets] {
+  foreach swire [$net getSWires] {
+    set pieces {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach metal [$via getBoxes] {
+          lappend pieces [list [$metal getTechLayer] [expr {$x + [$metal xMin]}] [expr {$y + [$metal yMin]}] \
+            [expr {$x + [$metal xMax]}] [expr {$y + [$metal yMax]}]]
+        }
+      } else {
+        lappend pieces [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach piece $pieces {
+      set layer [lindex $piece 0]
+      if {$layer in $trunk_layers} {
+        odb::dbSBox_create $swire $layer {*}[grown [lrange $piece 1 4] [$layer getSpacing]] NONE
+        incr grown_count
+      }
+    }
+  }
+}
+puts "eco route: $grown_count trunk shapes grown by one spacing on [llength [trunk_nets]] trunk nets"
+
 # ---------------------------------------------------------------- routing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -85,7 +121,33 @@ global_route -guide_file $route_dir/guides.txt -congestion_report_file $route_di
 detailed_route -output_drc $route_dir/drc.rpt -no_timing -bridge_antennas \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]
-check_antennas -report_file $route_dir/antenna.rpt
+
+# The grown trunk copies touch the reserved-track blockages and raise the
+# trunks' own antenna figures, so the router's report here also holds
+# markers between held shapes, which the finished layout does not have.
+# Only markers and antennas on the changed nets count in this session.
+set stream [open $route_dir/drc.rpt]
+set markers [split [read $stream] "\n"]
+close $stream
+set own 0
+foreach line $markers {
+  if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $changed $name]} {
+        incr own
+        break
+      }
+    }
+  }
+}
+set antennas 0
+foreach name [dict keys $changed] {
+  incr antennas [check_antennas -net $name]
+}
+puts "eco route: $own router markers and $antennas antenna violations on the changed nets"
+if {$own > 0 || $antennas > 0} {
+  error "eco route: the changed nets do not route clean"
+}
 
 # ---------------------------------------------------------------- routes
 # Held nets leave as they came, without wire here, so that the file carries
