@@ -15,11 +15,13 @@ gds   = "build/coadd_eco2/eco/coadd.gds"
 # ---------------------------------------------------------------- frozen
 # The ECO starts from release 2.0's final layout and changes only the wiring
 # and vias of Metal1 to Metal5: the same cells in the same places, spares
-# and fill included, the same pins, outline and clock tree.
+# and fill included, the same pins, outline and clock tree. Every other
+# wiring layer is frozen, so Metal1 to Metal5 and Via1 to Via4 are the only
+# layers that may change.
 [frozen]
 start  = "build/coadd/eco/coadd.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "change 2 is a metal-only change on release 2.0's spare cells"
 
 # ---------------------------------------------------------------- goals
@@ -64,6 +66,17 @@ sdc  = ["constraints/shift.sdc"]
 top       = "coadd_tb"
 files     = ["build/coadd_eco2/src/tb/memory_watch.sv", "tests/memory_binds.sv", "build/coadd_eco2/src/tb/coadd_model.sv", "build/coadd_eco2/src/tb/coadd_stimulus.sv", "build/coadd_eco2/src/tb/axi_master.sv", "build/coadd_eco2/src/tb/coadd_tb.sv"]
 plusargs  = ["+test=workload +seed=1 +memory_watch", "+test=flush +seed=5 +memory_watch", "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +memory_watch", "+test=backlog +seed=11 +memory_watch"]
+timescale = "1ns/1ps"
+
+# ---------------------------------------------------------------- twelfth run
+# A bench holds twelve runs at most. The design file's bench keeps eleven of
+# release 2.0's runs and the run of change 2 (spike_zero), which takes the
+# test-count select and SPIKE_MIN_PIXELS at 1 and 2 as well, so spike_start
+# runs here, unchanged.
+[[extra_bench]]
+top       = "coadd_tb"
+files     = ["build/coadd_eco2/src/tb/memory_watch.sv", "build/coadd_eco2/src/tb/coadd_model.sv", "build/coadd_eco2/src/tb/coadd_stimulus.sv", "build/coadd_eco2/src/tb/axi_master.sv", "build/coadd_eco2/src/tb/coadd_tb.sv"]
+plusargs  = ["+test=spike_start +seed=12"]
 timescale = "1ns/1ps"
 
 # ---------------------------------------------------------------- release bench
