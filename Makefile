@@ -152,7 +152,7 @@ early: $(EARLY_DATABASE) $(RTL_FILES)
 # the cores and with its own log. Any failure fails the target, after all
 # have run. SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 SIGNOFF_FLAGS       ?=
-SIGNOFF_LEVEL_CORES ?= 12
+SIGNOFF_LEVEL_CORES ?= 7
 
 signoff:
 	for level in $(LEVELS); do \
@@ -170,7 +170,8 @@ signoff:
 	done; \
 	for level in $(LEVELS); do \
 	  echo "$$level: build/signoff_$$level.log"; \
-	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |floorplan check)' build/signoff_$$level.log || status=1; \
+	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |floorplan check|ledger: |held wiring check |compare_gds: )' \
+	    build/signoff_$$level.log || status=1; \
 	done; \
 	exit $$status
 
@@ -197,7 +198,7 @@ clocks: $(FINAL_DEF)
 	  $(PNR) -exit scripts/measure_clocks.tcl; \
 	done
 
-own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan
+own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan $(LEVEL_CHECKS)
 
 # The ten worst endpoints of each mode, setup at slow and hold at fast, with
 # the parasitics of the last sign-off run.

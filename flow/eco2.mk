@@ -77,10 +77,14 @@ check-masks: $(ECO2_FINAL)/coadd.gds $(ECO2_START)/coadd.gds
 
 check-eco2: check-ledger check-held check-masks
 
+# At this level the own checks add the change checks, the spare check reads
+# the ledger, a sign-off run needs release 2.0's DEF for its [frozen] table,
+# and the worst paths are also reported through the spare cells in use.
 ifeq ($(LEVEL),coadd_eco2)
+LEVEL_CHECKS    := check-eco2
 SPARES_LEDGER   := $(ECO2_LEDGER)
 SIGNOFF_INPUTS  := $(ECO2_START)/coadd.def
-WORST_THROUGH   := spare_*
+WORST_THROUGH   := $(shell tail -n +2 $(ECO2_LEDGER) | cut -f 1)
 endif
 
 # ---------------------------------------------------------------- picture

@@ -647,6 +647,7 @@ set padded      0
 set padded_area 0
 set spares      0
 set spare_flops 0
+set spares_used 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
@@ -661,6 +662,11 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     incr spares
     incr spare_flops $needs_padding
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr spares_used
+      }
+    }
   }
   set record [list [$bbox xMin] [$bbox xMax] $needs_padding [$inst getName] [$master getName]]
   if {[$master isBlock]} {
@@ -752,7 +758,7 @@ puts $channel [format "%-18s %s" "pin access" "within $pin_access_reach um of a 
 puts $channel [format "%-18s %s" "reserved tracks" "$reserved_layer y = [um $track_origin] + [um $track_period] k um (track n = $reserved_period k, pitch [um $track_pitch] um from the die origin), band [um [expr {2 * $band_half}]] um"]
 puts $channel [format "%-18s %s" "router grid" "[llength $grid_tracks] $reserved_layer tracks, $grid_reserved on reserved positions"]
 puts $channel [format "%-18s %s" "padding" "$padded cells padded by $padding_sites site ([um $padding_gap] um), padding area [format %.4f [expr {$padded_area / double($units) / $units / 1e6}]] mm2 outside utilization"]
-puts $channel [format "%-18s %s" "spare cells" "$spares (spare_*), checked like every other cell; $spare_flops of them padded"]
+puts $channel [format "%-18s %s" "spare cells" "$spares (spare_*), $spares_used of them in use, all checked like every other cell; $spare_flops of them padded"]
 puts $channel [format "%-18s %s" "shapes tested" "$shape_count on [join $watched_layers {, }]"]
 puts $channel [format "%-18s %s" "counts" "shapes (wire segments, via metal and patches), each trunk shape once"]
 puts $channel ""

@@ -259,6 +259,23 @@ foreach row [$block getRows] {
 set padding_area [expr {2.0 * $padded_cells * $site_width * $row_height}]
 set square [expr {double($units) * $units * 1e6}]
 
+# Spare gates in use carry logic only; a spare flop is a clock sink whether
+# in use or not, and is measured with the other registers.
+set spares_used 0
+set spare_flops_used 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr spares_used
+      incr spare_flops_used [[$inst getMaster] isSequential]
+      break
+    }
+  }
+}
+
 # ================================================================ report
 file mkdir [file dirname $report_file]
 set channel [open $report_file w]
@@ -269,6 +286,7 @@ puts $channel [format "%-12s %s" Liberty [join $lib_files "\n             "]]
 puts $channel [format "%-12s %s" SDC $sdc_file]
 puts $channel [format "%-12s %s" parasitics $parasitics]
 puts $channel [format "%-12s %s" derates "none"]
+puts $channel [format "%-12s %s" spares "$spares_used spare cells in use, $spare_flops_used of them flops; spare flops are measured as registers"]
 puts $channel ""
 puts $channel "Insertion delay and skew at the registers (ns, latest rising arrival):"
 puts $channel ""
