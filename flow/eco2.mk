@@ -96,3 +96,16 @@ $(ECO2_FINAL)/coadd_changes.png: $(call stamps,flow/picture_eco2.tcl $(ECO2_FINA
 
 .PHONY: picture-eco2
 picture-eco2: $(ECO2_FINAL)/coadd_changes.png
+
+# ---------------------------------------------------------------- views against release 2.0
+# Release 2.1's pin order is release 2.0's file, and its abstract differs
+# from release 2.0's at most in the antenna figures of its pins.
+ECO2_VIEWS      := $(ECO2_BUILD)/views
+RELEASE_VIEWS   := $(ECO2_RELEASE)/views
+
+.PHONY: check-views-eco2
+
+check-views-eco2: $(ECO2_VIEWS)/coadd.lef $(ECO2_VIEWS)/pin_order.txt $(RELEASE_VIEWS)/coadd.lef $(RELEASE_VIEWS)/pin_order.txt
+	cmp $(RELEASE_VIEWS)/pin_order.txt $(ECO2_VIEWS)/pin_order.txt
+	diff <(grep -v ANTENNA $(RELEASE_VIEWS)/coadd.lef) <(grep -v ANTENNA $(ECO2_VIEWS)/coadd.lef)
+	@echo "views: pin order equal, abstract equal but for $$(diff $(RELEASE_VIEWS)/coadd.lef $(ECO2_VIEWS)/coadd.lef | grep -c '^>') antenna lines"

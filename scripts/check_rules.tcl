@@ -663,7 +663,7 @@ foreach inst [$block getInsts] {
     incr spares
     incr spare_flops $needs_padding
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[$master getName] ne $spare_tie_cell && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         incr spares_used
       }
     }

@@ -264,7 +264,7 @@ set square [expr {double($units) * $units * 1e6}]
 set spares_used 0
 set spare_flops_used 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] eq $spare_tie_cell} {
     continue
   }
   foreach iterm [$inst getITerms] {

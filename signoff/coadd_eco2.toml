@@ -221,3 +221,10 @@ reason = "request holding registers, loaded only while the handshake is idle and
 scheme = "qualified"
 from   = ["u_axi.read_hold_q"]
 reason = "read data holding register, loaded only while the acknowledge is low and read by the register side only under its synchronized acknowledge"
+
+# ---------------------------------------------------------------- faults
+# The zero detect dropped from the test-count select in the patched RTL,
+# as a mutant of the new logic that the run of change 2 must catch.
+[[fault]]
+patch = "tests/cases/zero_detect_dropped.patch"
+fails = "bench:run/test=spike_zero,seed=13,aclk_ns=15.384"
