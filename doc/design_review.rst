@@ -357,3 +357,95 @@ F3   The spare check, seen to fail once on a         Closed. 2,150 of 2,150 spar
                                                      ``spare_c12_nand2_1/B`` left open
                                                      the check fails on that pin
 ===  ==============================================  ====================================
+
+5 Review of Change 2
+====================
+
+Change 2 (Specification, section 12) was reviewed with the requirements and
+the rest of the plan, for faults at limits, errors and mode changes and
+against the budgets of a metal-only change. The slow Liberty limits of the
+spare cells were read from the kit. The plan was then fixed.
+
+===  ========  ================================  ============================
+ID   Severity  Failing case                      Fix
+===  ========  ================================  ============================
+G1   High      A detect beside the register      The detect decodes exactly
+               block decodes the register,       the bits that each lane's
+               while a lane 1.7 to 2.1 mm away   descriptor samples, in the
+               samples a staged copy. A write    same cycle. Release 2.0's
+               of 0 at edge t and lane 2's       configuration bus has no
+               start at t+1 give a descriptor    register stage, so one
+               threshold of 0x0040 with a count  detect beside the register
+               forced to 0, and spikes are       block serves the three
+               added untested. A write of        lanes. The ECO stage asserts
+               0x0040 over 0 gives a threshold   that every lane's control
+               of 0 with a live count, and       reads each threshold bit
+               every sample that differs from    from the register's own
+               the mean is replaced.             buffer and inverter tree. A
+               Equivalence fails if the patch    lane that sampled a staged
+               decodes what the lane samples,    copy would get its own
+               and the one-cycle window reaches  detect.
+               silicon if it decodes the
+               register.
+G2   Medium    The ``[frozen]`` table compares   A committed digest of the
+               the ECO with release 2.0's        released base (every cell's
+               layout as make rebuilds it. A     master, placement and
+               tool version that moves one       orientation, fill included,
+               repair buffer by one site in the  and the TopVia1 and
+               rebuild passes placement, base    TopMetal1 shapes) stops the
+               layers and clock tree with 0      level when the rebuild
+               cells moved, and the 2.1 metal    differs. A layer-by-layer
+               masks then connect to a cell      comparison of the 2.0 and
+               that sits elsewhere on the        2.1 GDS lists the changed
+               released silicon.                 masks and fails on any
+                                                 change outside Metal1 to
+                                                 Metal5 and Via1 to Via4.
+G3   Low       A 16-bit detect needs 15          The two forms of the detect
+               two-input merges and a cluster    were built and compared on
+               offers seven, so the two          routed lengths and spares
+               clusters nearest the register     within reach, and the detect
+               block hold too few. Its nets to   takes three clusters (71, 72
+               the lanes are about 1.1, 2.1 and  and 24). Each flag net is
+               2.6 mm routed, not the            driven by its cluster's
+               straight-line figures first       ``sg13g2_buf_4``, and the
+               given, and a 2.6 mm net is about  three are routed about 0.72,
+               0.5 pF, over the 0.3 pF limit of  1.73 and 2.40 mm
+               ``nor2_2``, ``a21oi_1``,          (Specification 12.3).
+               ``o21ai_1``, ``mux2_1`` and
+               ``xor2_1`` at the slow corner.
+===  ========  ================================  ============================
+
+G1 rests on the plan's rule that a bus over about 1.5 mm gets one more
+register stage (Specification, section 7). Release 2.0's configuration bus
+has none, so the failing case is a hazard of the plan's wording and not of
+the layout. The fix and its run stand. The review also found sound the
+reset (threshold 0xFFFF, first pixel at m = 0), scan shift (no new flop and
+no change to the chains), the cell budget of both forms, setup of about
+3.9 ns on the longest new path against 7.46 ns, hold at fast, antennas
+fixed by routing, the reserved Metal5 tracks, and the ``[frozen]`` keep
+list for a spare rewire.
+
+The runs and checks that cover these findings are listed below.
+
+===  ==============================================  ====================================
+ID   Covered by                                      State
+===  ==============================================  ====================================
+G1   The directed run that moves a write of 0, and   Open
+     one of a nonzero value over 0, cycle by cycle
+     from three cycles before to three cycles after
+     a start in each lane, and checks that each
+     interferogram's threshold and test decision
+     come from one value (Specification 12.6).
+     Equivalence of the ECO netlist with the
+     patched RTL in the sign-off of ``coadd_eco2``.
+     The ECO stage's assertion on the lanes'
+     threshold bits
+G2   The base digest comparison, seen to fail once   Open
+     on a start with one cell moved. The GDS layer
+     comparison, seen to fail once on a GDS with a
+     changed base layer
+G3   The run record of change 2 (gates, clusters     Open
+     used, the new nets' routed lengths and
+     drivers). Sign-off slew, capacitance and setup
+     on the ECO layout
+===  ==============================================  ====================================

@@ -19,7 +19,8 @@ Figures that follow from the layout were read from the layout of commit
 9e283e6, the closure run on the fixed outline, where a section names that
 commit, and from release 2.0's layout (Release 2.0) elsewhere. Pins, feed
 points, SRAM places and the grid are the same in both. The rules that place
-pins and straps are stated with the figures.
+pins and straps are stated with the figures. Release 2.1 changes only the
+wiring of release 2.0 (section 15).
 
 1 Placement
 ===========
@@ -415,6 +416,9 @@ order:
    test is to start later than the bin's second pixel.
 #. Set ``CONTROL.ENABLE``.
 
+From release 2.1 on, a ``SPIKE_THRESHOLD`` of 0 turns the spike test off
+(section 15.1).
+
 After a register reset alone the core keeps running, and nothing needs to be
 loaded again. A new reference is written into an unused bank and selected by
 ``REF_BANK``, which each interferogram samples at its start.
@@ -559,7 +563,8 @@ TopMetal2                  Not used by the block
 =========================  ==================================================
 
 The reserved Metal5 tracks stay free in a metal-only change, and the
-manufacturability rule check runs on it as on any release.
+manufacturability rule check runs on it as on any release. Release 2.1 is
+the first such change (section 15).
 
 14 Release 2.0
 ==============
@@ -581,4 +586,100 @@ Liberty, SPEF          New, from release 2.0's final database; port budgets met 
                        and 0.560 ns for ``aclk`` (release 1.1: 2.008 and 0.408 ns)
 SDC                    Unchanged
 Software               Unchanged from release 1.1
+=====================  ================================================================
+
+15 Release 2.1
+==============
+
+Release 2.1 is change 2, made as a metal-only change on release 2.0's final
+layout with its spare cells. Every cell, fill cell included, stays where
+release 2.0 placed it, and the outline, pins, grid and clock tree are
+release 2.0's. The Specification, section 12, describes the change.
+
+15.1 Software
+-------------
+
+A ``SPIKE_THRESHOLD`` of 0 now turns the spike test off. The register map,
+the reset values (``SPIKE_THRESHOLD`` 0xFFFF, ``SPIKE_MIN_PIXELS`` 1), reads
+and writes, the header and the counters are those of release 2.0. The
+meaning of each threshold is listed below.
+
+===================  ===============================  ===============================
+``SPIKE_THRESHOLD``  Releases 1.x and 2.0             Release 2.1
+===================  ===============================  ===============================
+0                    Every tested sample that         Test off. Samples are added as
+                     differs from the running mean    they are and no spike is
+                     is replaced by the mean          counted
+1 to 0xFFFF          A tested sample more than the    The same
+                     threshold from the mean is
+                     replaced by the mean
+===================  ===============================  ===============================
+
+Software that relies on the old behaviour near 0 must write 1 instead,
+which replaces every sample more than 1 from the mean. A write during
+traffic applies from the next start, as before. The Interface Description, sections
+3.3 and 6.3, states the test and a write that lands near a start.
+
+15.2 Spare cells used
+---------------------
+
+Change 2 uses 21 spare cells in six clusters, and no flop. They are listed
+below by cluster, and the committed spare ledger lists each cell with its
+use.
+
+=======  =========================  ============================================
+Cluster  Place                      Cells used
+=======  =========================  ============================================
+24       Beside the register block  Two ``sg13g2_nor2_2``, two
+                                    ``sg13g2_nand2_2``, ``sg13g2_a21oi_1``,
+                                    ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+71       Beside the register block  Two ``sg13g2_nor2_2``, ``sg13g2_a21oi_1``,
+                                    ``sg13g2_buf_4``
+72       Beside the register block  Two ``sg13g2_nor2_2``, two
+                                    ``sg13g2_nand2_2``, ``sg13g2_a21oi_1``,
+                                    ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+58       Lane 0 control             ``sg13g2_mux2_1``
+64       Lane 1 control             ``sg13g2_mux2_1``
+65       Lane 2 control             ``sg13g2_mux2_1``
+=======  =========================  ============================================
+
+The other 80 clusters are whole, and the three lane clusters keep every
+cell but their multiplexer. The spare check on release 2.1's layout
+measures the distance bound again over the clusters left whole.
+
+15.3 Masks
+----------
+
+Release 2.1 changes at most Metal1 to Metal5 and Via1 to Via4. Activ,
+GatPoly, the implants and wells, Cont, TopVia1 and TopMetal1 are those of
+release 2.0, and the block still has no TopMetal2 shape. The layer-by-layer
+comparison of the GDS of releases 2.0 and 2.1 lists the masks that changed.
+
+52 nets are routed again. Every other net keeps its wiring exactly, clock
+trunks included, and the reserved Metal5 tracks stay free. Antenna
+violations are fixed by routing alone, so the block gains no diode.
+
+15.4 Views
+----------
+
+For the chip, release 2.1 changes only what is listed below, against the
+views of release 2.0.
+
+=====================  ================================================================
+View                   Change from release 2.0
+=====================  ================================================================
+Ports, pins, outline   None. The pin order is the same file, and the SRAMs keep their
+                       places (section 1)
+Abstract               At most the antenna figures of the pins. No shape, pin or
+                       obstruction changes
+GDS                    Metal1 to Metal5 and Via1 to Via4 only (section 15.3)
+Netlists               The same instances. The 21 used spares are connected into the
+                       logic, and three select nets are cut
+Liberty                New, from the ECO's final database. Only the paths through the
+                       change are retimed, and they run between core registers, so
+                       no arc of the model passes through them
+SPEF                   New, from the ECO's final database. The 52 nets routed again
+                       have new parasitics, and their neighbours new coupling
+SDC                    Unchanged
+Software               A threshold of 0 turns the spike test off (section 15.1)
 =====================  ================================================================

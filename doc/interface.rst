@@ -134,8 +134,9 @@ h(0, 3) = 16,384 and 0 elsewhere, so that y(i) = x(i + s).
 --------------
 
 Let m be the number of pixels already added to the bin (accepted
-interferograms of the bin that came before this one). When m is 1 to 15 and
-at least ``SPIKE_MIN_PIXELS``, each y(i) is compared with the running mean
+interferograms of the bin that came before this one). When m is 1 to 15, m
+is at least ``SPIKE_MIN_PIXELS`` and ``SPIKE_THRESHOLD`` is not 0, each y(i)
+is compared with the running mean
 
    mean(i) = sat16((A(i) * R(m) + 2^15) >> 16)
 
@@ -143,10 +144,11 @@ where A(i) is the bin's sum for sample i so far and R(m) = round(65,536 /
 m): 65,536, 32,768, 21,845, 16,384, 13,107, 10,923, 9,362, 8,192, 7,282,
 6,554, 5,958, 5,461, 5,041, 4,681, 4,369. If \|y(i) - mean(i)\| is greater
 than ``SPIKE_THRESHOLD``, the sample is replaced by mean(i) and counted as
-a spike. The bin's first added pixel is never tested. A pixel with m below
-``SPIKE_MIN_PIXELS`` is not tested either: its samples are added as they are
-and none is counted. ``SPIKE_MIN_PIXELS`` and ``SPIKE_THRESHOLD`` are read
-at the interferogram's start.
+a spike. The bin's first added pixel is never tested. A pixel is not tested
+either when m is below ``SPIKE_MIN_PIXELS`` or the threshold is 0. Its
+samples are added as they are and none is counted. ``SPIKE_MIN_PIXELS`` and
+``SPIKE_THRESHOLD`` are read at the interferogram's start, and the
+threshold and the decision to test come from the same value (section 6.3).
 
 ``SPIKE_MIN_PIXELS`` came with change 1 (release 1.1) and is part of every
 later release. Its reset value 1
@@ -155,6 +157,14 @@ m = 1 the mean is the first pixel alone, so a spike in the first pixel makes
 the second pixel's samples near it fail the test, and each is replaced by
 the spiked value. A setting of 2 or more keeps the test off until the mean
 holds more than one pixel.
+
+A threshold of 0 turns the test off from change 2 (release 2.1) on. In
+releases 1.x and 2.0 a threshold of 0 replaced every tested sample that
+differed from the running mean at all, so from ``SPIKE_MIN_PIXELS`` on each
+pixel of a bin added the mean instead of its own samples. Software that
+wants that behaviour near 0 must write 1, which replaces samples more than 1
+from the mean. A sample 1 from the mean is then kept, and one 2 from it is
+replaced.
 
 3.4 Accumulation
 ----------------
@@ -259,7 +269,8 @@ Address    Name                  Type  Reset       Function
                                                    as 16
 0x018      ``ZPD_NOMINAL``       RW    512         [9:0], bits 1:0 stored as 0, then limited to
                                                    72 .. 952
-0x01C      ``SPIKE_THRESHOLD``   RW    0xFFFF      [15:0]
+0x01C      ``SPIKE_THRESHOLD``   RW    0xFFFF      [15:0]. From release 2.1 on, 0 turns the
+                                                   spike test off (section 3.3)
 0x020      ``REF_BANK``          RW    0           [1:0]
 0x024      ``STATUS``            W1C   0           [0] TRUNCATED, [1] STRAY, [2] OVERRUN
 0x028      ``LANE_BUSY``         RO    0           [k] lane k holds an interferogram or an unsent
@@ -288,6 +299,7 @@ Case                                                                   Outcome
 Write to ``REFERENCE`` while a lane's correlation reads the same bank  Order free: the pass uses the old or the new word; write the unused bank instead
 ``CONTROL.FLUSH`` within 8 cycles of a start at the pins                Order free: the start goes to the closed bin or to the next one
 ``SPIKE_MIN_PIXELS`` written within 8 cycles of a start at the pins    Order free: the interferogram uses the old or the new value
+``SPIKE_THRESHOLD`` written within 8 cycles of a start at the pins     Order free at the pins. A write that reaches the core register at or before the start's sampling edge applies to that interferogram, a later one to the next. Its threshold and its test decision come from the same value
 ``CONTROL.FLUSH`` while a bin drains                                   No effect on that bin; it closes the open bin
 ``CONTROL.CLEAR`` with an event in the same cycle                      The counter reads 0 afterwards; the event is lost
 ``STATUS`` write 1 with the event in the same cycle                    The bit stays set

@@ -22,8 +22,10 @@ Microarchitecture. Figures below are for ``LANES`` = 3 unless stated.
 
 This is the specification of release 2.0, which holds change 1 (section
 11) in the RTL, each lane's logic in its own column (section 8.2) and
-spare cells for metal-only changes (section 8.7). Measured figures name the
-run that made them, by the title of its record in ``runs/`` or by a bench
+spare cells for metal-only changes (section 8.7). Release 2.1 adds change
+2 (section 12), which turns the spike test off at a threshold of 0, to
+release 2.0's layout on the metal and via masks alone. Measured figures name
+the run that made them, by the title of its record in ``runs/`` or by a bench
 run's ``+test`` entry. Figures that name no run are plan estimates, and the
 plan's budgets are kept beside the measured figures for comparison.
 
@@ -1003,7 +1005,8 @@ A metal-only change is made as a level of its own on the release's final
 database, with the same limits. It reconnects spare cells and tie cells on
 Metal1 to Metal5 and their vias, and keeps every cell, fill cell included,
 in its place, and TopMetal1 unchanged. The Integration Notes, section 13,
-state what such a change keeps.
+state what such a change keeps. Change 2 (section 12) is the first such
+change.
 
 9 Interpolation Coefficients
 ============================
@@ -1025,6 +1028,7 @@ against the model, and is meant to run on the RTL and on the netlists. Its
 runs are listed below, and section 11.3 adds ``+test=spike_start``. All
 twelve pass on the RTL in the sign-off bench check and on the synthesized
 and final netlists in the gate simulation check (Release 2.0, section 6).
+Section 12.6 lists the runs of change 2.
 
 ===================  ========================================================
 Run                  Stimulus, checks and figures
@@ -1188,3 +1192,229 @@ Run                      Stimulus, checks and figures
                          bin's sums and the header's spike count checked
                          against the model
 =======================  ====================================================
+
+12 Zero Threshold
+=================
+
+12.1 Function
+-------------
+
+Software expects a ``SPIKE_THRESHOLD`` of 0 to turn the spike test off. In
+releases 1.x and 2.0 it does the opposite. Every tested sample that differs
+from the running mean at all is replaced, so from ``SPIKE_MIN_PIXELS`` on
+each pixel of a bin adds the mean instead of its own samples. Change 2 makes
+0 turn the test off, and release 2.1 carries it.
+
+The test applies to a bin's pixel m (m pixels already added, 1 to 15) when m
+is at least ``SPIKE_MIN_PIXELS`` and the threshold sampled at the
+interferogram's start is not 0. A pixel that is not tested is added as it is
+and counts no spike. The register map, the reset values (``SPIKE_THRESHOLD``
+0xFFFF, ``SPIKE_MIN_PIXELS`` 1), reads and writes, the header and the
+counters are those of release 2.0. A threshold write during traffic applies
+from the next start, as before. Software that wants the old behaviour near 0
+must write 1, which replaces samples more than 1 from the mean.
+
+An interferogram's threshold and its test decision come from one value, the
+one that its lane's descriptor samples at the start edge. A write that lands
+in the core domain at or before that edge applies to the interferogram, and
+a later one applies to the next. The Stonefish-COADD Interface Description
+states the test and this case (sections 3.3 and 6.3).
+
+12.2 Logic
+----------
+
+The change is one gate on change 1's test-count select in ``lane_ctrl``. The
+select is true when m is at least ``SPIKE_MIN_PIXELS`` and the threshold is
+not 0, and the descriptor's count is written as m when the select is true
+and as 0 otherwise. The spike unit reads a count of 0 as untested, as it
+does for a pixel below the minimum, and is not changed. No flop is added.
+The path from the threshold register to the descriptor count stays within
+one 7.692 ns cycle, because no proof would cover a multicycle exception on
+it.
+
+Release 2.0's RTL and bench stay as they are, so that make still rebuilds
+release 2.0. The RTL, model and bench changes of change 2 are the patch
+``eco/change2.patch``, which make applies to a copy of ``rtl/`` and
+``tb/``. The ECO netlist is proved equivalent to a synthesis of the patched
+RTL.
+
+12.3 Spare cells
+----------------
+
+Change 2 is a metal-only ECO on release 2.0's final layout, in the level
+``coadd_eco2`` with the same limits as ``coadd``. No cell is added, removed,
+resized or moved. Fill, tie cells, TopVia1 and TopMetal1 are unchanged, and
+only Metal1 to Metal5 and Via1 to Via4 change.
+
+The zero detect must decode exactly the bits that each lane's descriptor
+samples, in the same cycle. The configuration bus reaches the lanes with no
+register stage, so one detect built beside the register block serves the
+three lanes. The ECO stage asserts that every lane's control reads each
+threshold bit from the register's own buffer and inverter tree. A lane that
+sampled a staged copy would need a detect of its own.
+
+The detect makes 15 two-input merges. Eight NORs take the bits in pairs,
+four NANDs join the NOR outputs, two multiplexers used as ORs join the
+NANDs, and one NOR gives the zero flag. With A1 and A2 joined, a spare
+``sg13g2_a21oi_1`` acts as a NOR and a spare ``sg13g2_o21ai_1`` as a NAND,
+and an ``sg13g2_mux2_1`` with its select joined to A1 acts as an OR. Each
+detect cluster's ``sg13g2_buf_4`` drives the zero flag to one lane.
+
+In each lane a spare ``sg13g2_mux2_1`` gates the test-count select. Its
+select pin takes the zero flag and A0 the old select net, while A1 stays on
+its tie-low net. The old select net's loads move to the multiplexer's
+output, which follows the old select while the threshold is not 0 and is
+low while it is 0. The spare cells used are listed below by cluster. They
+are 21 cells in six clusters, and no flop.
+
+=======  =====  ============================================================
+Cluster  Cells  Use
+=======  =====  ============================================================
+71       4      Two NORs, the NOR that gives the zero flag, and the flag's
+                driver to lane 0
+72       7      Three NORs, two NANDs, one OR, and the flag's driver to
+                lane 1
+24       7      Three NORs, two NANDs, one OR, and the flag's driver to
+                lane 2
+58       1      Gate on lane 0's test-count select
+64       1      Gate on lane 1's test-count select
+65       1      Gate on lane 2's test-count select
+=======  =====  ============================================================
+
+The committed spare ledger (``eco/spare_ledger.tsv``) lists every used cell
+with its change and use. The flag nets are routed about 0.72, 1.73 and
+2.40 mm to lanes 0, 1 and 2. A new net over about 1.4 mm exceeds the 0.3 pF
+load limit of the smaller spare gates at the slow corner, so every flag is
+driven by a ``buf_4``. The nets routed again are listed below.
+
+===============================================  =====
+Nets                                             Count
+===============================================  =====
+Threshold bits tapped by the detect              16
+New nets of the detect, flags and select gates   21
+Select nets cut                                  3
+Tie nets of the used spares                      12
+Total                                            52
+===============================================  =====
+
+The detect could also be built in each lane beside its select. Both forms
+were built and routed, and they compare as listed below.
+
+===========================  ====================  ====================
+Figure                       Beside the register   In each lane
+                             block (built)
+===========================  ====================  ====================
+Spare cells                  21 in 6 clusters      48 in 9 clusters
+Nets routed again            52                    110
+New nets                     7.04 mm               3.25 mm
+Wire added on existing nets  2.18 mm on 19 nets    5.66 mm on 35 nets
+===========================  ====================  ====================
+
+The detect beside the register block was chosen because it uses less than
+half the spares and reroutes half as many nets, and it leaves the lanes'
+clusters whole but for one multiplexer each. Both forms met setup and hold
+at both corners in the flow's extraction, where the built form's worst setup
+slack through the change is +0.68 ns. Sign-off measures the worst setup and
+hold slack through the change on the ECO layout.
+
+12.4 Routing of the changed nets
+--------------------------------
+
+The router moves neighbouring wires, clock trunks included, to make way for
+a new route. The changed nets are therefore routed in a separate session on
+the edited layout, read as DEF. In that session every net outside the change
+is turned into a special net whose shapes are exactly its routed rectangles
+and vias, and the router leaves special nets alone. A held clock trunk loses
+the trunk rule's double spacing there, so each of its Metal4 and Metal5
+shapes also gets a copy grown by one spacing, from which the router keeps
+its own spacing. Only the changed nets' routes are taken from the session
+and written into the edited database.
+
+Antenna violations are fixed by routing only, with metal jumpers in the
+global route. A diode is never inserted, since no cell may be added. The
+reserved Metal5 tracks stay free, and the rule check runs on the result as
+on any release.
+
+A project check (``scripts/check_held_wiring.py``) compares the final DEF
+with release 2.0's. Every component, pin and special net, and every net
+outside the change list, must be identical in pins and wiring. In the trial
+run all 86,032 held nets were identical.
+
+12.5 Checks of the level
+------------------------
+
+``coadd_eco2`` starts from release 2.0's final layout as make rebuilds it.
+The checks that hold the change to the metal and via masks are listed below.
+``make signoff`` builds and signs off both levels, and runs the project's
+own checks at both.
+
+=====================================  =====================================
+Check                                  Measures
+=====================================  =====================================
+``scripts/base_digest.py``             Every cell's master, placement and
+                                       orientation, fill included, and the
+                                       TopVia1 and TopMetal1 shapes of the
+                                       rebuilt release 2.0, against a
+                                       committed digest of the released
+                                       base. The level stops when they
+                                       differ
+``scripts/compare_gds.py``             The GDS of releases 2.0 and 2.1 layer
+                                       by layer. It lists the changed masks
+                                       and fails on any change outside
+                                       Metal1 to Metal5 and Via1 to Via4
+``scripts/check_held_wiring.py``       The wiring outside the change
+                                       (section 12.4)
+``scripts/check_spares.tcl``           The spare clusters against the
+                                       committed ledger. Used cells are
+                                       checked the other way round
+                                       (dont_touch lifted, output driving a
+                                       load, an input on a signal net), and
+                                       unused cells as in section 8.7. It
+                                       reports the clusters used and the
+                                       distance bound of the clusters left
+                                       whole. The ledger that the ECO stage
+                                       writes must equal the committed one
+``[frozen]`` table                     The sign-off configuration against
+                                       release 2.0's final layout. Ports,
+                                       pins, pin order, outline,
+                                       placement, base layers and clock tree
+                                       are kept, and Cont, TopVia1,
+                                       TopMetal1, TopVia2 and TopMetal2 are
+                                       frozen, so Metal1 to Metal5 and Via1
+                                       to Via4 are the only layers that may
+                                       change. Goals of 0 cells added,
+                                       removed, resized and moved, and at
+                                       most 52 nets routed again
+Equivalence                            The ECO netlist against a synthesis
+                                       of the patched RTL
+=====================================  =====================================
+
+12.6 Verification
+-----------------
+
+The twelve runs of release 2.0 run on the patched design. Only
+``+test=pixels`` relied on the old meaning of 0. Its test at the edge of the
+threshold used a threshold of 0 with a saturating running mean, and the
+patch keeps that case at a threshold of 1. Release 2.0's unchanged bench
+also runs its eleven other runs on the patched design, as a second bench of
+``coadd_eco2``. The patch adds the directed runs listed below, each checked
+against the model.
+
+====================  ======================================================
+Case                  Stimulus and checks
+====================  ======================================================
+Threshold 0           ``SPIKE_MIN_PIXELS`` at 1 and 2, with spikes in first
+                      and later pixels. Nothing is replaced, the spike count
+                      is 0, and the sums equal the plain sums
+Threshold 1           A sample 1 from the mean is kept, and one 2 from it is
+                      replaced and counted
+Write in traffic      0 written during traffic, then a nonzero value. Each
+                      applies from the next start
+Mixed bin             A bin whose interferograms sample 0 and nonzero
+                      thresholds, with its sums and spike count
+Write near a start    A write of 0, and one of a nonzero value over 0, moved
+                      cycle by cycle from three cycles before to three
+                      cycles after a start in each lane. Each
+                      interferogram's threshold and test decision come from
+                      one value
+====================  ======================================================
