@@ -175,7 +175,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-inputs: gds power-sources $(RTL_FILES) $(BENCH_SOURCES) $(SIGNOFF_INPUTS)
+signoff-inputs: gds power-sources $(SYNTH_NETLIST) $(RTL_FILES) $(BENCH_SOURCES) $(SIGNOFF_INPUTS)
 
 signoff-level: signoff-inputs
 	status=0; \
