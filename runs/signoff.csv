@@ -20,3 +20,24 @@ coadd,setup_slack_ns,0.82969
 coadd,synth_cells,71234
 coadd,timed_endpoints,45934
 coadd,wire_length_um,5.90704e+06
+coadd_eco2,bench_buffer_hold_cycles,2168
+coadd_eco2,bench_cycles,46936
+coadd_eco2,bench_interferogram_cycles,427
+coadd_eco2,bench_registration_cycles,710
+coadd_eco2,bench_stall_overruns,7
+coadd_eco2,bench_truncate_overruns,5
+coadd_eco2,bench_window_hold_cycles,916
+coadd_eco2,cell_area_um2,1.39899e+06
+coadd_eco2,core_area_um2,4.22439e+06
+coadd_eco2,die_area_um2,4.32427e+06
+coadd_eco2,die_aspect,2
+coadd_eco2,excepted_endpoints,6048
+coadd_eco2,exceptions,18
+coadd_eco2,hold_slack_ns,0.08318
+coadd_eco2,max_delays_ns,17.692
+coadd_eco2,period_ns,7.692
+coadd_eco2,power_mw,99.7896
+coadd_eco2,setup_slack_ns,0.749685
+coadd_eco2,synth_cells,71416
+coadd_eco2,timed_endpoints,45934
+coadd_eco2,wire_length_um,5.91657e+06
