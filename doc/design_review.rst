@@ -408,8 +408,8 @@ G3   Low       A 16-bit detect needs 15          The two forms of the detect
                the lanes are about 1.1, 2.1 and  and 24). Each flag net is
                2.6 mm routed, not the            driven by its cluster's
                straight-line figures first       ``sg13g2_buf_4``, and the
-               given, and a 2.6 mm net is about  three are routed about 0.72,
-               0.5 pF, over the 0.3 pF limit of  1.73 and 2.40 mm
+               given, and a 2.6 mm net is about  three are routed about 0.78,
+               0.5 pF, over the 0.3 pF limit of  1.73 and 2.35 mm
                ``nor2_2``, ``a21oi_1``,          (Specification 12.3).
                ``o21ai_1``, ``mux2_1`` and
                ``xor2_1`` at the slow corner.
@@ -430,22 +430,27 @@ The runs and checks that cover these findings are listed below.
 ===  ==============================================  ====================================
 ID   Covered by                                      State
 ===  ==============================================  ====================================
-G1   The directed run that moves a write of 0, and   Open
-     one of a nonzero value over 0, cycle by cycle
-     from three cycles before to three cycles after
-     a start in each lane, and checks that each
-     interferogram's threshold and test decision
-     come from one value (Specification 12.6).
-     Equivalence of the ECO netlist with the
-     patched RTL in the sign-off of ``coadd_eco2``.
-     The ECO stage's assertion on the lanes'
+G1   The run ``spike_zero`` (its part                Closed. ``spike_zero`` passed in the
+     ``spike_race``), which moves a write of 0, and  closure run of change 2, every lane
+     one of a nonzero value over 0, cycle by cycle   switching from the old to the new
+     against a start in each lane and accepts only   value at one start delay; it failed
+     one value's outcome (Specification 12.6).       with the zero term dropped and with
+     Equivalence of the ECO netlist with the         the detect or the stored threshold
+     patched RTL in the sign-off of ``coadd_eco2``.  one cycle late. Equivalence passed,
+     The ECO stage's assertion on the lanes'         and the assertion held
      threshold bits
-G2   The base digest comparison, seen to fail once   Open
-     on a start with one cell moved. The GDS layer
-     comparison, seen to fail once on a GDS with a
-     changed base layer
-G3   The run record of change 2 (gates, clusters     Open
-     used, the new nets' routed lengths and
-     drivers). Sign-off slew, capacitance and setup
-     on the ECO layout
+G2   The base digest comparison, seen to fail once   Closed. The digest check passed on
+     on a start with one cell moved. The GDS layer   every rebuild of release 2.0, CI's
+     comparison, seen to fail once on a GDS with a   and the closure run's included, and
+     changed base layer                              failed on a DEF with one cell moved
+                                                     by one site. The GDS comparison
+                                                     passed on release 2.1 with nine
+                                                     metal and via masks changed and
+                                                     failed on test GDS files with an
+                                                     Activ or TopMetal1 shape added
+G3   The run record of change 2 (gates, clusters     Closed. Three clusters for the
+     used, the new nets' routed lengths and          detect and a ``buf_4`` for each
+     drivers). Sign-off slew, capacitance and setup  flag net of 0.78, 1.73 and 2.35 mm;
+     on the ECO layout                               sign-off electrical passed with no
+                                                     miss, and setup at +0.750 ns
 ===  ==============================================  ====================================

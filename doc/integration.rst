@@ -644,8 +644,11 @@ Cluster  Place                      Cells used
 =======  =========================  ============================================
 
 The other 80 clusters are whole, and the three lane clusters keep every
-cell but their multiplexer. The spare check on release 2.1's layout
-measures the distance bound again over the clusters left whole.
+cell but their multiplexer. Every row site still lies within 146.7 um of
+a cluster as placed. Measured from the clusters left whole alone, the
+farthest row site is 330.9 um away, beside the register block at (187.5,
+667.3) um, so a later fix there would take the unused cells of clusters
+24, 71 and 72 first.
 
 15.3 Masks
 ----------
@@ -653,7 +656,22 @@ measures the distance bound again over the clusters left whole.
 Release 2.1 changes at most Metal1 to Metal5 and Via1 to Via4. Activ,
 GatPoly, the implants and wells, Cont, TopVia1 and TopMetal1 are those of
 release 2.0, and the block still has no TopMetal2 shape. The layer-by-layer
-comparison of the GDS of releases 2.0 and 2.1 lists the masks that changed.
+comparison of the GDS of releases 2.0 and 2.1 finds the nine masks below
+changed, and no other.
+
+=========  ======  ================================
+Mask       Layer   Shapes removed and added
+=========  ======  ================================
+Metal1     8/0     60 and 79
+Via1       19/0    60 and 79
+Metal2     10/0    474 and 681
+Via2       29/0    148 and 299
+Metal3     30/0    628 and 898
+Via3       49/0    126 and 235
+Metal4     50/0    585 and 1,543
+Via4       66/0    220 and 709
+Metal5     67/0    347 and 1,136
+=========  ======  ================================
 
 52 nets are routed again. Every other net keeps its wiring exactly, clock
 trunks included, and the reserved Metal5 tracks stay free. Antenna
@@ -670,8 +688,8 @@ View                   Change from release 2.0
 =====================  ================================================================
 Ports, pins, outline   None. The pin order is the same file, and the SRAMs keep their
                        places (section 1)
-Abstract               At most the antenna figures of the pins. No shape, pin or
-                       obstruction changes
+Abstract               None. The abstract equals release 2.0's line for line,
+                       antenna figures included
 GDS                    Metal1 to Metal5 and Via1 to Via4 only (section 15.3)
 Netlists               The same instances. The 21 used spares are connected into the
                        logic, and three select nets are cut

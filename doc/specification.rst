@@ -1282,8 +1282,8 @@ Cluster  Cells  Use
 =======  =====  ============================================================
 
 The committed spare ledger (``eco/spare_ledger.tsv``) lists every used cell
-with its change and use. The flag nets are routed about 0.72, 1.73 and
-2.40 mm to lanes 0, 1 and 2. A new net over about 1.4 mm exceeds the 0.3 pF
+with its change and use. The flag nets are routed 0.78, 1.73 and 2.35 mm
+to lanes 0, 1 and 2. A new net over about 1.4 mm exceeds the 0.3 pF
 load limit of the smaller spare gates at the slow corner, so every flag is
 driven by a ``buf_4``. The nets routed again are listed below.
 
@@ -1306,16 +1306,20 @@ Figure                       Beside the register   In each lane
 ===========================  ====================  ====================
 Spare cells                  21 in 6 clusters      48 in 9 clusters
 Nets routed again            52                    110
-New nets                     7.04 mm               3.25 mm
-Wire added on existing nets  2.18 mm on 19 nets    5.66 mm on 35 nets
+New nets                     7.13 mm               3.25 mm
+Wire added on existing nets  2.47 mm on 19 nets    5.89 mm on 35 nets
 ===========================  ====================  ====================
 
 The detect beside the register block was chosen because it uses less than
 half the spares and reroutes half as many nets, and it leaves the lanes'
 clusters whole but for one multiplexer each. Both forms met setup and hold
-at both corners in the flow's extraction, where the built form's worst setup
-slack through the change is +0.68 ns. Sign-off measures the worst setup and
-hold slack through the change on the ECO layout.
+at both corners in the flow's extraction, where the worst setup slack
+through the change is +0.64 ns for the built form and +1.46 ns for the
+other. On the ECO layout sign-off measures +0.750 ns of setup at the slow
+corner, on the path from the threshold register into lane 2's descriptor
+counts, which is now the block's worst, and +0.083 ns of hold at the fast
+corner, elsewhere in the block (Stonefish-COADD Change 2 run record,
+sections 8 and 9).
 
 12.4 Routing of the changed nets
 --------------------------------
@@ -1337,8 +1341,8 @@ on any release.
 
 A project check (``scripts/check_held_wiring.py``) compares the final DEF
 with release 2.0's. Every component, pin and special net, and every net
-outside the change list, must be identical in pins and wiring. In the trial
-run all 86,032 held nets were identical.
+outside the change list, must be identical in pins and wiring. In the
+closure run of change 2 all 86,032 held nets were identical.
 
 12.5 Checks of the level
 ------------------------
@@ -1395,26 +1399,35 @@ Equivalence                            The ECO netlist against a synthesis
 The twelve runs of release 2.0 run on the patched design. Only
 ``+test=pixels`` relied on the old meaning of 0. Its test at the edge of the
 threshold used a threshold of 0 with a saturating running mean, and the
-patch keeps that case at a threshold of 1. Release 2.0's unchanged bench
-also runs its eleven other runs on the patched design, as a second bench of
-``coadd_eco2``. The patch adds the directed runs listed below, each checked
-against the model.
+patch keeps that case at a threshold of 1. The patch adds the directed runs
+listed below, each checked against the model.
 
 ====================  ======================================================
-Case                  Stimulus and checks
+Run                   Stimulus and checks
 ====================  ======================================================
-Threshold 0           ``SPIKE_MIN_PIXELS`` at 1 and 2, with spikes in first
+``spike_off``         ``SPIKE_MIN_PIXELS`` at 1 and 2, with spikes in first
                       and later pixels. Nothing is replaced, the spike count
                       is 0, and the sums equal the plain sums
-Threshold 1           A sample 1 from the mean is kept, and one 2 from it is
-                      replaced and counted
-Write in traffic      0 written during traffic, then a nonzero value. Each
-                      applies from the next start
-Mixed bin             A bin whose interferograms sample 0 and nonzero
-                      thresholds, with its sums and spike count
-Write near a start    A write of 0, and one of a nonzero value over 0, moved
-                      cycle by cycle from three cycles before to three
-                      cycles after a start in each lane. Each
-                      interferogram's threshold and test decision come from
-                      one value
+``spike_one``         A sample 1 from the mean is kept, and one 2 from it is
+                      replaced and counted, then every single-bit threshold
+``spike_switch``      0 written during traffic, then a nonzero value, each
+                      from the next start, and bins whose interferograms
+                      sample both
+``spike_race``        A write of 0, and one of a nonzero value over 0, held
+                      at one ``aclk`` edge while the start moves one core
+                      cycle at a time over 14 delays in each lane, so that
+                      the write lands from several cycles before to several
+                      after the lane samples it. Each interferogram's
+                      outcome must be that of the old or of the new value,
+                      never a mix, and each lane must switch once at the
+                      same delay for both writes
 ====================  ======================================================
+
+A bench holds twelve runs, so ``spike_zero`` runs the four in sequence and
+the design file of ``coadd_eco2`` lists it with eleven of release 2.0's
+runs. ``spike_start`` runs unchanged in an extra bench, and release 2.0's
+unchanged bench runs its eleven other runs on the patched design as a
+second extra bench. ``spike_race`` needs ``aclk`` at exactly twice the
+core period (``+aclk_ns=15.384``). The sign-off configuration also plants
+the zero term's removal as a fault, which must turn ``spike_zero`` from
+pass to fail.
