@@ -22,3 +22,4 @@ release_2.0,signoff,0.830,0.000,0.083,0,0,2653024
 eco2_first_layout,signoff,0.781,0.000,0.083,0,0,2653024
 eco2_trunk_spacing,eco,0.641,0.000,0.077,0,0,2653024
 closure_2.1,signoff,0.750,0.000,0.083,0,0,2653024
+release_2.1,signoff,0.750,0.000,0.083,0,0,2653024
