@@ -360,7 +360,9 @@ Fault, first and second     The fault's key named the run without its ``run/``
                             with 503 errors; with the key mended it passed
 CI in a clean clone         ``.ci/run`` with an empty HOME on commit 87ebcfd, beside
                             the closure run and at low priority: ``20 passed, 0
-                            failed`` in 45 minutes
+                            failed`` in 45 minutes; alone on commit 4e59d84, with
+                            an empty build folder: ``20 passed, 0 failed`` in 27
+                            minutes, the ECO level's bench step 736 s of it
 Closure run of change 2     ``make signoff SIGNOFF_FLAGS=--record`` from a clean
                             checkout of commit 87ebcfd with an empty build folder,
                             80 minutes: ``SIGNOFF PASS coadd: 29 passed`` and
