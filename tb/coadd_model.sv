@@ -108,6 +108,7 @@ package coadd_model_pkg;
     bit          dir;
     int          zpd;
     int          threshold;
+    int          detect_threshold;
     int          min_pixels;
     int          ref_bank;
     int          beats;
@@ -122,11 +123,18 @@ package coadd_model_pkg;
     longint      t_last_beat;
     longint      t_resolved;
 
+    // a start that met a threshold write: 0 the value before, 1 the value after, -1 neither
+    bit          raced;
+    int          threshold_after;
+    int          outcome;
+
     function new();
       beats = 0;
       fate = FATE_RECEIVING;
       registered = 0;
       shift = 0;
+      raced = 0;
+      outcome = -1;
       t_window_first = -1;
       t_window_last = -1;
       t_last_beat = -1;
@@ -259,6 +267,9 @@ package coadd_model_pkg;
     // overrun outcomes that the bench cannot foresee
     bit unsure_mode;
 
+    // bins that must hold the plain sums, with nothing replaced
+    bit plain_only;
+
     // what the checks found
     int errors;
     string last_error;
@@ -272,6 +283,7 @@ package coadd_model_pkg;
       errors = 0;
       starts_seen = 0;
       unsure_mode = 0;
+      plain_only = 0;
       foreach (lag_seen[i]) begin
         lag_seen[i] = 0;
       end
@@ -514,6 +526,7 @@ package coadd_model_pkg;
         item.dir = dir;
         item.zpd = zpd;
         item.threshold = threshold;
+        item.detect_threshold = threshold;
         item.min_pixels = min_pixels;
         item.ref_bank = ref_bank;
         item.t_start = now;
@@ -681,7 +694,8 @@ package coadd_model_pkg;
         register(bin.members[m]);
         for (int i = 0; i < SAMPLES; i++) begin
           sample = bin.members[m].y[i];
-          if (added >= bin.members[m].min_pixels && added <= 15) begin
+          // a threshold of 0 turns the test off
+          if (added >= bin.members[m].min_pixels && added <= 15 && bin.members[m].detect_threshold != 0) begin
             mean = sat16((longint'(sums[i]) * RECIPROCAL[added] + 32768) >>> 16);
             if (magnitude(longint'(sample) - longint'(mean)) > longint'(bin.members[m].threshold)) begin
               sample = mean;
@@ -709,6 +723,100 @@ package coadd_model_pkg;
         header[63:48] = (spikes > 65535) ? 16'hFFFF : 16'(spikes);
         header[68:64] = 5'(added);
         header[69] = bin.dir;
+      end
+    endfunction
+
+    // ---------------------------------------------------------------- plain sums
+    function void plain_sums(coadd_bin bin, output int sums[SAMPLES]);
+      foreach (sums[i]) begin
+        sums[i] = 0;
+      end
+      foreach (bin.members[m]) begin
+        if (bin.members[m].fate != FATE_ADDED) begin
+          continue;
+        end
+        register(bin.members[m]);
+        for (int i = 0; i < SAMPLES; i++) begin
+          sums[i] = sums[i] + bin.members[m].y[i];
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------- starts that met a threshold write
+    function bit packet_matches(coadd_bin bin, logic [127:0] header, int sums[SAMPLES]);
+      int expected_sums[SAMPLES];
+      logic [127:0] expected_header;
+      int spikes;
+      bin_result(bin, expected_sums, expected_header, spikes);
+      if (header[69:0] !== expected_header[69:0]) begin
+        return 0;
+      end
+      foreach (sums[i]) begin
+        if (sums[i] != expected_sums[i]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void take_threshold(igram item, int threshold_value, int detect_value);
+      item.threshold = threshold_value;
+      item.detect_threshold = detect_value;
+    endfunction
+
+    // Each raced member took either the value before the write or the one after it, in its
+    // threshold and its test decision alike. The choice that the packet shows is kept. A
+    // packet that matches no such choice is failed, naming a mix of the two when one fits,
+    // and is then judged against the values before.
+    function void resolve_raced(int lane, coadd_bin bin, logic [127:0] header, int sums[SAMPLES]);
+      igram raced[$];
+      int earlier[$];
+      int found;
+      foreach (bin.members[m]) begin
+        if (bin.members[m].raced && bin.members[m].fate == FATE_ADDED) begin
+          raced.push_back(bin.members[m]);
+          earlier.push_back(bin.members[m].threshold);
+        end
+      end
+      if (raced.size() == 0) begin
+        return;
+      end
+      found = -1;
+      for (int choice = 0; choice < (1 << raced.size()) && found < 0; choice++) begin
+        foreach (raced[r]) begin
+          if ((choice >> r) & 1) begin
+            take_threshold(raced[r], raced[r].threshold_after, raced[r].threshold_after);
+          end
+          else begin
+            take_threshold(raced[r], earlier[r], earlier[r]);
+          end
+        end
+        if (packet_matches(bin, header, sums)) begin
+          found = choice;
+        end
+      end
+      if (found >= 0) begin
+        foreach (raced[r]) begin
+          raced[r].outcome = (found >> r) & 1;
+        end
+        return;
+      end
+      if (raced.size() == 1) begin
+        take_threshold(raced[0], raced[0].threshold_after, earlier[0]);
+        if (packet_matches(bin, header, sums)) begin
+          fail($sformatf("lane %0d bin serial %0d: interferogram %0d took threshold %0d from after the write with the test decision of %0d from before it",
+                         lane, bin.serial, raced[0].id, raced[0].threshold_after, earlier[0]));
+        end
+        take_threshold(raced[0], earlier[0], raced[0].threshold_after);
+        if (packet_matches(bin, header, sums)) begin
+          fail($sformatf("lane %0d bin serial %0d: interferogram %0d took threshold %0d from before the write with the test decision of %0d from after it",
+                         lane, bin.serial, raced[0].id, earlier[0], raced[0].threshold_after));
+        end
+      end
+      foreach (raced[r]) begin
+        take_threshold(raced[r], earlier[r], earlier[r]);
+        fail($sformatf("lane %0d bin serial %0d: interferogram %0d took neither threshold %0d from before the write nor %0d from after it",
+                       lane, bin.serial, raced[r].id, earlier[r], raced[r].threshold_after));
       end
     endfunction
 
@@ -755,6 +863,7 @@ package coadd_model_pkg;
       end
       void'(queue[lane].pop_front());
 
+      resolve_raced(lane, bin, header, sums);
       bin_result(bin, expected_sums, expected_header, spikes);
       count_bins++;
       count_spikes += spikes;
@@ -781,6 +890,23 @@ package coadd_model_pkg;
       end
       if (shown > 4) begin
         fail($sformatf("%s: %0d sums differ in all", where, shown));
+      end
+
+      // nothing replaced: the spike count is 0 and the sums are those of the pixels as they came
+      if (plain_only) begin
+        plain_sums(bin, expected_sums);
+        if (header[63:48] != 0) begin
+          fail($sformatf("%s: spike count %0d where no sample may be replaced", where, header[63:48]));
+        end
+        shown = 0;
+        for (int i = 0; i < SAMPLES; i++) begin
+          if (sums[i] != expected_sums[i]) begin
+            shown++;
+          end
+        end
+        if (shown > 0) begin
+          fail($sformatf("%s: %0d sums differ from the plain sums of the pixels", where, shown));
+        end
       end
       return bin;
     endfunction
