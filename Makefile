@@ -7,11 +7,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------- level
-# coadd is release 2.0, built from rtl/ by the layout flow. coadd_eco2 is
-# change 2, a metal-only ECO on coadd's final database (flow/eco2.mk).
-# Every target below works on the level that LEVEL names.
+# coadd is the release, built from rtl/ by the layout flow. A later
+# metal-only change gets a level of its own beside it. Every target below
+# works on the level that LEVEL names.
 LEVEL          ?= coadd
-LEVELS         := coadd coadd_eco2
+LEVELS         := coadd
 
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
@@ -58,17 +58,9 @@ $(STAMP_DIR)/%.sha256: % FORCE
 include tools/tools.mk
 
 # ---------------------------------------------------------------- sources
-# The release's RTL, or the patched copy that flow/eco2.mk makes.
 BENCH_SOURCES  := $(sort $(wildcard tb/*.sv tb/*.svh))
-include flow/eco2.mk
-
-ifeq ($(LEVEL),coadd)
 RTL_FILES      := $(RELEASE_RTL)
 DESIGN_JSON    := design.json
-else
-RTL_FILES      := $(ECO2_RTL)
-DESIGN_JSON    := $(ECO2_DESIGN)
-endif
 
 # ---------------------------------------------------------------- own simulations
 XSTATE_DESIGN  := $(DESIGN_JSON)
@@ -93,7 +85,6 @@ VIEW_DIR       := $(BUILD_DIR)/views
 all: gds
 
 # ---------------------------------------------------------------- synthesis
-# The release's RTL and the patched copy, each at its own level.
 define synthesis_rule
 build/$(1)/synth/$(DESIGN).v build/$(1)/synth/registers.tsv &: \
     $$(call stamps,$(2) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
@@ -104,7 +95,6 @@ build/$(1)/synth/$(DESIGN).v build/$(1)/synth/registers.tsv &: \
 endef
 
 $(eval $(call synthesis_rule,coadd,$(RELEASE_RTL)))
-$(eval $(call synthesis_rule,coadd_eco2,$(ECO2_RTL)))
 
 synth: $(SYNTH_NETLIST)
 
@@ -113,20 +103,13 @@ clean-synth:
 
 # ---------------------------------------------------------------- layout
 # The floorplan, placement, clock tree, routing and GDS steps, and the check
-# of the floorplan against its targets, come from the layout flow. The
-# release's stages always build from build/coadd.
+# of the floorplan against its targets, come from the layout flow.
 include flow/flow.mk
 
-# The equivalence check proves the release's routed netlist and the ECO's
-# final one; the early constraint check reads the release's placed design
-# and the ECO's final one.
-ifeq ($(LEVEL),coadd)
+# The equivalence check proves the routed netlist; the early constraint
+# check reads the placed design.
 EQUIV_NETLIST  := $(FLOW_BUILD)/route/$(DESIGN).v
 EARLY_DATABASE := $(FLOW_BUILD)/place/$(DESIGN).def
-else
-EQUIV_NETLIST  := $(FINAL_DIR)/$(DESIGN).v
-EARLY_DATABASE := $(FINAL_DEF)
-endif
 
 final: $(FINAL_DIR)/$(DESIGN).odb
 
@@ -152,7 +135,7 @@ early: $(EARLY_DATABASE) $(RTL_FILES)
 # the cores and with its own log. Any failure fails the target, after all
 # have run. SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 SIGNOFF_FLAGS       ?=
-SIGNOFF_LEVEL_CORES ?= 7
+SIGNOFF_LEVEL_CORES ?= 12
 
 signoff:
 	for level in $(LEVELS); do \
@@ -170,12 +153,12 @@ signoff:
 	done; \
 	for level in $(LEVELS); do \
 	  echo "$$level: build/signoff_$$level.log"; \
-	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |floorplan check|ledger: |held wiring check |compare_gds: )' \
+	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |floorplan check)' \
 	    build/signoff_$$level.log || status=1; \
 	done; \
 	exit $$status
 
-signoff-inputs: gds power-sources $(SYNTH_NETLIST) $(RTL_FILES) $(BENCH_SOURCES) $(SIGNOFF_INPUTS)
+signoff-inputs: gds power-sources $(SYNTH_NETLIST) $(RTL_FILES) $(BENCH_SOURCES)
 
 signoff-level: signoff-inputs
 	status=0; \
@@ -198,7 +181,7 @@ clocks: $(FINAL_DEF)
 	  $(PNR) -exit scripts/measure_clocks.tcl; \
 	done
 
-own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan $(LEVEL_CHECKS)
+own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan
 
 # The ten worst endpoints of each mode, setup at slow and hold at fast, with
 # the parasitics of the last sign-off run.
@@ -230,13 +213,7 @@ correlation:
 # The CI steps, each counted as passed or failed (scripts/ci.sh).
 .PHONY: check-route
 
-# The release's router report is the routing stage's; the ECO checks the
-# whole layout in its own stage.
-ifeq ($(LEVEL),coadd)
 ROUTE_DRC      := $(FLOW_BUILD)/route/drc.rpt
-else
-ROUTE_DRC      := $(FINAL_DIR)/drc.rpt
-endif
 
 check-route: $(FINAL_DIR)/$(DESIGN).odb
 	ROUTE_DB=$(FINAL_DIR)/$(DESIGN).odb ROUTE_DRC=$(ROUTE_DRC) \

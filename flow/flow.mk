@@ -82,17 +82,11 @@ $(1)/coadd.gds: $$(call stamps,flow/stream.py $(1)/coadd.def)
 	  --report $$(@D)/stream.rpt $$@
 endef
 
-# The ECO level also streams the release's layout, which its mask
-# comparison reads.
 $(eval $(call stream_rule,$(FINAL_DIR)))
-ifneq ($(FINAL_DIR),$(FLOW_BUILD)/eco)
-$(eval $(call stream_rule,$(FLOW_BUILD)/eco))
-endif
 
 # ---------------------------------------------------------------- IR-drop feed points
 # The crossings of the chip's TopMetal2 straps with the block's TopMetal1
-# straps, for the sign-off configurations to include. Both levels share the
-# release's grid.
+# straps, for the sign-off configuration to include.
 POWER_SOURCES ?= signoff/power_sources.toml
 
 $(POWER_SOURCES): $(call stamps,scripts/power_sources.py $(FLOW_BUILD)/eco/coadd.def)
@@ -106,7 +100,7 @@ $(POWER_SOURCES): $(call stamps,scripts/power_sources.py $(FLOW_BUILD)/eco/coadd
 # final layout, and the SRAM places against the integration notes.
 CHECK_FILES = scripts/check_floorplan.tcl scripts/check_columns.tcl scripts/check_srams.tcl \
               scripts/check_spares.tcl flow/regions.tcl flow/spares.tcl flow/sram_roles.tcl \
-              doc/integration.rst $(SPARES_LEDGER)
+              doc/integration.rst
 
 $(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb $(FINAL_DIR)/coadd.odb)
 	CHECK_STAGE=eco CHECK_DB=$(FINAL_DIR)/coadd.odb CHECK_REPORT=$(@:.ok=.rpt) \
@@ -117,7 +111,7 @@ $(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(F
 	  $(PNR) -exit scripts/check_columns.tcl
 	SRAMS_DB=$(FINAL_DIR)/coadd.odb SRAMS_DOC=doc/integration.rst SRAMS_REPORT=$(FINAL_DIR)/srams.rpt \
 	  $(PNR) -exit scripts/check_srams.tcl
-	SPARES_DB=$(FINAL_DIR)/coadd.odb SPARES_REPORT=$(FINAL_DIR)/spares.rpt SPARES_LEDGER=$(SPARES_LEDGER) \
+	SPARES_DB=$(FINAL_DIR)/coadd.odb SPARES_REPORT=$(FINAL_DIR)/spares.rpt \
 	  $(PNR) -exit scripts/check_spares.tcl
 	touch $@
 

@@ -7,9 +7,7 @@ cd "$(dirname "$0")/.."
 
 # ---------------------------------------------------------------- steps
 # Each step is a make target at a level; later steps read what earlier ones
-# built, so a failed step usually fails the ones after it too. The ECO level
-# starts from the release's final database, whose base digest its first
-# layout step checks.
+# built, so a failed step usually fails the ones after it too.
 steps=(
   coadd:bench
   coadd:xstate
@@ -20,17 +18,6 @@ steps=(
   coadd:xstate-netlist
   coadd:early
   coadd:equiv
-  coadd_eco2:bench
-  coadd_eco2:xstate
-  coadd_eco2:synth
-  coadd_eco2:final
-  coadd_eco2:check-ledger
-  coadd_eco2:check-held
-  coadd_eco2:check-route
-  coadd_eco2:check-floorplan
-  coadd_eco2:xstate-netlist
-  coadd_eco2:early
-  coadd_eco2:equiv
 )
 
 mkdir -p build/ci

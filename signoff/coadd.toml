@@ -31,6 +31,16 @@ files     = ["tb/memory_watch.sv", "tests/memory_binds.sv", "tb/coadd_model.sv",
 plusargs  = ["+test=workload +seed=1 +memory_watch", "+test=flush +seed=5 +memory_watch", "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +memory_watch", "+test=backlog +seed=11 +memory_watch"]
 timescale = "1ns/1ps"
 
+# ---------------------------------------------------------------- twelfth run
+# A bench holds twelve runs at most. The design file's bench keeps eleven
+# runs and spike_zero, which also takes the test-count select with
+# SPIKE_MIN_PIXELS at 1 and 2, so spike_start runs here, unchanged.
+[[extra_bench]]
+top       = "coadd_tb"
+files     = ["tb/memory_watch.sv", "tb/coadd_model.sv", "tb/coadd_stimulus.sv", "tb/axi_master.sv", "tb/coadd_tb.sv"]
+plusargs  = ["+test=spike_start +seed=12"]
+timescale = "1ns/1ps"
+
 # ---------------------------------------------------------------- ports
 # The locked limits give the functional budgets. While the chains shift the
 # functional ports keep those budgets, and the clock, reset and test pins on
@@ -163,3 +173,10 @@ reason = "request holding registers, loaded only while the handshake is idle and
 scheme = "qualified"
 from   = ["u_axi.read_hold_q"]
 reason = "read data holding register, loaded only while the acknowledge is low and read by the register side only under its synchronized acknowledge"
+
+# ---------------------------------------------------------------- faults
+# The zero detect dropped from the test-count select, as a mutant of
+# change 2's logic that the run spike_zero must catch.
+[[fault]]
+patch = "tests/cases/zero_detect_dropped.patch"
+fails = "bench:run/test=spike_zero,seed=13,aclk_ns=15.384"

@@ -1,78 +1,0 @@
-{
-  "top": "coadd",
-  "files": [
-    "build/coadd_eco2/src/rtl/coadd_pkg.sv",
-    "build/coadd_eco2/src/rtl/lane_coeffs.sv",
-    "build/coadd_eco2/src/rtl/sync_2ff.sv",
-    "build/coadd_eco2/src/rtl/reset_sync.sv",
-    "build/coadd_eco2/src/rtl/clock_gate.sv",
-    "build/coadd_eco2/src/rtl/sram_1p.sv",
-    "build/coadd_eco2/src/rtl/coadd_axi.sv",
-    "build/coadd_eco2/src/rtl/coadd_regs.sv",
-    "build/coadd_eco2/src/rtl/coadd_dispatch.sv",
-    "build/coadd_eco2/src/rtl/coadd_reference.sv",
-    "build/coadd_eco2/src/rtl/lag_unit.sv",
-    "build/coadd_eco2/src/rtl/lane_correlator.sv",
-    "build/coadd_eco2/src/rtl/lane_peak_fit.sv",
-    "build/coadd_eco2/src/rtl/lane_interp.sv",
-    "build/coadd_eco2/src/rtl/lane_spike.sv",
-    "build/coadd_eco2/src/rtl/lane_accum.sv",
-    "build/coadd_eco2/src/rtl/lane_outbuf.sv",
-    "build/coadd_eco2/src/rtl/lane_ingest.sv",
-    "build/coadd_eco2/src/rtl/lane_ctrl.sv",
-    "build/coadd_eco2/src/rtl/coadd_lane.sv",
-    "build/coadd_eco2/src/rtl/coadd_merge.sv",
-    "build/coadd_eco2/src/rtl/coadd.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 7.692, "target_ns": 7.692},
-    {"port": "aclk", "period_ns": 15.384, "target_ns": 15.384}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "aresetn", "active": "low", "sync": false}
-  ],
-  "bench": {
-    "top": "coadd_tb",
-    "files": [
-      "build/coadd_eco2/src/tb/memory_watch.sv",
-      "build/coadd_eco2/src/tb/coadd_model.sv",
-      "build/coadd_eco2/src/tb/coadd_stimulus.sv",
-      "build/coadd_eco2/src/tb/axi_master.sv",
-      "build/coadd_eco2/src/tb/coadd_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 8,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=stall +seed=2",
-      "+test=spread +seed=3",
-      "+test=truncate +seed=4",
-      "+test=flush +seed=5",
-      "+test=direction +seed=6",
-      "+test=pixels +seed=7",
-      "+test=peaks +seed=8",
-      "+test=axi +seed=9",
-      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=backlog +seed=11",
-      "+test=spike_zero +seed=13 +aclk_ns=15.384"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/coadd_eco2/src/tb/coadd_model.sv",
-  "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": null,
-    "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]
-  },
-  "goal": {"figure": "bench_interferogram_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}

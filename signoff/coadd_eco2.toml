@@ -1,230 +1,0 @@
-# ============================================================================
-# coadd_eco2.toml : sign-off configuration of change 2 on coadd
-# ============================================================================
-
-include = ["signoff/coadd_eco2.limits.toml", "signoff/power_sources.toml"]
-design  = "designs/coadd_eco2.json"
-
-# ---------------------------------------------------------------- files
-# The netlist of the patched RTL, against which the ECO layout is proved.
-[files]
-synth = "build/coadd_eco2/synth/coadd.v"
-def   = "build/coadd_eco2/eco/coadd.def"
-gds   = "build/coadd_eco2/eco/coadd.gds"
-
-# ---------------------------------------------------------------- frozen
-# The ECO starts from release 2.0's final layout and changes only the wiring
-# and vias of Metal1 to Metal5: the same cells in the same places, spares
-# and fill included, the same pins, outline and clock tree. Every other
-# wiring layer is frozen, so Metal1 to Metal5 and Via1 to Via4 are the only
-# layers that may change.
-[frozen]
-start  = "build/coadd/eco/coadd.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "change 2 is a metal-only change on release 2.0's spare cells"
-
-# ---------------------------------------------------------------- goals
-# From the change's estimate (runs/change2.rst): no cell added, removed,
-# resized or moved, and 52 nets routed again (16 threshold bits tapped, 21
-# new nets, three select nets cut and 12 tie nets of the used spares).
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 52
-
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ---------------------------------------------------------------- SRAM pin checks
-# The main bench stays at the ports. This bench binds checkers to the SRAM
-# models (tests/memory_binds.sv): no write with the read enable high, no
-# word read twice in a row, and reference writes equal to the register
-# writes (runs/mutants.rst).
-[[extra_bench]]
-top       = "coadd_tb"
-files     = ["build/coadd_eco2/src/tb/memory_watch.sv", "tests/memory_binds.sv", "build/coadd_eco2/src/tb/coadd_model.sv", "build/coadd_eco2/src/tb/coadd_stimulus.sv", "build/coadd_eco2/src/tb/axi_master.sv", "build/coadd_eco2/src/tb/coadd_tb.sv"]
-plusargs  = ["+test=workload +seed=1 +memory_watch", "+test=flush +seed=5 +memory_watch", "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +memory_watch", "+test=backlog +seed=11 +memory_watch"]
-timescale = "1ns/1ps"
-
-# ---------------------------------------------------------------- twelfth run
-# A bench holds twelve runs at most. The design file's bench keeps eleven of
-# release 2.0's runs and the run of change 2 (spike_zero), which takes the
-# test-count select and SPIKE_MIN_PIXELS at 1 and 2 as well, so spike_start
-# runs here, unchanged.
-[[extra_bench]]
-top       = "coadd_tb"
-files     = ["build/coadd_eco2/src/tb/memory_watch.sv", "build/coadd_eco2/src/tb/coadd_model.sv", "build/coadd_eco2/src/tb/coadd_stimulus.sv", "build/coadd_eco2/src/tb/axi_master.sv", "build/coadd_eco2/src/tb/coadd_tb.sv"]
-plusargs  = ["+test=spike_start +seed=12"]
-timescale = "1ns/1ps"
-
-# ---------------------------------------------------------------- release bench
-# Release 2.0's bench, unchanged, on the patched design. Its run pixels
-# writes a threshold of 0 and expects every differing sample replaced, so
-# it is left out here; the patched bench keeps it with a threshold of 1.
-[[extra_bench]]
-top       = "coadd_tb"
-files     = ["tb/memory_watch.sv", "tb/coadd_model.sv", "tb/coadd_stimulus.sv", "tb/axi_master.sv", "tb/coadd_tb.sv"]
-plusargs  = ["+test=workload +seed=1", "+test=stall +seed=2", "+test=spread +seed=3", "+test=truncate +seed=4", "+test=flush +seed=5", "+test=direction +seed=6", "+test=peaks +seed=8", "+test=axi +seed=9", "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10", "+test=backlog +seed=11", "+test=spike_start +seed=12"]
-timescale = "1ns/1ps"
-
-# ---------------------------------------------------------------- ports
-# The locked limits give the functional budgets. While the chains shift the
-# functional ports keep those budgets, and the clock, reset and test pins on
-# the west edge are driven like every other port.
-[[timing.port]]
-name     = "in_*"
-modes    = ["shift"]
-input_ns = [0.0, 3.1]
-driver   = "sg13g2_buf_4"
-load_ff  = 10
-
-[[timing.port]]
-name      = "out_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name      = "axi_*"
-modes     = ["shift"]
-input_ns  = [0.0, 7.7]
-output_ns = [0.0, 7.7]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# The scan ports keep the tester's budget in functional mode, where they
-# carry no data.
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 10.0]
-driver   = "sg13g2_buf_4"
-load_ff  = 10
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-[[timing.port]]
-name   = "clk"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "aclk"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "rst_n"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "aresetn"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "test_mode"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "scan_en"
-driver = "sg13g2_buf_4"
-
-# ---------------------------------------------------------------- memories
-# ping and pong buffers, reference
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# window
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# accumulator
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# ---------------------------------------------------------------- structure
-[[allow]]
-what   = "unread_input"
-names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
-reason = "registers are whole 32-bit words, so the byte offset within a word is not decoded"
-
-# ---------------------------------------------------------------- scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the chains; the RTL ties scan_out low"
-
-# ---------------------------------------------------------------- resets
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "aresetn"]
-modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a reset_sync in its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "test_mode makes each reset_sync pass its pin, so the tester drives the clear pins directly"
-
-# ---------------------------------------------------------------- register bridge
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_axi.req_axi_q"]
-reason = "request of the four-phase handshake, into the core's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_axi.ack_core_q"]
-reason = "acknowledge of the four-phase handshake, into the register side's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rst_core.u_sync.q"]
-modes  = ["func"]
-reason = "the released core reset, into the register side's two-flop synchronizer that flags a core in reset"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_axi.hold_write_q", "u_axi.hold_addr_q", "u_axi.hold_wdata_q", "u_axi.hold_wstrb_q"]
-reason = "request holding registers, loaded only while the handshake is idle and read by the core only under its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_axi.read_hold_q"]
-reason = "read data holding register, loaded only while the acknowledge is low and read by the register side only under its synchronized acknowledge"
-
-# ---------------------------------------------------------------- faults
-# The zero detect dropped from the test-count select in the patched RTL,
-# as a mutant of the new logic that the run of change 2 must catch.
-[[fault]]
-patch = "tests/cases/zero_detect_dropped.patch"
-fails = "bench:run/test=spike_zero,seed=13,aclk_ns=15.384"
