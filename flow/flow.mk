@@ -32,7 +32,8 @@ $(FLOW_BUILD)/grid/coadd.odb: $(call stamps,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_B
 	$(PNR) -exit -log $(@D)/grid.log flow/pdn.tcl
 
 $(FLOW_BUILD)/place/coadd.def $(FLOW_BUILD)/place/coadd.odb $(FLOW_BUILD)/place/scan_chains.rpt &: \
-    $(call stamps,flow/place.tcl flow/regions.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
+    $(call stamps,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_common.tcl flow/spare_resets.tcl \
+      $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/place.log flow/place.tcl
 
@@ -99,7 +100,7 @@ $(POWER_SOURCES): $(call stamps,scripts/power_sources.py $(FLOW_BUILD)/eco/coadd
 # routed one. The lane column shares are measured on the placed and on the
 # final layout, and the SRAM places against the integration notes.
 CHECK_FILES = scripts/check_floorplan.tcl scripts/check_columns.tcl scripts/check_srams.tcl \
-              scripts/check_spares.tcl flow/regions.tcl flow/spares.tcl flow/sram_roles.tcl \
+              scripts/check_spares.tcl flow/regions.tcl flow/spare_common.tcl flow/sram_roles.tcl \
               doc/integration.rst
 
 $(FINAL_DIR)/check_floorplan.ok: $(call stamps,$(CHECK_FILES) $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb $(FINAL_DIR)/coadd.odb)

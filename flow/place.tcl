@@ -4,7 +4,6 @@
 
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/regions.tcl
-source $flow_dir/spares.tcl
 load_stage grid
 
 # ---------------------------------------------------------------- first placement
@@ -23,13 +22,13 @@ scan_enable_tree $scan_enable_buffer $scan_enable_fanout
 # ---------------------------------------------------------------- spare cells
 # Placed after the chains, so that no spare flop joins one. Their reset pins
 # join the reset trees' leaves once the trees are built.
-insert_spares
+source $flow_dir/spares.tcl
 
 # ---------------------------------------------------------------- reset trees
 foreach net [reset_nets $reset_tree_least] {
   buffer_tree $net $reset_tree_buffer $reset_tree_fanout reset_tree_[$net getId] $reset_tree_leaf_span
 }
-join_spare_resets
+source $flow_dir/spare_resets.tcl
 
 # ---------------------------------------------------------------- timing-driven placement
 join_regions

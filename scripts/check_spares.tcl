@@ -5,7 +5,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 source $root/flow/scan.tcl
-source $root/flow/spares.tcl
+source $root/flow/spare_common.tcl
 
 foreach name {SPARES_DB SPARES_REPORT} {
   if {![info exists ::env($name)]} {
