@@ -105,6 +105,7 @@ module coadd #(
     .axi_rready  (axi_rready),
     .clk         (clk),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -143,6 +144,7 @@ module coadd #(
   ) u_regs (
     .clk                  (clk),
     .rst_n                (rst_core_n),
+    .scan_en              (scan_en),
     .reg_req              (reg_req),
     .reg_write            (reg_write),
     .reg_addr             (reg_addr),
@@ -283,6 +285,7 @@ module coadd #(
   ) u_merge (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .lane_out_valid  (lane_out_valid),
     .lane_out_data   (lane_out_data),
     .lane_out_header (lane_out_header),

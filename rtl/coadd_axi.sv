@@ -36,6 +36,7 @@ module coadd_axi
   // core side
   input  logic        clk,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   output logic        reg_req,
   output logic        reg_write,
   output logic [11:2] reg_addr,
@@ -326,11 +327,17 @@ module coadd_axi
 
   // ---------------------------------------------------------------- read data holding register
   // No reset; loads only while the acknowledge is low.
+  logic gclk_hold;
 
-  always_ff @(posedge clk) begin
-    if ((core_state_q == C_BUSY) & reg_done) begin
-      read_hold_q <= reg_rdata;
-    end
+  clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      ((core_state_q == C_BUSY) & reg_done),
+    .test_enable (scan_en),
+    .gclk        (gclk_hold)
+  );
+
+  always_ff @(posedge gclk_hold) begin
+    read_hold_q <= reg_rdata;
   end
 
 endmodule

@@ -59,18 +59,33 @@ module coadd_lane #(
   logic [15:0] tag_q;
   logic        dir_q;
 
+  logic        gclk_beat;
+
+  clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (lane_beat | lane_start),
+    .test_enable (scan_en),
+    .gclk        (gclk_beat)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
       beat_q  <= 1'b0;
       abort_q <= 1'b0;
-      index_q <= '0;
-      tag_q   <= '0;
-      dir_q   <= 1'b0;
     end else begin
       start_q <= lane_start;
       beat_q  <= lane_beat;
       abort_q <= lane_abort;
+    end
+  end
+
+  always_ff @(posedge gclk_beat or negedge rst_n) begin
+    if (!rst_n) begin
+      index_q <= '0;
+      tag_q   <= '0;
+      dir_q   <= 1'b0;
+    end else begin
       if (lane_beat) begin
         index_q <= beat_index;
       end
@@ -82,7 +97,7 @@ module coadd_lane #(
   end
 
   // beat data has no reset, used only with its beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_beat) begin
     if (lane_beat) begin
       data_q <= beat_data;
     end
@@ -138,6 +153,7 @@ module coadd_lane #(
   lane_ingest u_ingest (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .beat_index (index_q),
     .beat_data  (data_q),
     .buf_we     (buf_we),
@@ -157,6 +173,7 @@ module coadd_lane #(
   lane_ctrl u_ctrl (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .in_start             (start_q),
     .in_beat              (beat_q),
     .in_abort             (abort_q),
@@ -225,6 +242,7 @@ module coadd_lane #(
   lane_peak_fit u_peak_fit (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .reg_start  (reg_start),
     .reg_abort  (reg_abort),
     .corr_valid (corr_valid),

@@ -7,6 +7,7 @@ module coadd_merge #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // lane beats
   input  logic [LANES-1:0]        lane_out_valid,
@@ -107,41 +108,64 @@ module coadd_merge #(
 
   assign out_load = ~out_valid | out_ready;
 
+  // Both enables take out_ready from the port, since a beat moves in the
+  // cycle that it is taken.
+  logic gclk_output;
+  logic gclk_skid;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (out_load & (skid_valid_q | land)),
+    .test_enable (scan_en),
+    .gclk        (gclk_output)
+  );
+
+  clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (land & (skid_valid_q | ~out_load)),
+    .test_enable (scan_en),
+    .gclk        (gclk_skid)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid    <= 1'b0;
-      out_data     <= '0;
-      out_lane     <= '0;
-      out_header   <= 1'b0;
-      out_last     <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
       if (out_load) begin
         out_valid <= skid_valid_q | land;
-        if (skid_valid_q) begin
-          out_data   <= skid_data_q;
-          out_lane   <= skid_lane_q;
-          out_header <= skid_header_q;
-          out_last   <= skid_last_q;
-        end else if (land) begin
-          out_data   <= land_data;
-          out_lane   <= land_lane;
-          out_header <= land_header;
-          out_last   <= land_last;
-        end
       end
       skid_valid_q <= out_load ? (skid_valid_q & land) : (skid_valid_q | land);
     end
   end
 
-  // skid takes the landing beat whenever the output keeps its own
-  always_ff @(posedge clk) begin
-    if (land & (skid_valid_q | ~out_load)) begin
-      skid_data_q   <= land_data;
-      skid_lane_q   <= land_lane;
-      skid_header_q <= land_header;
-      skid_last_q   <= land_last;
+  always_ff @(posedge gclk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data   <= '0;
+      out_lane   <= '0;
+      out_header <= 1'b0;
+      out_last   <= 1'b0;
+    end else begin
+      if (skid_valid_q) begin
+        out_data   <= skid_data_q;
+        out_lane   <= skid_lane_q;
+        out_header <= skid_header_q;
+        out_last   <= skid_last_q;
+      end else begin
+        out_data   <= land_data;
+        out_lane   <= land_lane;
+        out_header <= land_header;
+        out_last   <= land_last;
+      end
     end
+  end
+
+  // skid takes the landing beat whenever the output keeps its own
+  always_ff @(posedge gclk_skid) begin
+    skid_data_q   <= land_data;
+    skid_lane_q   <= land_lane;
+    skid_header_q <= land_header;
+    skid_last_q   <= land_last;
   end
 
 endmodule

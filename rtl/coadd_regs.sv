@@ -14,6 +14,7 @@ module coadd_regs
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // bridge
   input  logic                   reg_req,
@@ -125,6 +126,10 @@ module coadd_regs
   assign status_set   = {|ev_overrun, ev_stray, ev_truncated};
   assign status_clear = (local_write & (reg_addr == W_STATUS) & reg_wstrb[0]) ? reg_wdata[2:0] : 3'd0;
 
+  // These registers stay on the free clock. Their reset values are not 0,
+  // and in two-state simulation a gated register takes its asynchronous
+  // reset only from a falling reset edge, which the synchronized core reset
+  // does not give at power-up.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable           <= 1'b0;
@@ -203,6 +208,25 @@ module coadd_regs
 
   assign clear = local_write & (reg_addr == W_CONTROL) & reg_wstrb[0] & reg_wdata[2];
 
+  // A counter changes only on a clear or a total other than 0.
+  logic count_now;
+  logic gclk_counters;
+
+  assign count_now = clear
+                   | truncated_q
+                   | stray_q
+                   | (accepted_q != '0)
+                   | (overrun_q != '0)
+                   | (bin_q != '0)
+                   | (spike_q != '0);
+
+  clock_gate u_gate_counters (
+    .clk         (clk),
+    .enable      (count_now),
+    .test_enable (scan_en),
+    .gclk        (gclk_counters)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       truncated_q       <= 1'b0;
@@ -211,12 +235,6 @@ module coadd_regs
       overrun_q         <= '0;
       bin_q             <= '0;
       spike_q           <= '0;
-      count_accepted_q  <= '0;
-      count_truncated_q <= '0;
-      count_overruns_q  <= '0;
-      count_stray_q     <= '0;
-      count_bins_q      <= '0;
-      count_spikes_q    <= '0;
     end else if (clear) begin
       truncated_q       <= 1'b0;
       stray_q           <= 1'b0;
@@ -224,12 +242,6 @@ module coadd_regs
       overrun_q         <= '0;
       bin_q             <= '0;
       spike_q           <= '0;
-      count_accepted_q  <= '0;
-      count_truncated_q <= '0;
-      count_overruns_q  <= '0;
-      count_stray_q     <= '0;
-      count_bins_q      <= '0;
-      count_spikes_q    <= '0;
     end else begin
       truncated_q       <= ev_truncated;
       stray_q           <= ev_stray;
@@ -237,6 +249,25 @@ module coadd_regs
       overrun_q         <= overrun_sum;
       bin_q             <= bin_sum;
       spike_q           <= spike_sum;
+    end
+  end
+
+  always_ff @(posedge gclk_counters or negedge rst_n) begin
+    if (!rst_n) begin
+      count_accepted_q  <= '0;
+      count_truncated_q <= '0;
+      count_overruns_q  <= '0;
+      count_stray_q     <= '0;
+      count_bins_q      <= '0;
+      count_spikes_q    <= '0;
+    end else if (clear) begin
+      count_accepted_q  <= '0;
+      count_truncated_q <= '0;
+      count_overruns_q  <= '0;
+      count_stray_q     <= '0;
+      count_bins_q      <= '0;
+      count_spikes_q    <= '0;
+    end else begin
       count_accepted_q  <= count_accepted_q + 32'(accepted_q);
       count_truncated_q <= count_truncated_q + 32'(truncated_q);
       count_overruns_q  <= count_overruns_q + 32'(overrun_q);
@@ -250,6 +281,14 @@ module coadd_regs
   logic [31:0] read_value;
   logic [31:0] local_rdata_q;
   logic        local_done_q;
+  logic        gclk_access;
+
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (local_access),
+    .test_enable (scan_en),
+    .gclk        (gclk_access)
+  );
 
   always_comb begin
     case (reg_addr)
@@ -273,13 +312,17 @@ module coadd_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      local_done_q  <= 1'b0;
-      local_rdata_q <= '0;
+      local_done_q <= 1'b0;
     end else begin
       local_done_q <= local_access;
-      if (local_access) begin
-        local_rdata_q <= read_value;
-      end
+    end
+  end
+
+  always_ff @(posedge gclk_access or negedge rst_n) begin
+    if (!rst_n) begin
+      local_rdata_q <= '0;
+    end else begin
+      local_rdata_q <= read_value;
     end
   end
 

@@ -149,11 +149,18 @@ module lane_correlator #(
   // ---------------------------------------------------------------- requests and unit enables
   logic       unit0_en_q;
   logic       upper_en_q;
+  logic       gclk_address;
+
+  clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (ref_next),
+    .test_enable (scan_en),
+    .gclk        (gclk_address)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_req    <= 1'b0;
-      ref_addr   <= '0;
       win_re     <= 1'b0;
       win_addr   <= '0;
       unit0_en_q <= 1'b0;
@@ -163,12 +170,17 @@ module lane_correlator #(
       win_re     <= win_next && !reg_abort;
       unit0_en_q <= unit_next && !reg_abort;
       upper_en_q <= unit_upper_next && !reg_abort;
-      if (ref_next) begin
-        ref_addr <= reg_ref_base + {3'd0, phase_q[6:2]};
-      end
       if (win_next) begin
         win_addr <= {3'd0, pass_q} + phase_q[7:2];
       end
+    end
+  end
+
+  always_ff @(posedge gclk_address or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_addr <= '0;
+    end else begin
+      ref_addr <= reg_ref_base + {3'd0, phase_q[6:2]};
     end
   end
 
@@ -286,7 +298,16 @@ module lane_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gclk_hand;
+
+  clock_gate u_gate_hand (
+    .clk         (clk),
+    .enable      (hand_next | pick_q | settle_q),
+    .test_enable (scan_en),
+    .gclk        (gclk_hand)
+  );
+
+  always_ff @(posedge gclk_hand) begin
     if (hand_next) begin
       pick_low_q   <= {pick_total[9:0], pick_acc[9:0]};
       pick_high_q  <= pick_acc[39:20];

@@ -7,6 +7,7 @@ module lane_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // lane input register
   input  logic         in_start,
@@ -190,9 +191,26 @@ module lane_ctrl
   assign win_we    = write_now & win_beat;
   assign win_waddr = win_addr_now;
 
+  // reception and bin registers
+  logic gclk_arrival;
+
+  clock_gate u_gate_arrival (
+    .clk         (clk),
+    .enable      (in_start | (write_now & win_beat) | accept | flush_q),
+    .test_enable (scan_en),
+    .gclk        (gclk_arrival)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_active    <= 1'b0;
+      rx_active <= 1'b0;
+    end else begin
+      rx_active <= cur_active & ~win_drop & ~accept;
+    end
+  end
+
+  always_ff @(posedge gclk_arrival or negedge rst_n) begin
+    if (!rst_n) begin
       rx_buf       <= 1'b0;
       rx_wbase     <= '0;
       rx_in_window <= 1'b0;
@@ -200,7 +218,6 @@ module lane_ctrl
       rx_bank      <= '0;
       rx_dir       <= 1'b0;
     end else begin
-      rx_active <= cur_active & ~win_drop & ~accept;
       if (start_ok) begin
         rx_buf   <= alloc_buf;
         rx_wbase <= cfg_wbase_q;
@@ -259,17 +276,23 @@ module lane_ctrl
   assign size_now  = new_bin ? cfg_coadd_pixels : bin_size;
   assign added_now = new_bin ? 5'd0 : bin_added;
 
-  // a flush in the cycle of a start closes the bin after that start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_q   <= 1'b0;
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= flush;
+    end
+  end
+
+  // a flush in the cycle of a start closes the bin after that start
+  always_ff @(posedge gclk_arrival or negedge rst_n) begin
+    if (!rst_n) begin
       bin_open  <= 1'b0;
       bin_pos   <= '0;
       bin_size  <= '0;
       bin_dir   <= 1'b0;
       bin_added <= '0;
     end else begin
-      flush_q <= flush;
       if (in_start) begin
         bin_open  <= (pos_next < size_now) & ~flush_q;
         bin_pos   <= pos_next;
@@ -343,9 +366,29 @@ module lane_ctrl
     end
   end
 
+  logic gclk_descriptor;
+
+  clock_gate u_gate_descriptor (
+    .clk         (clk),
+    .enable      (start_ok | (reg_done & reg_run)),
+    .test_enable (scan_en),
+    .gclk        (gclk_descriptor)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_state      <= '0;
+      d_state <= '0;
+      old_buf <= 1'b0;
+    end else begin
+      d_state <= state_next;
+      if ((state_next[0] == FREE) | (state_next[1] == FREE)) begin
+        old_buf <= state_next[1] != FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_descriptor or negedge rst_n) begin
+    if (!rst_n) begin
       d_tag        <= '0;
       d_dir        <= '0;
       d_threshold  <= '0;
@@ -353,9 +396,7 @@ module lane_ctrl
       d_mean_count <= '0;
       d_reg_done   <= '0;
       d_shift      <= '0;
-      old_buf      <= 1'b0;
     end else begin
-      d_state <= state_next;
       for (int b = 0; b < 2; b++) begin
         if (start_ok & (alloc_buf == b[0])) begin
           d_tag[b]        <= in_tag;
@@ -370,9 +411,6 @@ module lane_ctrl
           d_shift[b]    <= reg_shift;
         end
       end
-      if ((state_next[0] == FREE) | (state_next[1] == FREE)) begin
-        old_buf <= state_next[1] != FREE;
-      end
     end
   end
 
@@ -383,7 +421,32 @@ module lane_ctrl
   assign spikes_sum = {1'b0, held_spikes} + {6'd0, pass_spikes};
   assign spikes_sat = spikes_sum[16] ? 16'hFFFF : spikes_sum[15:0];
 
+  logic gclk_pass;
+
+  clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (pass_go | drain_go | done_now),
+    .test_enable (scan_en),
+    .gclk        (gclk_pass)
+  );
+
+  // The buffer select stays on the free clock, because it reaches the
+  // buffer memories' select pins without a register between.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_start_q <= 1'b0;
+      pass_buf_q   <= 1'b0;
+      dropped      <= 1'b0;
+    end else begin
+      pass_start_q <= pass_go | drain_go;
+      dropped      <= (dropped & ~header_go) | drop_now;
+      if (pass_go) begin
+        pass_buf_q <= old_buf;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_pass or negedge rst_n) begin
     if (!rst_n) begin
       acc_holds        <= 1'b0;
       held_tag         <= '0;
@@ -392,10 +455,7 @@ module lane_ctrl
       held_spikes      <= '0;
       held_pixels      <= '0;
       held_dir         <= 1'b0;
-      dropped          <= 1'b0;
       pass_run         <= 1'b0;
-      pass_start_q     <= 1'b0;
-      pass_buf_q       <= 1'b0;
       pass_input_q     <= 1'b0;
       pass_add_q       <= 1'b0;
       pass_drain_q     <= 1'b0;
@@ -404,9 +464,6 @@ module lane_ctrl
       pass_shift_q     <= '0;
       pass_header_q    <= '0;
     end else begin
-      pass_start_q <= pass_go | drain_go;
-      dropped      <= (dropped & ~header_go) | drop_now;
-
       // header of the held bin, latched as its drain pass starts
       if (header_go) begin
         pass_header_q <= {dropped, held_dir, held_pixels, held_spikes,
@@ -417,7 +474,6 @@ module lane_ctrl
 
       if (pass_go) begin
         pass_run         <= 1'b1;
-        pass_buf_q       <= old_buf;
         pass_input_q     <= 1'b1;
         pass_add_q       <= ~cand_first;
         pass_drain_q     <= cand_first & acc_holds;
@@ -476,17 +532,21 @@ module lane_ctrl
       ev_overrun_q     <= 1'b0;
       ev_bin_q         <= 1'b0;
       ev_spikes_q      <= 1'b0;
-      ev_spike_count_q <= '0;
       lane_busy_q      <= 1'b0;
     end else begin
       ev_accepted_q    <= accept;
       ev_overrun_q     <= start_nobuf | win_drop;
       ev_bin_q         <= header_go;
       ev_spikes_q      <= done_now & pass_input_q;
-      if (done_now) begin
-        ev_spike_count_q <= pass_spikes;
-      end
       lane_busy_q      <= live[0] | live[1] | acc_holds | pass_start_q | pass_busy | out_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_pass or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_spike_count_q <= '0;
+    end else if (done_now) begin
+      ev_spike_count_q <= pass_spikes;
     end
   end
 

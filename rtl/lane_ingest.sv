@@ -5,6 +5,7 @@
 module lane_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // beat from the lane input register
   input  logic [7:0]  beat_index,
@@ -27,6 +28,19 @@ module lane_ingest (
   input  logic [7:0]  buf_addr,
   output logic [63:0] buf_rdata
 );
+
+  // ---------------------------------------------------------------- clock gate
+  // The write data launches straight into the three memories' inputs, so
+  // this gate's branch of the tree must also be balanced at the fast corner
+  // to keep their hold.
+  logic gclk_write;
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (buf_we),
+    .test_enable (scan_en),
+    .gclk        (gclk_write)
+  );
 
   // ---------------------------------------------------------------- write launch registers
   logic        ping_we_q;
@@ -54,10 +68,8 @@ module lane_ingest (
   end
 
   // write data has no reset, used only with a write enable
-  always_ff @(posedge clk) begin
-    if (buf_we) begin
-      wdata_q <= beat_data;
-    end
+  always_ff @(posedge gclk_write) begin
+    wdata_q <= beat_data;
   end
 
   // buffer read select follows the read

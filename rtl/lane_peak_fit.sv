@@ -5,6 +5,7 @@
 module lane_peak_fit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // registration control
   input  logic        reg_start,
@@ -191,12 +192,64 @@ module lane_peak_fit (
   assign trial_divisor = remainder_neg_q ? best_q[9:0] : ~best_q[9:0];
   assign trial_total   = {1'b0, trial_base} + {1'b0, trial_divisor} + {10'd0, carry_q[0]};
 
+  // ---------------------------------------------------------------- clock gate
+  // The carries and the shifted-in bit are preset in every search cycle,
+  // so they stay on the free clock. The sums, the quotient and the shift
+  // load only in the cycles of fit_step.
+  logic fit_step;
+  logic gclk_fit;
+
+  assign fit_step = ((state_q == SEARCH) && corr_valid)
+                 || (state_q == SUMS)
+                 || (state_q == PICK)
+                 || (state_q == DIVIDE);
+
+  clock_gate u_gate_fit (
+    .clk         (clk),
+    .enable      (fit_step),
+    .test_enable (scan_en),
+    .gclk        (gclk_fit)
+  );
+
   always_ff @(posedge clk) begin
     case (state_q)
       SEARCH: begin
         carry_q    <= '1;
         major_q    <= 1'b1;
         high_bit_q <= 1'b0;
+      end
+      SUMS: begin
+        carry_q    <= {a_neg_total[10], a_pos_total[10], span_total[10]};
+        major_q    <= span_major[9];
+        high_bit_q <= best_q[9];
+      end
+      PICK: begin
+        if (work_q[39]) begin
+          high_bit_q <= left_q[0];
+        end else begin
+          high_bit_q <= work_q[0];
+        end
+        carry_q[0] <= 1'b1;
+      end
+      DIVIDE: begin
+        if (!last_step) begin
+          if (last_seg) begin
+            carry_q[0] <= !trial_total[9];
+            high_bit_q <= 1'b0;
+          end else begin
+            carry_q[0] <= trial_total[10];
+            high_bit_q <= work_q[9];
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge gclk_fit) begin
+    case (state_q)
+      SEARCH: begin
         if (corr_valid) begin
           work_q <= corr_value;
           if (new_peak) begin
@@ -209,23 +262,17 @@ module lane_peak_fit (
         end
       end
       SUMS: begin
-        best_q     <= {span_total[9:0], best_q[39:10]};
-        work_q     <= {a_pos_total[9:0], work_q[39:10]};
-        left_q     <= {a_neg_total[9:0], left_q[39:10]};
-        right_q    <= {right_q[9:0], right_q[39:10]};
-        carry_q    <= {a_neg_total[10], a_pos_total[10], span_total[10]};
-        major_q    <= span_major[9];
-        high_bit_q <= best_q[9];
+        best_q  <= {span_total[9:0], best_q[39:10]};
+        work_q  <= {a_pos_total[9:0], work_q[39:10]};
+        left_q  <= {a_neg_total[9:0], left_q[39:10]};
+        right_q <= {right_q[9:0], right_q[39:10]};
       end
       PICK: begin
         if (work_q[39]) begin
-          work_q     <= {1'b0, left_q[39:1]};
-          high_bit_q <= left_q[0];
+          work_q <= {1'b0, left_q[39:1]};
         end else begin
-          work_q     <= {1'b0, work_q[39:1]};
-          high_bit_q <= work_q[0];
+          work_q <= {1'b0, work_q[39:1]};
         end
-        carry_q[0]      <= 1'b1;
         negative_q      <= !work_q[39] && !peak_edge;
         remainder_neg_q <= 1'b0;
       end
@@ -234,13 +281,8 @@ module lane_peak_fit (
           best_q <= {best_q[9:0], best_q[39:10]};
           work_q <= {trial_total[9:0], work_q[39:10]};
           if (last_seg) begin
-            carry_q[0]      <= !trial_total[9];
-            high_bit_q      <= 1'b0;
             quotient_q      <= {quotient_q[3:0], !trial_total[9]};
             remainder_neg_q <= trial_total[9];
-          end else begin
-            carry_q[0] <= trial_total[10];
-            high_bit_q <= work_q[9];
           end
         end
       end
@@ -258,9 +300,8 @@ module lane_peak_fit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_busy  <= 1'b0;
-      reg_done  <= 1'b0;
-      reg_shift <= '0;
+      reg_busy <= 1'b0;
+      reg_done <= 1'b0;
     end else begin
       reg_done <= 1'b0;
       if (reg_abort) begin
@@ -270,11 +311,18 @@ module lane_peak_fit (
       end else if ((state_q == DIVIDE) && last_step) begin
         reg_busy <= 1'b0;
         reg_done <= 1'b1;
-        if (negative_q) begin
-          reg_shift <= whole - {5'd0, fraction};
-        end else begin
-          reg_shift <= whole + {5'd0, fraction};
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_shift <= '0;
+    end else if (!reg_abort && !reg_start && (state_q == DIVIDE) && last_step) begin
+      if (negative_q) begin
+        reg_shift <= whole - {5'd0, fraction};
+      end else begin
+        reg_shift <= whole + {5'd0, fraction};
       end
     end
   end
