@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# equiv.py : eqcheck proof of a coadd netlist against the RTL
+# equiv.py : eqcheck proof of a coadd netlist against RTL or netlist
 # ============================================================================
 
 import argparse
@@ -68,6 +68,16 @@ def strip_outputs(source, target, ports):
         out.write(stripped)
 
 
+def drop_register_kinds(path):
+    """Take the kind suffix off every flip-flop name of a netlist copy."""
+    text = open(path).read()
+    text, count = re.subn(r"\$_S?DFF\w*(?=\s)", "", text)
+    if count == 0:
+        fail(f"no flip-flop names with a kind in {path}")
+    with open(path, "w") as out:
+        out.write(text)
+
+
 def read_findings(path):
     kinds = {}
     if not os.path.exists(path):
@@ -80,17 +90,25 @@ def read_findings(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="prove a coadd netlist equal to the RTL")
+    parser = argparse.ArgumentParser(description="prove a coadd netlist equal to the RTL or to a golden netlist")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True, help="stages folder of the synthesis run")
+    parser.add_argument("--golden", help="golden netlist; its clock gates and the netlist's are read as enables")
+    parser.add_argument("--stages", help="stages folder of the synthesis run")
     parser.add_argument("--work", required=True, help="folder for the reference, the job and the report")
     parser.add_argument("--lanes", default="3")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="3600", help="time budget in seconds")
-    parser.add_argument("rtl", nargs="+")
+    parser.add_argument("rtl", nargs="*")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.stages, CELL_LIBRARY, *MEMORY_LIBRARIES, *args.rtl]:
+    if args.golden and args.rtl:
+        fail("give either --golden or RTL files, not both")
+    if not args.golden and not (args.rtl and args.stages):
+        fail("a proof against the RTL needs --stages and the RTL files")
+
+    inputs = [args.netlist, CELL_LIBRARY, *MEMORY_LIBRARIES, *args.rtl]
+    inputs += [args.golden] if args.golden else [args.stages]
+    for path in inputs:
         if not os.path.exists(path):
             fail(f"missing input {path}")
 
@@ -98,15 +116,80 @@ def main():
     # so it runs in the real parent of the work folder.
     work = os.path.realpath(args.work)
     base = os.path.dirname(work)
-    stages = os.path.realpath(args.stages)
-    if not stages.startswith(base + os.sep):
+    stages = os.path.realpath(args.stages) if args.stages else None
+    if stages and not stages.startswith(base + os.sep):
         fail(f"stages {stages} must lie below {base}")
     if os.path.exists(work):
         shutil.rmtree(work)
     os.makedirs(work)
     here = os.path.basename(work)
 
-    # ------------------------------------------------------------ reference
+    if args.golden:
+        prove_golden(args, work, base, here, stages)
+    else:
+        prove_rtl(args, work, base, here, stages)
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def write_common(out, here, threads, wall):
+    held = ", ".join(f"{name}: {value}" for name, value in HELD.items())
+    out.write(f"verilog_design1_top: '{TOP}'\n")
+    out.write(f"verilog_design2_top: '{TOP}'\n")
+    out.write(f"liberty_files: {quoted([CELL_LIBRARY, *MEMORY_LIBRARIES])}\n")
+    out.write(f"clock: {quoted(CLOCKS)}\n")
+    # Two asynchronous clocks: pulses and crossings are judged by the
+    # crossing and timing checks of sign-off instead.
+    out.write("control_rule: off\n")
+    out.write(f"constants: {{{held}}}\n")
+    out.write(f"threads: {threads}\n")
+    out.write(f"budget_wall_s: {wall}\n")
+    out.write(f"report_json: '{here}/report.json'\n")
+    out.write(f"log_file: '{here}/eqcheck.log'\n")
+
+
+def prove(job, base, netlist):
+    status = run(["eqcheck", "--config", os.path.relpath(job, base)], cwd=base)
+    verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer", 3: "candidate refused",
+               4: "job, library or golden refused", 5: "could not run"}.get(status, f"exit {status}")
+    print(f"equiv: {netlist}: {verdict}")
+    sys.exit(0 if status == 0 else 1)
+
+
+def prove_golden(args, work, base, here, stages):
+    """Prove the netlist against a golden netlist, register by register."""
+    golden = os.path.join(work, "golden.v")
+    strip_outputs(os.path.abspath(args.golden), golden, REMOVED_OUTPUTS)
+    netlist = os.path.join(work, "netlist.v")
+    strip_outputs(os.path.abspath(args.netlist), netlist, REMOVED_OUTPUTS)
+
+    # Synthesis names a flip-flop with its kind (d_shift[0]$_DFFE_PN0P_),
+    # which changes where a gate takes over an enable. Both copies drop it,
+    # so that every register pairs by name and a difference is not taken
+    # for a pairing that failed.
+    drop_register_kinds(golden)
+    drop_register_kinds(netlist)
+
+    # A gate of either netlist stands for an enable of its registers, so a
+    # gate whose enable is late or wrong shows as a register that differs.
+    job = os.path.join(work, "job.yaml")
+    with open(job, "w") as out:
+        out.write("input_paths:\n")
+        out.write(f"  - {quoted([here + '/golden.v'])}\n")
+        out.write(f"  - {quoted([here + '/netlist.v'])}\n")
+        write_common(out, here, args.threads, args.wall)
+        out.write("registers: paired\n")
+        out.write("clock_gates: as_enables\n")
+        if stages:
+            out.write(f"hints: {quoted([os.path.relpath(stages, base)])}\n")
+
+    prove(job, base, args.netlist)
+
+
+def prove_rtl(args, work, base, here, stages):
+    """Prove the netlist against a reference written from the RTL."""
     reference = os.path.join(work, "reference.v")
     findings = os.path.join(work, "reference.findings")
     command = ["gatesyn", "ref", "--top", TOP, "-G", f"LANES={args.lanes}", "--threads", args.threads,
@@ -132,38 +215,18 @@ def main():
     strip_outputs(os.path.abspath(args.netlist), netlist, REMOVED_OUTPUTS)
 
     # ------------------------------------------------------------ job
-    def quoted(items):
-        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
-
-    held = ", ".join(f"{name}: {value}" for name, value in HELD.items())
     job = os.path.join(work, "job.yaml")
     with open(job, "w") as out:
         out.write("input_paths:\n")
         out.write(f"  - {quoted([here + '/reference.v', here + '/reference.v.boxes'])}\n")
         out.write(f"  - {quoted([here + '/netlist.v', here + '/reference.v.boxes'])}\n")
-        out.write(f"verilog_design1_top: '{TOP}'\n")
-        out.write(f"verilog_design2_top: '{TOP}'\n")
-        out.write(f"liberty_files: {quoted([CELL_LIBRARY, *MEMORY_LIBRARIES])}\n")
+        write_common(out, here, args.threads, args.wall)
         out.write("mode: replace\n")
         out.write(f"golden_x: {golden_x}\n")
         out.write("coarse_cells: true\n")
-        out.write(f"clock: {quoted(CLOCKS)}\n")
-        # Two asynchronous clocks: pulses and crossings are judged by the
-        # crossing and timing checks of sign-off instead.
-        out.write("control_rule: off\n")
-        out.write(f"constants: {{{held}}}\n")
         out.write(f"hints: {quoted([os.path.relpath(stages, base)])}\n")
-        out.write(f"threads: {args.threads}\n")
-        out.write(f"budget_wall_s: {args.wall}\n")
-        out.write(f"report_json: '{here}/report.json'\n")
-        out.write(f"log_file: '{here}/eqcheck.log'\n")
 
-    # ------------------------------------------------------------ proof
-    status = run(["eqcheck", "--config", os.path.relpath(job, base)], cwd=base)
-    verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer", 3: "candidate refused",
-               4: "job, library or golden refused", 5: "could not run"}.get(status, f"exit {status}")
-    print(f"equiv: {args.netlist}: {verdict}")
-    sys.exit(0 if status == 0 else 1)
+    prove(job, base, args.netlist)
 
 
 if __name__ == "__main__":

@@ -29,6 +29,11 @@ EQUIVALENCE    = python3 tools/equiv.py --netlist $(EQUIV_NETLIST) \
                  --stages $(SYNTH_DIR)/stages --work $(EQUIV_DIR) \
                  --lanes $(LANES) --threads $(EQUIV_THREADS) $(RTL_FILES)
 
+# Proves a netlist (EQUIV_NETLIST) against a golden netlist (EQUIV_GOLDEN),
+# register by register, with the clock gates of both read as enables.
+EQUIVALENCE_GOLDEN = python3 tools/equiv.py --golden $(EQUIV_GOLDEN) --netlist $(EQUIV_NETLIST) \
+                 --work $(EQUIV_GOLDEN_DIR) --threads $(EQUIV_THREADS)
+
 # ---------------------------------------------------------------- place and route
 # The layout scripts (flow/) are OpenROAD Tcl, which laypnr runs as it is.
 PNR           ?= $(LAYPNR) -no_splash -threads 8
