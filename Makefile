@@ -80,7 +80,7 @@ VIEW_SIGNOFF   := $(SIGNOFF_CONFIG)
 VIEW_DIR       := $(BUILD_DIR)/views
 
 .PHONY: all synth floorplan place cts route final gds signoff signoff-inputs signoff-level early \
-        check-floorplan equiv bench ci clean-synth rules clocks own-checks correlation worst-paths
+        check-floorplan equiv equiv-release bench ci clean-synth rules clocks own-checks correlation worst-paths
 
 all: gds
 
@@ -95,6 +95,22 @@ build/$(1)/synth/$(DESIGN).v build/$(1)/synth/registers.tsv &: \
 endef
 
 $(eval $(call synthesis_rule,coadd,$(RELEASE_RTL)))
+
+# Release 2.1's RTL, as merged at the commit below, and its synthesis: the
+# reference against which the clock gates of release 3.0 are proved to be
+# enables and nothing more.
+RELEASE21_COMMIT := 9f28536
+RELEASE21_SRC    := build/release2.1/src
+RELEASE21_FILES  := $(shell git ls-tree --name-only $(RELEASE21_COMMIT) rtl/ 2>/dev/null)
+RELEASE21_RTL    := $(addprefix $(RELEASE21_SRC)/,rtl/coadd_pkg.sv $(filter-out rtl/coadd_pkg.sv,$(RELEASE21_FILES)))
+
+$(RELEASE21_RTL) &:
+	test -n "$(RELEASE21_FILES)" || { echo "release 2.1: commit $(RELEASE21_COMMIT) not in this checkout" >&2; exit 1; }
+	rm -rf $(RELEASE21_SRC)
+	mkdir -p $(RELEASE21_SRC)
+	git archive $(RELEASE21_COMMIT) rtl | tar -x -C $(RELEASE21_SRC)
+
+$(eval $(call synthesis_rule,release2.1,$(RELEASE21_RTL)))
 
 synth: $(SYNTH_NETLIST)
 
@@ -118,6 +134,15 @@ gds: $(FINAL_GDS)
 # ---------------------------------------------------------------- equivalence
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIVALENCE)
+
+# The final netlist against release 2.1's synthesis, the clock gates read as
+# enables, so that no gate changes what its registers hold.
+EQUIV_GOLDEN     := build/release2.1/synth/$(DESIGN).v
+EQUIV_GOLDEN_DIR := $(BUILD_DIR)/equiv_release
+
+equiv-release: EQUIV_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+equiv-release: $(FINAL_DIR)/$(DESIGN).v $(EQUIV_GOLDEN)
+	$(EQUIVALENCE_GOLDEN)
 
 # ---------------------------------------------------------------- sign-off
 # The bench with its coverage and mutants, from the sources alone.
@@ -153,7 +178,7 @@ signoff:
 	done; \
 	for level in $(LEVELS); do \
 	  echo "$$level: build/signoff_$$level.log"; \
-	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |floorplan check)' \
+	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |floorplan check|equiv: |clocks: )' \
 	    build/signoff_$$level.log || status=1; \
 	done; \
 	exit $$status
@@ -181,7 +206,7 @@ clocks: $(FINAL_DEF)
 	  $(PNR) -exit scripts/measure_clocks.tcl; \
 	done
 
-own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan
+own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan equiv-release
 
 # The ten worst endpoints of each mode, setup at slow and hold at fast, with
 # the parasitics of the last sign-off run.

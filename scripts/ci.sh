@@ -18,6 +18,7 @@ steps=(
   coadd:xstate-netlist
   coadd:early
   coadd:equiv
+  coadd:equiv-release
 )
 
 mkdir -p build/ci
