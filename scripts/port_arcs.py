@@ -558,6 +558,48 @@ def compare(options):
     return 0
 
 
+# ================================================================ statements
+# The changes of a new release's views, stated by group for the integration
+# notes: one line a corner, bus, related pin, arc and table, with the range
+# of its shift rounded outward to a picosecond (0.1 fF for a capacitance).
+# A group whose records all lie within tolerance gets no line.
+def bus(name):
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def state(options):
+    import math
+    reference, reference_corners = read_reference(options.reference)
+    current, corners = read_views(options.model, options.cell)
+    groups = {}
+    for key in sorted(set(reference) | set(current), key=lambda key: (key[0], sort_key(key[1:]))):
+        old = reference.get(key)
+        new = current.get(key)
+        if not old or not new:
+            fail(f"{' '.join(key)} is only in one release; state it by hand")
+        group = (key[0], bus(key[1]), bus(key[2]), key[3], key[4])
+        entry = groups.setdefault(group, {"shifts": [], "changed": False})
+        entry["shifts"] += [b - a for a, b in zip(old, new)]
+        entry["changed"] |= any(abs(b - a) > tolerance(key[4], a) for a, b in zip(old, new))
+    lines = ["\t".join(CHANGE_COLUMNS)]
+    for group, entry in groups.items():
+        if not entry["changed"]:
+            continue
+        step = 0.0001 if group[4] in CAPACITANCES else 0.001
+        low = math.floor(min(entry["shifts"]) / step) * step
+        high = math.ceil(max(entry["shifts"]) / step) * step
+        digits = 4 if step < 0.001 else 3
+        lines.append("\t".join([*group, "shift", f"{low:.{digits}f}", f"{high:.{digits}f}", options.statement]))
+    try:
+        with open(options.output, "w") as stream:
+            stream.write(f"# stated changes of release {options.new_release} against {options.reference}, written by:"
+                         f" python3 scripts/port_arcs.py {' '.join(shlex.quote(arg) for arg in sys.argv[1:])}\n")
+            stream.write("\n".join(lines) + "\n")
+    except OSError as error:
+        fail(f"cannot write {options.output}: {error}")
+    print(f"port_arcs: {len(lines) - 1} stated groups of {len(groups)} written to {options.output}")
+
+
 def plural(count, noun):
     return f"{count} {noun}" + ("" if count == 1 else "s")
 
@@ -589,11 +631,21 @@ def main():
     compare_parser.add_argument("--model", action="append", required=True, help="CORNER=LIBERTY[=ARRIVAL]")
     compare_parser.add_argument("--changes", required=True)
     compare_parser.add_argument("--report", required=True)
+    state_parser = commands.add_parser("state")
+    state_parser.add_argument("--reference", required=True)
+    state_parser.add_argument("--new-release", required=True)
+    state_parser.add_argument("--cell", required=True)
+    state_parser.add_argument("--model", action="append", required=True, help="CORNER=LIBERTY[=ARRIVAL]")
+    state_parser.add_argument("--statement", required=True)
+    state_parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
     try:
         if options.command == "extract":
             extract(options)
+            return 0
+        if options.command == "state":
+            state(options)
             return 0
         return compare(options)
     except Failure as error:
