@@ -199,12 +199,15 @@ signoff-level: signoff-inputs
 rules: $(FINAL_DEF)
 	RULES_DEF=$(FINAL_DEF) RULES_REPORT=$(FINAL_DIR)/rules.rpt $(PNR) -exit scripts/check_rules.tcl
 
+# Both corners are measured, and a miss at either fails the target.
 clocks: $(FINAL_DEF)
+	status=0; \
 	for corner in slow fast; do \
 	  CLOCKS_DEF=$(FINAL_DEF) CLOCKS_CORNER=$$corner \
 	  CLOCKS_SPEF=$(FINAL_DIR)/coadd_$$corner.spef CLOCKS_REPORT=$(FINAL_DIR)/clocks_$$corner.rpt \
-	  $(PNR) -exit scripts/measure_clocks.tcl; \
-	done
+	  $(PNR) -exit scripts/measure_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 own-checks: rules clocks xstate xstate-netlist scan-shift check-floorplan equiv-release
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# measure_clocks.tcl : insertion delay, skew, SRAM clock offset, utilization
+# measure_clocks.tcl : clock tree figures against targets, utilization
 # ============================================================================
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -194,6 +194,131 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------------- clock network
+# The core clock's network is walked from its port through buffers,
+# inverters, delay cells and clock gates. A net that reaches a register or
+# SRAM clock pin is a leaf net, every other net of the walk an upper-tree
+# net. Each register is counted as ungated or behind the gate it follows.
+proc is_repeater {master} {
+  return [regexp {_(buf|inv|dlygate)[a-z0-9]*_[0-9]+$} [$master getName]]
+}
+
+set core_net [[$block findBTerm $clock_port] getNet]
+if {$core_net eq "NULL"} {
+  stop_check "port $clock_port drives no net"
+}
+set upper_nets  {}
+set ungated     {}
+set gate_leaves [dict create]
+set tap_drivers {}
+set frontier    [list [list $core_net ""]]
+set seen        [dict create]
+while {[llength $frontier]} {
+  set next {}
+  foreach item $frontier {
+    lassign $item net gate
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      } elseif {[$master isBlock]} {
+        set leaf 1
+      } elseif {[$master getName] eq $clock_gate_cell} {
+        lappend next [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+      } elseif {[is_repeater $master]} {
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm Y]
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [list [$output getNet] $gate]
+        }
+      } elseif {[$master isSequential]} {
+        set leaf 1
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$gate eq ""} {
+          lappend ungated $pin
+        } else {
+          dict lappend gate_leaves $gate $pin
+        }
+      } else {
+        stop_check "unknown cell [$inst getName] ([$master getName]) in the $clock_port network"
+      }
+    }
+    if {!$leaf} {
+      lappend upper_nets $net
+    }
+  }
+  set frontier $next
+}
+if {[llength $ungated] == 0 || [dict size $gate_leaves] == 0} {
+  stop_check "the $clock_port network holds no ungated register or no gated one"
+}
+
+proc pin_mean {names} {
+  set values {}
+  foreach pin [get_pins $names] {
+    set value [arrival_of $pin]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    stop_check "no arrival at [lindex $names 0] and the pins with it"
+  }
+  return [lindex [statistics $values] 3]
+}
+
+set ungated_mean [pin_mean $ungated]
+set gate_rows {}
+dict for {gate pins} $gate_leaves {
+  set mean [pin_mean $pins]
+  lappend gate_rows [list $gate [llength $pins] $mean [expr {$mean - $ungated_mean}]]
+}
+
+# Taps are the designed tree's endpoints: nets driven by a clock_tap cell
+# and loaded by none.
+set tap_rows {}
+foreach net $upper_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_tap_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set further 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_tap_* [[$iterm getInst] getName]]} {
+      set further 1
+    }
+  }
+  if {!$further} {
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    lappend tap_rows [list [$net getName] [arrival_of $pin]]
+  }
+}
+if {![llength $tap_rows]} {
+  stop_check "no designed tap (clock_tap cell) in the $clock_port network"
+}
+
+set cap_rows {}
+set sta_corner [sta::cmd_corner]
+foreach net $upper_nets {
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    stop_check "no timing net for [$net getName]"
+  }
+  lappend cap_rows [list [$net getName] [expr {[$sta_net capacitance $sta_corner max] * 1e12}]]
+}
+set cap_rows [lsort -real -decreasing -index 1 $cap_rows]
+
 # ---------------------------------------------------------------- SRAM input hold
 # The worst hold slack into the SRAMs' address, data and control pins, with
 # the constraints' derates and uncertainty back in, as sign-off times them.
@@ -316,6 +441,33 @@ if {[llength $sram_rows] == 0} {
 puts $channel ""
 puts $channel [format "SRAM input hold, worst of %d pins: %.3f ns at %s" [llength $sram_inputs] $sram_hold $sram_hold_pin]
 puts $channel ""
+puts $channel "Arrival at each tap of the designed tree (output of its driver, ns):"
+puts $channel ""
+puts $channel [format "%-48s %9s" net arrival]
+foreach row [lsort -index 0 $tap_rows] {
+  puts $channel [format "%-48s %9.3f" {*}$row]
+}
+puts $channel ""
+puts $channel [format "Leaf mean behind each gate against the ungated mean of %.3f ns (%d registers):" \
+  $ungated_mean [llength $ungated]]
+puts $channel ""
+puts $channel [format "%-64s %9s %9s %9s" gate registers mean offset]
+set offsets {}
+foreach row [lsort -index 0 $gate_rows] {
+  puts $channel [format "%-64s %9d %9.3f %+9.3f" {*}$row]
+  lappend offsets [lindex $row 3]
+}
+lassign [statistics $offsets] count low high
+puts $channel ""
+puts $channel [format "%d gates, offset min %+.3f max %+.3f ns" $count $low $high]
+puts $channel ""
+puts $channel [format "Capacitance of the %d upper-tree nets of %s (pF, largest first):" [llength $cap_rows] $clock_port]
+puts $channel ""
+puts $channel [format "%-48s %9s" net pF]
+foreach row $cap_rows {
+  puts $channel [format "%-48s %9.3f" {*}$row]
+}
+puts $channel ""
 puts $channel "Utilization (standard cells and SRAMs over the core, without padding, fill or taps):"
 puts $channel ""
 puts $channel [format "%-24s %10.4f mm2" "standard cells" [expr {$cell_area / $square}]]
@@ -326,9 +478,56 @@ puts $channel [format "%-24s %10.4f mm2 (%d cells, one site each side)" "padding
   [expr {$padding_area / $square}] $padded_cells]
 puts $channel [format "%-24s %10.2f %%" "with padding" \
   [expr {100.0 * ($cell_area + $macro_area + $padding_area) / $core_area}]]
+# ================================================================ targets
+# Skew and insertion over every register of the core clock, the SRAM clock
+# advance (mean register arrival less the SRAM's) and the upper-tree net
+# capacitance at slow, and SRAM input hold at both corners.
+set skew_limit  [setting CLOCKS_SKEW_LIMIT [dict get $clock_skew_limit $corner]]
+set checks {}
+foreach row $clock_rows {
+  lassign $row name count missing low high mean skew
+  if {$name ne $clock_port} {
+    continue
+  }
+  lappend checks [list "$name skew" $skew <= $skew_limit]
+  if {$missing > 0} {
+    lappend checks [list "$name registers without an arrival" $missing <= 0]
+  }
+  if {$corner eq "slow"} {
+    lappend checks [list "$name mean insertion" $mean <= $clock_insertion_limit]
+  }
+}
+if {$corner eq "slow"} {
+  lassign $sram_advance_window advance_low advance_high
+  foreach row $sram_rows {
+    set advance [expr {-[lindex $row 4]}]
+    lappend checks [list "SRAM advance [lindex $row 0]" $advance >= $advance_low]
+    lappend checks [list "SRAM advance [lindex $row 0]" $advance <= $advance_high]
+  }
+  lassign [lindex $cap_rows 0] net cap
+  lappend checks [list "upper-tree net $net" $cap <= $upper_net_cap_limit]
+}
+lappend checks [list "SRAM input hold" $sram_hold >= 0.0]
+
+set failed {}
 puts $channel ""
-puts $channel "clocks: measured"
+puts $channel "Targets:"
+puts $channel ""
+foreach check $checks {
+  lassign $check label value relation limit
+  set pass [expr "\$value $relation \$limit"]
+  if {!$pass} {
+    lappend failed $label
+  }
+  puts $channel [format "%-4s %-76s %9.3f %s %.3f" [expr {$pass ? "ok" : "FAIL"}] $label $value $relation $limit]
+}
+puts $channel ""
+if {[llength $failed]} {
+  puts $channel "clocks: FAIL, [llength $failed] targets missed"
+} else {
+  puts $channel "clocks: measured, every target met"
+}
 close $channel
 
 puts [exec cat $report_file]
-exit 0
+exit [expr {[llength $failed] ? 1 : 0}]
