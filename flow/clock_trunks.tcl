@@ -33,10 +33,9 @@ proc limit_trunk_layers {} {
 }
 
 # ---------------------------------------------------------------- pin stacks
-# A stack from Metal1 to Metal4 at every pin of a trunk net, and from the
-# pin layer at a clock port, so that the trunk leaves each pin straight up.
-# The first via is the one whose Metal1 fits the pin shape; the _s vias
-# carry landings of the minimum area.
+# A stack from Metal1 to Metal4 at every pin of a trunk net, so that the
+# trunk leaves each pin straight up. The first via is the one whose Metal1
+# fits the pin shape; the _s vias carry landings of the minimum area.
 set trunk_pin_vias   {Via1_XY_s Via1_YY_s}
 set trunk_stack_vias {Via2_YX_s Via3_XY_s}
 
@@ -103,26 +102,6 @@ proc stack_net {net} {
     $encoder addTechVia $first_via
     foreach name $trunk_stack_vias {
       $encoder addTechVia [$tech findVia $name]
-    }
-  }
-
-  # Clock ports on Metal2 or Metal3 get the rest of the stack at the pin
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        set first [lsearch -glob $trunk_stack_vias "Via[string index $layer end]_*"]
-        if {$layer ni {Metal2 Metal3} || $first < 0} {
-          continue
-        }
-        set grid [$tech getManufacturingGrid]
-        $encoder newPath [$box getTechLayer] ROUTED
-        $encoder addPoint [expr {([$box xMin] + [$box xMax]) / 2 / $grid * $grid}] \
-          [expr {([$box yMin] + [$box yMax]) / 2 / $grid * $grid}]
-        foreach name [lrange $trunk_stack_vias $first end] {
-          $encoder addTechVia [$tech findVia $name]
-        }
-      }
     }
   }
   $encoder end
@@ -257,15 +236,13 @@ proc remove_trunk_spacing {} {
 # which has only the layer's own spacing. Either is allowed within the pin
 # access reach of the product rule (1.0 um from a pin of the net). A net
 # with either beyond it is routed again from its stacks, ahead of other
-# nets. A round that does not lower the count is taken back, and the next
-# one also takes up the wires of other nets within a margin of the faulty
-# pieces, 2 um wider each time. Other trunks there are routed again after
-# them: the router has no list of nets to route, so they are held back as
-# special nets for the first route.
+# nets. Once the count stops falling, the wires of other nets within a
+# margin of the faulty pieces are taken up as well. Other trunks there are
+# routed again after them: the router has no list of nets to route, so they
+# are held back as special nets for the first route. Such a round is taken
+# back unless it gains, and the next one widens the margin by 2 um.
 set trunk_access_reach 1.0
 set trunk_clear_margin 2.0
-set trunk_repair_rounds 6
-set trunk_repair_misses 2
 
 # Trunk nets with wire off the rule beyond pin access, each with the
 # pieces at fault.
@@ -365,18 +342,17 @@ proc nets_in_windows {windows} {
 }
 
 proc repair_trunks {route_args} {
-  global trunk_clear_margin trunk_repair_rounds trunk_repair_misses
+  global trunk_clear_margin
   set misrouted [misrouted_trunks]
   set widened 0
-  set taken_back 0
-  for {set round 1} {$round <= $trunk_repair_rounds && [dict size $misrouted] > 0} {incr round} {
+  for {set round 1} {$round <= 6 && [dict size $misrouted] > 0} {incr round} {
     set nets  [dict keys $misrouted]
     set later {}
     puts "trunks: [llength $nets] nets off the rule beyond pin access [net_names $nets]"
-    begin_trial
 
-    # Wider rounds take up other wires
+    # Wider rounds take up other wires, and are taken back unless they gain
     if {$widened} {
+      begin_trial
       set margin  [dbu [expr {$widened * $trunk_clear_margin}]]
       set windows {}
       dict for {net boxes} $misrouted {
@@ -413,22 +389,23 @@ proc repair_trunks {route_args} {
 
     set after [misrouted_trunks]
     if {[dict size $after] < [dict size $misrouted]} {
-      end_trial -keep
+      if {$widened} {
+        end_trial -keep
+      }
       set misrouted $after
-      continue
-    }
-    end_trial -undo
-    puts "trunks: no gain, taken back"
-    incr taken_back
-    incr widened
-    if {$taken_back >= $trunk_repair_misses} {
-      break
+    } elseif {$widened} {
+      end_trial -undo
+      puts "trunks: no gain, taken back"
+      incr widened
+    } else {
+      set misrouted $after
+      set widened 1
     }
   }
   puts "trunks: [dict size $misrouted] nets off the rule beyond pin access left [net_names [dict keys $misrouted]]"
 
   # A round taken back leaves its own report: check the kept routes again
-  if {$taken_back} {
+  if {$round > 1} {
     detailed_route {*}$route_args -check_only
   }
   return [dict size $misrouted]

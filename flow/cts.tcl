@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : designed clock tree, early SRAM clocks, timing repair
+# cts.tcl : clock trees, trunk rule, early SRAM clocks, timing repair
 # ============================================================================
 
 source [file dirname [file normalize [info script]]]/setup.tcl
@@ -20,35 +20,52 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# ---------------------------------------------------------------- designed tree
-# Trunk, regions, branches and taps by script, the subtrees below the taps
-# and gates by the tree builder, then taps and gates balanced.
-source $flow_dir/clock_tree.tcl
+# ---------------------------------------------------------------- register trees
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -apply_ndr none
 
-# ---------------------------------------------------------------- early SRAM clocks
-# Each SRAM clock pin gets its own buffer at the end of its stack's branch.
-estimate_parasitics -placement
-source $flow_dir/sram_clock.tcl
+# ---------------------------------------------------------------- trunk rule
+# Every clock net above the leaf buffers gets double spacing. The router's
+# clock layer range (Metal4 and Metal5) applies to these nets alone.
+create_ndr -name $cts_trunk_rule -spacing *2
 
-# The SRAM branch nets had no load when the tree took its rule, and now
-# feed the SRAM clock buffers.
-puts "clock tree: [assign_trunk_rule] more trunk nets with rule $cts_trunk_rule"
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL"}]
+}
 
-# ---------------------------------------------------------------- room for trunk stacks
-# Every cell on a trunk net keeps a free site each side. At a placement
-# density of 0.90 the stacks from its pins to Metal4 otherwise crowd the
-# neighbours' pin access, and the router drops the trunk to Metal3 there.
-set stack_cells {}
+set trunk_nets 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq $cts_trunk_rule} {
-    foreach iterm [$net getITerms] {
-      lappend stack_cells [[$iterm getInst] getName]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[is_clock_sink $iterm]} {
+      set leaf 1
+      break
     }
   }
+  if {!$leaf} {
+    assign_ndr -ndr $cts_trunk_rule -net [$net getName]
+    incr trunk_nets
+  }
 }
-set_placement_padding -instances [get_cells [lsort -unique $stack_cells]] -left 1 -right 1
-detailed_placement
+puts "cts: $trunk_nets trunk nets with rule $cts_trunk_rule"
+
+# ---------------------------------------------------------------- early SRAM clocks
+# Each SRAM clock pin gets a buffer beside it, fed from the tree net whose
+# arrival lies closest to the register latency less the planned advance.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $flow_dir/sram_clock.tcl
 
 # ---------------------------------------------------------------- repair
 set ::clock_tree_built 1

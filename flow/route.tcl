@@ -28,21 +28,6 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
 
 repair_antennas
-
-# Antenna repair moves a net with a diode or a jumper onto other layers.
-# Every trunk net takes its layers again and gets a new global route.
-limit_trunk_layers
-global_route -start_incremental
-foreach net [trunk_nets] {
-  set iterm [lindex [$net getITerms] 0]
-  set inst  [$iterm getInst]
-  set kept  [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $kept
-}
-global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
 check_placement -verbose
 report_stage groute
 save_stage groute

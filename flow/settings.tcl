@@ -116,10 +116,7 @@ set zone_register_south   400.0
 set zone_reference_depth  80.0
 
 # ---------------------------------------------------------------- placement
-# At 0.70 release 2.0's lanes spread over their whole columns and routed
-# wire grew 17%. At 0.90 each lane stays nearer its stack and its pins,
-# with no overflow at global route (runs/release3.rst, section 5).
-set place_density         0.90
+set place_density         0.70
 set padding_pin_count     5
 set padding_sites         1
 set reset_pin             RESET_B
@@ -163,37 +160,6 @@ set cts_cluster_diameter  60
 set cts_trunk_rule        clock_trunk
 set clock_gate_cell       sg13g2_slgcp_1
 
-# Upper tree (flow/clock_tree.tcl). A chain gets a repeater every segment:
-# 1,700 um of trunk wire carries about 0.19 pF at slow as estimated and
-# 0.22 pF routed, under the 0.25 pF that an upper-tree net may have.
-set tree_buffer           sg13g2_buf_16
-set tree_segment          1700.0
-set tree_fanout           8
-set tree_sram_clearance   3.0
-# A corner of a branch path within this of its ends takes no buffer (um).
-set tree_jog              60.0
-set tree_lane_taps        2
-# Tree builder cells drive at most this share of their 0.3 pF limit.
-set tree_cap_derate       0.75
-# Cells of a branch or gate feed, fastest first: each step down the list
-# slows a tap's branch or a gate's feed.
-set tree_delay_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
-                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set tree_trim_cell        sg13g2_dlygate4sd1_1
-# A gate late by more than this on its fastest feed moves to an early
-# branch, shared with gates within the span (half perimeter, um).
-set tree_early_threshold  0.06
-set tree_early_roots      2
-set tree_early_span       150.0
-# Gates most of whose registers capture SRAM read data (within the depth,
-# in cells) are aimed later than the ungated mean by the lead (ns).
-set tree_capture_depth    3
-set tree_capture_lead     0.12
-set tree_channel_allowance 0.10
-set tree_balance_rounds   12
-set tap_balance_rounds    4
-set tree_balance_tolerance 0.02
-
 # Clock targets of release 3.0 on the final layout (scripts/measure_clocks.tcl).
 set clock_skew_limit      {slow 0.35 fast 0.25}
 set clock_insertion_limit 2.1
@@ -202,7 +168,10 @@ set upper_net_cap_limit   0.25
 
 set sram_clock_advance    1.0
 set sram_clock_buffer     sg13g2_buf_8
-set sram_clock_slew       0.25
+set sram_buffer_delay     0.15
+set sram_tap_cost_per_mm  0.2
+set sram_clock_rounds     6
+set sram_clock_tolerance  0.1
 set hold_margin           0.10
 set repair_margin         3
 

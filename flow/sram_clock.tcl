@@ -2,9 +2,8 @@
 # sram_clock.tcl : early clock buffers for the SRAM clock pins
 # ============================================================================
 
-# Expects sram_clocks ({inst net} pairs, clock pins disconnected),
-# sram_branch_nets, sram_endpoint and branch_drivers from the
-# designed tree, and a propagated register tree.
+# Expects sram_clocks ({inst net} pairs, clock pins disconnected) and a
+# propagated register tree.
 
 # ---------------------------------------------------------------- latency measures
 proc pin_arrival {pin property} {
@@ -75,94 +74,131 @@ proc register_clock_arrival {registers} {
   return [expr {$count ? $total / $count : ""}]
 }
 
+# ---------------------------------------------------------------- tap candidates
+# Every trunk net of the core clock tree is a candidate, with its driver's
+# arrival. Leaf nets are left out: a buffer on one would make it a trunk net
+# routed on the leaf layers.
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  set pin [iterm_pin $driver]
+  if {[llength $pin] == 0 || [get_property $pin clocks] eq ""} {
+    continue
+  }
+  if {[lsearch -exact [get_property [get_property $pin clocks] name] $clock_port] < 0} {
+    continue
+  }
+  set box [$driver getBBox]
+  lappend candidates [list $net [pin_late $pin] [$box xCenter] [$box yCenter]]
+}
+puts "sram clock: [llength $candidates] tap candidates"
+
 # ---------------------------------------------------------------- buffers
-# Each SRAM clock buffer sits beside the last buffer of its stack's branch
-# (sram_branch_nets from the designed tree) and drives its own wire to the
-# pin, so that the branch net stays short and no wire over the stack is
-# shared.
+# A tap keeps within the kit's fanout limit of 8, which binds clock nets too.
+set tap_fanout_limit 8
+
+proc tap_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The first tap aims at the planned advance less an estimated buffer delay.
+proc best_tap {candidates target x y {current ""}} {
+  global sram_tap_cost_per_mm tap_fanout_limit
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate tap arrival tap_x tap_y
+    if {$tap ne $current && [tap_loads $tap] >= $tap_fanout_limit} {
+      continue
+    }
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1e6}]
+    set cost [expr {abs($arrival - $target) + $sram_tap_cost_per_mm * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 set buffer_master [$db findMaster $sram_clock_buffer]
 set buffers {}
 foreach pair $sram_clocks {
   lassign $pair inst net
   set registers [sram_registers $inst]
-  set branch    [dict get $sram_endpoint [$inst getName]]
-  set branch_net [lindex [dict get $sram_branch_nets $branch] 0]
-  set node_box  [[[$branch_net getFirstOutput] getInst] getBBox]
-  set x         [$node_box xCenter]
-  set y         [$node_box yCenter]
+  set latency   [register_clock_arrival $registers]
+  set target    [expr {$latency - $sram_clock_advance - $sram_buffer_delay}]
+  set pin_box   [[$inst findITerm A_CLK] getBBox]
+  set x         [$pin_box xCenter]
+  set y         [$pin_box yCenter]
+  lassign [best_tap $candidates $target $x $y] tap arrival
 
   set name   "sram_clock_[llength $buffers]"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm X] connect $output
   [$inst findITerm A_CLK] connect $output
   $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
-  lappend buffers [list $inst $buffer $registers $branch]
+  lappend buffers [list $inst $buffer $registers $target $x $y]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- advance
-# The cell that drives the branch wire and the branch's last cell are
-# chosen together, the pair that brings the stack's mean advance closest
-# to the plan.
-proc sram_advance {entries} {
-  set total 0.0
-  foreach entry $entries {
-    lassign $entry inst buffer registers
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_late [iterm_pin $iterm]]
+    }
+  }
+  return 0.0
+}
+
+# Each round measures the buffer's own delay (wire to the tap included) and
+# picks the tap whose arrival leaves the planned advance after it.
+for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+  set moved 0
+  foreach entry $buffers {
+    lassign $entry inst buffer registers target x y
+    set input   [$buffer findITerm A]
     set latency [register_clock_arrival $registers]
-    set total [expr {$total + $latency - [pin_late [get_pins "[$inst getName]/A_CLK"]]}]
-  }
-  return [expr {$total / [llength $entries]}]
-}
-
-set branch_buffers [dict create]
-foreach entry $buffers {
-  dict lappend branch_buffers [lindex $entry 3] $entry
-}
-dict for {branch entries} $branch_buffers {
-  set nets   [dict get $sram_branch_nets $branch]
-  set last   [[[lindex $nets 0] getFirstOutput] getInst]
-  set driver [[[lindex $nets end] getFirstOutput] getInst]
-  unset_dont_touch [get_cells [list [$last getName] [$driver getName]]]
-  set best {}
-  set best_error 1e9
-  foreach driver_cell $branch_drivers {
-    $driver swapMaster [$db findMaster $driver_cell]
-    foreach last_cell $branch_drivers {
-      $last swapMaster [$db findMaster $last_cell]
-      set error [expr {abs([sram_advance $entries] - $sram_clock_advance)}]
-      if {$error < $best_error} {
-        set best [list $driver_cell $last_cell]
-        set best_error $error
-      }
+    set sram    [pin_late [get_pins "[$inst getName]/A_CLK"]]
+    set missing [expr {$sram_clock_advance - ($latency - $sram)}]
+    if {abs($missing) <= $sram_clock_tolerance} {
+      continue
+    }
+    set delay [expr {$sram - [net_arrival [$input getNet]]}]
+    lassign [best_tap $candidates [expr {$latency - $sram_clock_advance - $delay}] $x $y [$input getNet]] tap
+    if {[$input getNet] ne $tap} {
+      $input disconnect
+      $input connect $tap
+      incr moved
     }
   }
-  $driver swapMaster [$db findMaster [lindex $best 0]]
-  $last swapMaster [$db findMaster [lindex $best 1]]
-  set_dont_touch [get_cells [list [$last getName] [$driver getName]]]
-  puts [format "sram clock: branch %-8s advance %.3f ns, cells %s" $branch [sram_advance $entries] $best]
-}
-
-# Each SRAM's own buffer then sets its advance within the stack, from the
-# tree's delay cells whose slew at the SRAM clock pin stays in the limit.
-foreach entry $buffers {
-  lassign $entry inst buffer
-  set clock_pin [get_pins "[$inst getName]/A_CLK"]
-  set best $sram_clock_buffer
-  set best_error 1e9
-  foreach name $tree_delay_cells {
-    $buffer swapMaster [$db findMaster $name]
-    set error [expr {abs([sram_advance [list $entry]] - $sram_clock_advance)}]
-    if {[get_property $clock_pin slew_max_rise] <= $sram_clock_slew && $error < $best_error} {
-      set best $name
-      set best_error $error
-    }
+  estimate_parasitics -placement
+  puts "sram clock: round $round moved $moved buffers"
+  if {$moved == 0} {
+    break
   }
-  $buffer swapMaster [$db findMaster $best]
 }
 
 # ---------------------------------------------------------------- offsets

@@ -29,7 +29,7 @@ VIEW_FILES       = $(VIEW_DIR)/coadd.gds $(VIEW_DIR)/coadd.lef \
                    $(VIEW_MODES:%=$(VIEW_DIR)/%.sdc) $(VIEW_DIR)/pin_order.txt \
                    $(VIEW_DIR)/density.rpt
 VIEW_STAMPS      = $(VIEW_CHECKS)/lef.ok $(VIEW_CHECKS)/liberty.ok $(VIEW_CHECKS)/pin_order.ok \
-                   $(VIEW_MODES:%=$(VIEW_CHECKS)/sdc_%.ok)
+                   $(VIEW_MODES:%=$(VIEW_CHECKS)/sdc_%.ok) $(VIEW_CHECKS)/port_arcs.ok
 
 # ---------------------------------------------------------------- layout and parasitics
 # Sign-off's GDS and the final stage's extraction, copied as they are.
@@ -114,6 +114,21 @@ $(VIEW_MODES:%=$(VIEW_CHECKS)/sdc_%.ok): $(VIEW_CHECKS)/sdc_%.ok: scripts/views_
 	touch $@
 
 .PHONY: views view-checks
+# ---------------------------------------------------------------- port arcs against release 2.1
+# Every port arc of the Liberty views against release 2.1's, which a
+# committed table holds. A change passes only where the integration notes'
+# table of stated changes covers it.
+PORT_ARC_REFERENCE ?= runs/release2.1_port_arcs.tsv
+PORT_ARC_CHANGES   ?= doc/port_arc_changes.tsv
+PORT_ARC_MODELS     = $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(VIEW_DIR)/coadd_$(corner).lib=$(VIEW_DIR)/coadd_$(corner)_arrival.txt)
+
+$(VIEW_CHECKS)/port_arcs.ok: scripts/port_arcs.py $(PORT_ARC_REFERENCE) $(PORT_ARC_CHANGES) \
+    $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%_arrival.txt)
+	mkdir -p $(@D)
+	python3 scripts/port_arcs.py compare --reference $(PORT_ARC_REFERENCE) --new-release 3.0 --cell coadd \
+	  $(PORT_ARC_MODELS) --changes $(PORT_ARC_CHANGES) --report $(@:.ok=.rpt)
+	touch $@
+
 views:       $(VIEW_FILES) $(VIEW_STAMPS)
 view-checks: $(VIEW_STAMPS)
 

@@ -304,9 +304,6 @@ foreach net $upper_nets {
     lappend tap_rows [list [$net getName] [arrival_of $pin]]
   }
 }
-if {![llength $tap_rows]} {
-  stop_check "no designed tap (clock_tap cell) in the $clock_port network"
-}
 
 set cap_rows {}
 set sta_corner [sta::cmd_corner]
@@ -441,11 +438,15 @@ if {[llength $sram_rows] == 0} {
 puts $channel ""
 puts $channel [format "SRAM input hold, worst of %d pins: %.3f ns at %s" [llength $sram_inputs] $sram_hold $sram_hold_pin]
 puts $channel ""
-puts $channel "Arrival at each tap of the designed tree (output of its driver, ns):"
-puts $channel ""
-puts $channel [format "%-48s %9s" net arrival]
-foreach row [lsort -index 0 $tap_rows] {
-  puts $channel [format "%-48s %9.3f" {*}$row]
+if {[llength $tap_rows]} {
+  puts $channel "Arrival at each tap of the designed tree (output of its driver, ns):"
+  puts $channel ""
+  puts $channel [format "%-48s %9s" net arrival]
+  foreach row [lsort -index 0 $tap_rows] {
+    puts $channel [format "%-48s %9.3f" {*}$row]
+  }
+} else {
+  puts $channel "No designed tap (clock_tap cell): the upper tree is the tree builder's."
 }
 puts $channel ""
 puts $channel [format "Leaf mean behind each gate against the ungated mean of %.3f ns (%d registers):" \
