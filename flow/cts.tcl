@@ -61,7 +61,7 @@ foreach net [$block getNets] {
 puts "cts: $trunk_nets trunk nets with rule $cts_trunk_rule"
 
 # ---------------------------------------------------------------- early SRAM clocks
-# Each SRAM clock pin gets a buffer beside it, fed from the tree net whose
+# Each SRAM clock pin gets a buffer of its own, beside the tree net whose
 # arrival lies closest to the register latency less the planned advance.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

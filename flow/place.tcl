@@ -24,15 +24,24 @@ scan_enable_tree $scan_enable_buffer $scan_enable_fanout
 # join the reset trees' leaves once the trees are built.
 source $flow_dir/spares.tcl
 
+# ---------------------------------------------------------------- timing-driven placement
+# The reset nets are held untouched through it, so that its repairs leave
+# them whole for the trees below.
+set reset_roots [lmap net [reset_nets $reset_tree_least] {$net getName}]
+set_dont_touch [get_nets $reset_roots]
+join_regions
+global_placement -incremental -timing_driven -density $place_density
+unset_dont_touch [get_nets $reset_roots]
+
 # ---------------------------------------------------------------- reset trees
-foreach net [reset_nets $reset_tree_least] {
+# Built on the final global placement. Built before it, the timing-driven
+# placement moved the tree's buffers and registers apart: leaf nets spread
+# over 800 um, and repair strung 30 and more buffers along them.
+foreach name $reset_roots {
+  set net [[ord::get_db_block] findNet $name]
   buffer_tree $net $reset_tree_buffer $reset_tree_fanout reset_tree_[$net getId] $reset_tree_leaf_span
 }
 source $flow_dir/spare_resets.tcl
-
-# ---------------------------------------------------------------- timing-driven placement
-join_regions
-global_placement -incremental -timing_driven -density $place_density
 
 # ---------------------------------------------------------------- repair
 # Every switching port gets a buffer beside its pin.

@@ -167,12 +167,14 @@ set sram_advance_window   {0.6 1.1}
 set upper_net_cap_limit   0.25
 
 set sram_clock_advance    1.0
-set sram_clock_buffer     sg13g2_buf_8
+set sram_clock_buffer     sg13g2_buf_16
 set sram_buffer_delay     0.15
+set sram_wire_delay_per_mm 0.10
 set sram_tap_cost_per_mm  0.2
 set sram_clock_rounds     6
-set sram_clock_tolerance  0.1
+set sram_clock_tolerance  0.08
 set hold_margin           0.10
+set scan_input_hold_gap   0.12
 set repair_margin         3
 
 # ---------------------------------------------------------------- eco

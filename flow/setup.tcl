@@ -72,6 +72,14 @@ proc setup_timing {} {
   unset_path_exceptions -to [get_ports scan_out*]
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
+  # Port budgets count from a register clock pin near the mean arrival.
+  # Sign-off picks it at the fast corner alone, the flow over both corners,
+  # and the flow's pin arrived 0.11 ns later at fast: the scan inputs, whose
+  # first register lies one buffer from the pin, read +0.15 ns of hold here
+  # and +0.04 ns in sign-off. Their hold is repaired with that gap in hand.
+  global scan_input_hold_gap
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_input_hold_gap}] [get_ports {scan_in[14:0]}]
+  set_input_delay {*}[at_mean_arrival aclk] -min [expr {-$scan_input_hold_gap}] [get_ports {scan_in[15]}]
   set_corner_rc
   set_dont_use $dont_use_cells
 }

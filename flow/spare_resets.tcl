@@ -3,10 +3,11 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- tree leaves
-# A spare flop's reset pin joins the nearest leaf of its domain's reset tree
-# that has room under the fanout limit. Joined at the root before the tree
-# was built, the flops of channels and strips, which few other reset pins
-# share, ended up on long branches of their own and led the recovery checks.
+# A spare flop's reset pin joins a near leaf of its domain's reset tree,
+# one with room under the fanout limit where there is one. Joined at the
+# root before the tree was built, the flops of channels and strips, which
+# few other reset pins share, ended up on long branches of their own and
+# led the recovery checks.
 # Leaves are {net x y loads}, kept for each reset.
 set leaves [dict create]
 foreach entry $spare_reset_flops {
@@ -40,7 +41,7 @@ foreach entry $spare_reset_flops {
         }
       }
     }
-    if {$resets && $loads < $reset_tree_fanout} {
+    if {$resets} {
       set driver [net_driver $net]
       if {$driver ne ""} {
         set box [$driver getBBox]
@@ -52,15 +53,24 @@ foreach entry $spare_reset_flops {
 }
 
 # ---------------------------------------------------------------- nearest leaf
+# The nearest leaf with room is taken if it lies within a leaf's span of the
+# nearest leaf of all; else the nearest leaf takes the flop over its fanout
+# limit, and repair splits that leaf where it stands. Held to leaves with
+# room, a flop in a strip whose leaves were full joined a leaf up to 1.1 mm
+# away, and its recovery check led setup at slow.
 set joined 0
+set over   0
 set rooted 0
+set span   [expr {$reset_tree_leaf_span * [$block getDbUnitsPerMicron]}]
 foreach entry $spare_reset_flops {
   lassign $entry inst root
-  set key   [$root getId]
-  set box   [$inst getBBox]
-  set best  -1
-  set far   0
-  set index 0
+  set key     [$root getId]
+  set box     [$inst getBBox]
+  set best    -1
+  set far     0
+  set nearest -1
+  set near    0
+  set index   0
   foreach leaf [dict get $leaves $key] {
     lassign $leaf net x y loads
     set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
@@ -68,7 +78,15 @@ foreach entry $spare_reset_flops {
       set best $index
       set far  $distance
     }
+    if {$nearest < 0 || $distance < $near} {
+      set nearest $index
+      set near    $distance
+    }
     incr index
+  }
+  if {$nearest >= 0 && ($best < 0 || $far > $near + $span)} {
+    set best $nearest
+    incr over
   }
 
   # A reset with too few pins for a tree of its own (the register side)
@@ -87,4 +105,5 @@ foreach entry $spare_reset_flops {
 }
 
 # ---------------------------------------------------------------- report
-puts "spares: $joined spare flops joined the nearest reset leaf, $rooted the root of a reset without a tree"
+puts "spares: $joined spare flops joined a reset leaf ($over of them the nearest leaf over its fanout limit),\
+  $rooted the root of a reset without a tree"

@@ -19,46 +19,22 @@ proc iterm_pin {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Registers that launch into or capture from one SRAM, through up to four
-# buffers or inverters that repair may have put between them.
-proc sram_registers {inst} {
+# The registers of the core clock, against whose mean arrival the advance
+# is measured, as the clock figures measure it on the final layout. Aimed
+# at 1.0 ns before the mean of each SRAM's own registers, the advance on the
+# final layout came out 0.68 to 1.07 ns against the clock's mean.
+proc clock_registers {} {
+  global clock_port
   set registers {}
-  set seen [dict create]
-  set frontier {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend frontier $net
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock_port]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
+      continue
     }
+    lappend registers $inst
   }
-  for {set depth 0} {$depth <= 4 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach other [$net getITerms] {
-        set cell   [$other getInst]
-        set master [$cell getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
-          lappend registers $cell
-        } elseif {[regexp {_(buf|inv|dlygate)} [$master getName]]} {
-          foreach pin [$cell getITerms] {
-            set pin_net [$pin getNet]
-            if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL"} {
-              lappend next $pin_net
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [lsort -unique $registers]
+  return $registers
 }
 
 proc register_clock_arrival {registers} {
@@ -118,8 +94,11 @@ proc tap_loads {net} {
   return $loads
 }
 
-# The first tap aims at the planned advance less an estimated buffer delay.
-proc best_tap {candidates target x y {current ""}} {
+# The tap whose arrival, with the buffer's delay, lies nearest the goal.
+# The buffer stands beside its tap and drives the wire to the SRAM, so its
+# delay grows with the tap's distance from the SRAM's clock pin: a fixed
+# part and a part for each mm, which the rounds below measure.
+proc best_tap {candidates goal x y fixed per_mm {current ""}} {
   global sram_tap_cost_per_mm tap_fanout_limit
   set best ""
   set best_cost 1e9
@@ -129,7 +108,8 @@ proc best_tap {candidates target x y {current ""}} {
       continue
     }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1e6}]
-    set cost [expr {abs($arrival - $target) + $sram_tap_cost_per_mm * $distance}]
+    set reach [expr {$arrival + $fixed + $per_mm * $distance}]
+    set cost [expr {abs($reach - $goal) + $sram_tap_cost_per_mm * $distance}]
     if {$cost < $best_cost} {
       set best $candidate
       set best_cost $cost
@@ -138,17 +118,47 @@ proc best_tap {candidates target x y {current ""}} {
   return $best
 }
 
+proc candidate_distance {candidates tap x y} {
+  foreach candidate $candidates {
+    lassign $candidate net arrival tap_x tap_y
+    if {$net eq $tap} {
+      return [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1e6}]
+    }
+  }
+  return 0.0
+}
+
+# The buffer stands beside its tap's driver and drives the wire to the
+# SRAM's clock pin itself. Placed at the SRAM, it hung 1.4 to 3.1 mm of
+# routed wire on the tap, an upper net of the register tree: that net rose
+# to 0.41 pF and its other branches arrived late.
+proc place_beside_tap {buffer tap} {
+  set box ""
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+    }
+  }
+  if {$box eq ""} {
+    error "sram clock: tap [$tap getName] has no driver"
+  }
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 set buffer_master [$db findMaster $sram_clock_buffer]
+set core_registers [clock_registers]
+set core_latency   [register_clock_arrival $core_registers]
 set buffers {}
 foreach pair $sram_clocks {
   lassign $pair inst net
-  set registers [sram_registers $inst]
-  set latency   [register_clock_arrival $registers]
-  set target    [expr {$latency - $sram_clock_advance - $sram_buffer_delay}]
+  set registers $core_registers
+  set latency   $core_latency
+  set target    [expr {$latency - $sram_clock_advance}]
   set pin_box   [[$inst findITerm A_CLK] getBBox]
   set x         [$pin_box xCenter]
   set y         [$pin_box yCenter]
-  lassign [best_tap $candidates $target $x $y] tap arrival
+  lassign [best_tap $candidates $target $x $y $sram_buffer_delay $sram_wire_delay_per_mm] tap arrival
 
   set name   "sram_clock_[llength $buffers]"
   set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -157,12 +167,24 @@ foreach pair $sram_clocks {
   [$buffer findITerm A] connect $tap
   [$buffer findITerm X] connect $output
   [$inst findITerm A_CLK] connect $output
-  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
+  place_beside_tap $buffer $tap
   lappend buffers [list $inst $buffer $registers $target $x $y]
 }
 detailed_placement
-estimate_parasitics -placement
+
+# The rounds measure the SRAM clocks on global routes. Measured on the
+# placement estimate, the buffers were aimed at 1.0 ns of advance and the
+# routed layout gave 0.62 to 1.05 ns: a wire that reaches an SRAM inside a
+# stack routes round the stacks, two to three times its estimate.
+proc measure_on_routes {} {
+  global route_adjustments
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  estimate_parasitics -global_routing
+}
+measure_on_routes
 
 proc net_arrival {net} {
   foreach iterm [$net getITerms] {
@@ -173,33 +195,51 @@ proc net_arrival {net} {
   return 0.0
 }
 
-# Each round measures the buffer's own delay (wire to the tap included) and
-# picks the tap whose arrival leaves the planned advance after it.
-for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+# Each round measures the buffer's delay to the SRAM pin, takes the part of
+# it above the buffer's own delay as the wire's share for each mm of the
+# tap's distance, and picks the tap whose arrival with that delay leaves the
+# planned advance. A buffer whose tap keeps changing ends on the tap of its
+# best round.
+set kept [dict create]
+for {set round 0} {$round <= $sram_clock_rounds} {incr round} {
   set moved 0
+  set core_latency [register_clock_arrival $core_registers]
   foreach entry $buffers {
     lassign $entry inst buffer registers target x y
     set input   [$buffer findITerm A]
-    set latency [register_clock_arrival $registers]
+    set latency $core_latency
     set sram    [pin_late [get_pins "[$inst getName]/A_CLK"]]
     set missing [expr {$sram_clock_advance - ($latency - $sram)}]
-    if {abs($missing) <= $sram_clock_tolerance} {
-      continue
+    set name    [$buffer getName]
+    if {![dict exists $kept $name] || abs($missing) < [lindex [dict get $kept $name] 0]} {
+      dict set kept $name [list [expr {abs($missing)}] [$input getNet]]
     }
-    set delay [expr {$sram - [net_arrival [$input getNet]]}]
-    lassign [best_tap $candidates [expr {$latency - $sram_clock_advance - $delay}] $x $y [$input getNet]] tap
+    if {$round == $sram_clock_rounds} {
+      set tap [lindex [dict get $kept $name] 1]
+    } elseif {abs($missing) <= $sram_clock_tolerance} {
+      continue
+    } else {
+      set current  [$input getNet]
+      set delay    [expr {$sram - [net_arrival $current]}]
+      set distance [candidate_distance $candidates $current $x $y]
+      set per_mm   [expr {$distance > 0.05 ? max(0.0, ($delay - $sram_buffer_delay) / $distance) : $sram_wire_delay_per_mm}]
+      lassign [best_tap $candidates [expr {$latency - $sram_clock_advance}] $x $y $sram_buffer_delay $per_mm $current] tap
+    }
     if {[$input getNet] ne $tap} {
       $input disconnect
       $input connect $tap
+      place_beside_tap $buffer $tap
       incr moved
     }
   }
-  estimate_parasitics -placement
   puts "sram clock: round $round moved $moved buffers"
   if {$moved == 0} {
     break
   }
+  detailed_placement
+  measure_on_routes
 }
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- offsets
 # Late arrivals at the slow corner, early ones at the fast corner.
