@@ -120,12 +120,18 @@ $(PICTURE): flow/picture.tcl $(FLOW_BUILD)/place/coadd.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/place/coadd.def) PICTURE=$(abspath $@) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
+# The upper levels of the clk tree and the SRAM clock nets over the
+# floorplan, from the final layout, at 2 um per pixel.
+$(FLOW_BUILD)/eco/clock_tree.png: flow/picture_tree.tcl flow/settings.tcl $(FLOW_BUILD)/eco/coadd.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/eco/coadd.def) PICTURE=$(abspath $@) \
+	  PICTURE_RESOLUTION=2 $(OPENROAD) -no_splash -exit -log $(@D)/picture_tree.log flow/picture_tree.tcl
+
 # The placed design coloured by unit: each lane and the shared logic.
 $(FLOW_BUILD)/place/coadd_units.png: flow/picture_units.tcl flow/settings.tcl $(FLOW_BUILD)/place/coadd.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/place/coadd.def) PICTURE=$(abspath $@) \
 	  $(OPENROAD) -no_splash -exit -log $(@D)/picture_units.log flow/picture_units.tcl
 
-.PHONY: floorplan grid place cts route finish eco check-floorplan picture picture-units power-sources
+.PHONY: floorplan grid place cts route finish eco check-floorplan picture picture-units picture-tree power-sources
 floorplan:       $(FLOW_BUILD)/floorplan/coadd.odb
 grid:            $(FLOW_BUILD)/grid/coadd.odb
 place:           $(FLOW_BUILD)/place/coadd.odb
@@ -136,6 +142,7 @@ eco:             $(FLOW_BUILD)/eco/coadd.odb
 check-floorplan: $(FINAL_DIR)/check_floorplan.ok
 picture:         $(PICTURE)
 picture-units:   $(FLOW_BUILD)/place/coadd_units.png
+picture-tree:    $(FLOW_BUILD)/eco/clock_tree.png
 power-sources:   $(POWER_SOURCES)
 
 include flow/views.mk
