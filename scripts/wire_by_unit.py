@@ -6,6 +6,7 @@
 import argparse
 import collections
 import re
+import shlex
 import sys
 
 LANE_UNITS = [("u_correlator", "correlator"), ("u_interp", "interpolator"), ("u_accum", "accumulator"),
@@ -101,6 +102,8 @@ def main():
         change = f"{(new - old) / old:+.1%}" if old else "new"
         lines.append(f"{unit:20s} {old / 1000:10.1f} mm {new / 1000:10.1f} mm {change:>9s}")
     with open(options.report, "w") as stream:
+        stream.write("# routed wire by unit, written by: python3 scripts/wire_by_unit.py "
+                     + " ".join(shlex.quote(arg) for arg in sys.argv[1:]) + "\n")
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
