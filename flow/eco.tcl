@@ -135,6 +135,64 @@ proc drc_count {report} {
   return $count
 }
 
+# ---------------------------------------------------------------- output hold
+# Output hold read 0.023 ns better in the flow than in sign-off on release
+# 3.0's closure layout, whose port reference pins differ; the repair keeps
+# that gap in hand.
+set core_outputs [get_ports {out_valid out_data* out_lane* out_header out_last scan_out[0] scan_out[1]
+                             scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
+                             scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set register_outputs [concat [get_ports axi_* -filter "direction == output"] [get_ports {scan_out[15]}]]
+set output_ports [concat $core_outputs $register_outputs]
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$eco_output_hold_gap}] $core_outputs
+set_output_delay {*}[at_mean_arrival aclk] -min [expr {-$eco_output_hold_gap}] $register_outputs
+
+proc port_slack {port delay corner} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner -to $port -group_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+# An output short of hold takes a delay cell in place of its port buffer,
+# one cell a port. The hold repair, which treats every endpoint below its
+# margin, added 700 to 850 buffers for the same ports and took the routed
+# utilization over 63%.
+proc delay_output_ports {ports} {
+  global eco_hold_margin eco_setup_target eco_port_delay_cells
+  set swapped 0
+  foreach port $ports {
+    if {[port_slack $port min fast] >= $eco_hold_margin} {
+      continue
+    }
+    set driver ""
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set original [$driver getMaster]
+    set kept $original
+    foreach name $eco_port_delay_cells {
+      $driver swapMaster [[ord::get_db] findMaster $name]
+      if {[port_slack $port max slow] < $eco_setup_target} {
+        break
+      }
+      set kept [$driver getMaster]
+      if {[port_slack $port min fast] >= $eco_hold_margin} {
+        break
+      }
+    }
+    $driver swapMaster $kept
+    if {$kept ne $original} {
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 # ---------------------------------------------------------------- check
 set source [read_parasitics]
 note "eco: $source"
@@ -176,6 +234,10 @@ if {"setup" in $kinds} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {"hold" in $kinds} {
+  note "eco: [delay_output_ports $output_ports] output port buffers made delay cells"
+}
+# The general repair runs only for what the port cells left.
+if {"hold" in [violation_kinds [violation_counts]]} {
   repair_timing -hold -hold_margin $eco_hold_margin
   # Hold buffers load the nets they join; limits they break go once more.
   if {"limits" in [violation_kinds [violation_counts]]} {

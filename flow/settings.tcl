@@ -180,11 +180,14 @@ set repair_margin         3
 # ---------------------------------------------------------------- eco
 # Slack below its target after extraction is repaired to the margin. The
 # targets keep release 2.1's sign-off setup (+0.75 ns) and a sign-off hold
-# of +0.06 ns at fast, which reads about 11 ps below the flow's.
+# of +0.06 ns at fast, which read up to 11 ps below the flow's inside the
+# block. Outputs take their own gap (flow/eco.tcl).
 set eco_setup_target      0.80
 set eco_setup_margin      0.85
-set eco_hold_target       0.08
-set eco_hold_margin       0.10
+set eco_hold_target       0.07
+set eco_hold_margin       0.075
+set eco_output_hold_gap   0.03
+set eco_port_delay_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ---------------------------------------------------------------- routing
 set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
