@@ -121,10 +121,10 @@ $(PICTURE): flow/picture.tcl $(FLOW_BUILD)/place/coadd.odb
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 # The upper levels of the clk tree and the SRAM clock nets over the
-# floorplan, from the final layout, at 2 um per pixel.
+# floorplan, from the final layout, at 3 um per pixel.
 $(FLOW_BUILD)/eco/clock_tree.png: flow/picture_tree.tcl flow/settings.tcl $(FLOW_BUILD)/eco/coadd.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_BUILD)/eco/coadd.def) PICTURE=$(abspath $@) \
-	  PICTURE_RESOLUTION=2 $(OPENROAD) -no_splash -exit -log $(@D)/picture_tree.log flow/picture_tree.tcl
+	  PICTURE_RESOLUTION=3 $(OPENROAD) -no_splash -exit -log $(@D)/picture_tree.log flow/picture_tree.tcl
 
 # The placed design coloured by unit: each lane and the shared logic.
 $(FLOW_BUILD)/place/coadd_units.png: flow/picture_units.tcl flow/settings.tcl $(FLOW_BUILD)/place/coadd.def
