@@ -41,6 +41,17 @@ files     = ["tb/memory_watch.sv", "tb/coadd_model.sv", "tb/coadd_stimulus.sv", 
 plusargs  = ["+test=spike_start +seed=12"]
 timescale = "1ns/1ps"
 
+# ---------------------------------------------------------------- request holding
+# Register writes whose write channel changes as soon as it is taken, or
+# carries the next write while the first crosses the bridge: the core must
+# write the bytes of the strobe that came with the data. The aclk phase
+# moves the request's arrival in the core against the aclk edges.
+[[extra_bench]]
+top       = "bridge_hold_tb"
+files     = ["tests/bridge_hold_tb.sv"]
+plusargs  = ["+phase_ns=3.1", "+phase_ns=11.2"]
+timescale = "1ns/1ps"
+
 # ---------------------------------------------------------------- ports
 # The locked limits give the functional budgets. While the chains shift the
 # functional ports keep those budgets, and the clock, reset and test pins on
