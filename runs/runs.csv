@@ -23,3 +23,19 @@ eco2_first_layout,signoff,0.781,0.000,0.083,0,0,2653024
 eco2_trunk_spacing,eco,0.641,0.000,0.077,0,0,2653024
 closure_2.1,signoff,0.750,0.000,0.083,0,0,2653024
 release_2.1,signoff,0.750,0.000,0.083,0,0,2653024
+tree_attempt_1,eco,0.487,0.000,0.115,0,0,
+tree_attempt_2,eco,0.825,0.000,0.130,0,0,
+tree_attempt_2_density_0p90,eco,0.770,0.000,0.106,0,0,
+tree_attempt_3,eco,0.777,0.000,0.104,0,0,
+tree_builder_density_0p90,eco,0.663,0.000,0.103,0,0,
+closure_3.0_builder_tree,signoff,0.605,0.000,0.044,0,0,
+r1_sram_buffers_at_taps,eco,0.690,0.000,0.131,0,0,
+r2_reset_trees_after_placement,eco,0.470,0.000,0.128,0,0,
+r3_sram_aim_clock_mean,eco,0.473,0.000,0.128,0,0,
+r4_sram_buffers_at_taps_routes,eco,0.691,0.000,0.128,0,0,
+r5_sram_aim_1p05,eco,0.518,0.000,0.128,0,0,
+r6_port_hold_gap_all_ports,eco,0.731,0.000,0.095,0,0,
+r7_cts_hold_margin_0p05,eco,0.655,0.000,0.103,0,0,
+closure_3.0_8cf77f4,signoff,0.684,0.000,0.129,0,0,
+eco_output_port_cells,eco,0.690,0.000,0.071,0,0,
+closure_3.0,signoff,0.692,0.000,0.071,0,0,2656328
