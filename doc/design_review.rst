@@ -454,3 +454,147 @@ G3   The run record of change 2 (gates, clusters     Closed. Three clusters for 
      on the ECO layout                               sign-off electrical passed with no
                                                      miss, and setup at +0.750 ns
 ===  ==============================================  ====================================
+
+6 Review of Release 3.0
+=======================
+
+The plan of release 3.0 (Specification, sections 5.5, 8.6 and 13) was
+reviewed with the requirements and the rest of the plan, for faults at
+limits, errors and mode changes and against the budgets of the clock tree,
+the new clock gates and the timing views. The kit's Liberty for the gate
+and buffer cells, the flow's settings and release 2.x's records were read.
+The plan was then fixed.
+
+===  ========  ================================  ============================
+ID   Severity  Failing case                      Fix
+===  ========  ================================  ============================
+H1   High      A gate that drives its group      Every gate's output net gets
+               directly breaks the gate cell's   its own subtree within the
+               0.3 pF limit (134 registers a     limits. The gated subtrees
+               gate on average, 0.37 pF of       are built first and measured
+               clock pins before wire) and the   at slow, each gate's clock
+               150 ps clock-pin slew limit at    pin is attached to the node
+               about nine registers. The plan    whose arrival is the leaf
+               placed each gate's clock pin      target less that delay, and
+               earlier by its subtree's delay    the taps' subtrees are built
+               before the subtree existed, and   last.
+               a tree builder given a list of
+               tap nets builds no tree behind a
+               gate that is not listed.
+H2   Medium    The flow's hold repair works      Hold at fast at least +0.06
+               only below +0.04 ns, and          ns in sign-off, the repair
+               sign-off reads about 11 ps under  target above that plus the
+               the flow. Release 2.0's worst     flow-to-sign-off gap. A gate
+               fast endpoint (+0.083 ns) is an   whose registers launch into
+               ingest write register into an     SRAM inputs is balanced at
+               SRAM input, in a group that       fast as well, or its group
+               would be gated, and a gate's      stays ungated with the
+               delay grows more from fast to     reason.
+               slow than a buffer's, so a
+               branch balanced at slow is 0.04
+               to 0.06 ns early at fast.
+H3   Medium    A registered enable loads one     A gate's enable is its
+               cycle late: with four pixels a    group's load condition in
+               bin, each bin of a descriptor     the same cycle, taken
+               gate with a registered enable     combinationally from
+               leaves as three pixels and one,   registers; a registered
+               and the last pixel is never       enable is computed one cycle
+               tested. Equivalence with the      ahead. The final netlist is
+               edited RTL cannot see it.         proved equivalent to a
+                                                 synthesis of release 2.1's
+                                                 RTL, the gates proved as
+                                                 enables.
+H4   Medium    Each SRAM clock buffer needs its  The SRAM clock buffers of
+               input about 1.15 ns before the    each stack and the largest
+               leaves, above a lane tap, so it   gates' early feeds get
+               hangs on the lane's branch with   branches of their own in the
+               0.5 to 1.0 mm of wire: 0.4 to     designed tree, with equal
+               0.9 pF on nets capped at 0.25     levels.
+               pF, which unbalances the
+               branches. The largest gates need
+               the same early point.
+H5   Low       The merge's output and skid       Every port arc of release
+               groups are gated with enables     3.0's timing views is
+               that include ``out_ready``, so    compared with release 2.1's,
+               that port's budget ends at a      and each change is stated
+               gate's enable pin, clocked        for the chip.
+               earlier than the leaves, and the
+               port arcs change one by one, not
+               only by the new mean arrival.
+===  ========  ================================  ============================
+
+The review also found sound the setup of same-cycle enables against the
+early gate clock (5 ns or more of slack), enable hold at fast, the
+four-state run (new enables come from reset registers or are masked), scan
+shift (the test enable on ``scan_en``), the asynchronous resets, FLUSH and
+register writes near a start, back-pressure through the skid, the clock
+power arithmetic (a gate costs about 0.015 pJ a cycle at typical), the
+trunk layers against the reserved tracks, and the SRAM clock advance window
+against release 2.0's figures.
+
+The runs and checks that cover these findings are listed below; the
+figures are from the closure run of release 3.0 (Release 3.0, section 6).
+
+===  ==============================================  ====================================
+ID   Covered by                                      State
+===  ==============================================  ====================================
+H1   Sign-off's clock and electrical checks on       Open in part. Every gate's output
+     every gated net. The clock script's leaf mean   net has its own subtree within the
+     behind each gate against the free mean at       limits: sign-off's clock and
+     both corners                                    electrical checks passed. The
+                                                     ordered build (gated subtrees first,
+                                                     gate pins attached by measured
+                                                     delay) was made in the designed
+                                                     trees of attempts 2 and 3, which
+                                                     missed other clock targets, and is
+                                                     not in the release: the tree
+                                                     builder's tree puts the gate leaf
+                                                     means at -0.116 to +0.162 ns of the
+                                                     free mean at slow and -0.072 to
+                                                     +0.095 ns at fast, and the skew at
+                                                     slow misses its target (0.378 ns)
+H2   Sign-off hold at fast in both modes. The        Closed. Hold at fast signs off at
+     SRAM input endpoints and the scan links         +0.0705 ns in both modes, against
+     between gates, at fast, from                    +0.06 ns. The ECO stage repairs
+     ``scripts/hold_links.tcl`` on sign-off's        below +0.07 ns, the outputs with
+     parasitics                                      0.03 ns and the scan inputs with
+                                                     0.12 ns more in hand, the gaps by
+                                                     which the flow's port reference
+                                                     differs from sign-off's. The
+                                                     ingest write data groups are gated
+                                                     but not balanced at fast by a step
+                                                     of their own; their SRAM inputs,
+                                                     and every other, sign off at +0.114
+                                                     ns or more at fast, and the 2,405
+                                                     scan links across gates or from
+                                                     ports at +0.0705 ns or more (the
+                                                     worst is the block's worst hold),
+                                                     listed in the record
+H3   ``make equiv-release``: the final netlist       Closed. The proof passed on the
+     proved against a synthesis of release 2.1's     final netlist, registers paired,
+     RTL, the gates read as enables. The locked      and failed on a netlist with one
+     bench                                           gate's enable one cycle late and on
+                                                     one with an enable taken from
+                                                     another group. The locked bench
+                                                     passed all twelve runs
+H4   The capacitance of every upper-tree net at      Open in part. Each SRAM clock
+     slow, the arrival at each tap and the SRAM      buffer stands beside its tap and
+     clock advance per macro at both corners         drives its SRAM's wire, so no tree
+     (``scripts/measure_clocks.tcl``)                net carries a stack's wire; the
+                                                     advance is 0.742 to 1.030 ns at
+                                                     slow, in the window. The buffers
+                                                     have no branches of their own in a
+                                                     designed tree (attempts 2 and 3 gave
+                                                     them that, and missed other
+                                                     targets), and one upper net of the
+                                                     tree builder carries 0.304 pF
+                                                     against 0.25 pF
+H5   ``make views``, every port arc compared with    Closed. The comparison ran on the
+     release 2.1's by ``scripts/port_arcs.py``; the  views of the closure layout: 6,712
+     integration notes' release 3.0 section          of 9,096 records moved, each in one
+                                                     of 633 stated groups
+                                                     (``doc/port_arc_changes.tsv``), and
+                                                     the notes state them by port; it
+                                                     failed once on a view with one arc
+                                                     changed and not stated
+===  ==============================================  ====================================

@@ -261,8 +261,8 @@ Pin           Use
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver the neighbours'
 clocks at the time that the block's registers see theirs. The mean arrival
-from the clock pin in release 2.0's layout is listed below for each
-corner. Each figure comes from the arrival file of its corner
+from the clock pin in release 3.0's layout is listed below for each
+corner (release 2.x's in section 16.2). Each figure comes from the arrival file of its corner
 (section 11) and goes with the Liberty model of the same corner, since both
 are written in one timing session with the same parasitics. The slow and
 fast figures are estimates, because their parasitics are scaled.
@@ -270,12 +270,12 @@ fast figures are estimates, because their parasitics are scaled.
 =========  ========  ========  ========
 Clock      Slow      Typical   Fast
 =========  ========  ========  ========
-``clk``    1.980 ns  1.314 ns  0.931 ns
-``aclk``   0.560 ns  0.360 ns  0.249 ns
+``clk``    2.032 ns  1.325 ns  0.921 ns
+``aclk``   0.516 ns  0.337 ns  0.239 ns
 =========  ========  ========  ========
 
-The Liberty model holds only the earliest and latest arrival, 0.936 to
-2.434 ns for ``clk`` at slow. The earliest is an SRAM clock pin, which is
+The Liberty model holds only the earliest and latest arrival, 1.003 to
+2.258 ns for ``clk`` at slow. The earliest is an SRAM clock pin, which is
 clocked about 1 ns ahead of the registers, so the chip must take the mean
 from the arrival file and not from the model.
 
@@ -701,3 +701,133 @@ SPEF                   New, from the ECO's final database. The 52 nets routed ag
 SDC                    Unchanged
 Software               A threshold of 0 turns the spike test off (section 15.1)
 =====================  ================================================================
+
+16 Release 3.0
+==============
+
+Release 3.0 holds release 2.1's function, with change 2 now in the RTL, 29
+more clock gates on registers that load in few cycles (71 in all), and a
+new layout: placed, clocked and routed anew on release 2.x's floorplan. The
+Specification, sections 5.5, 8.6 and 13, describes the gates, the clock
+tree and the power. For the chip it changes only what is listed below,
+against the views of release 2.1.
+
+16.1 Software
+-------------
+
+Nothing changes for software. The register map, reset values, the
+threshold rule of release 2.1 (section 15.1), the header and the counters
+stay as they are; a clock gate only stops registers whose value would not
+change.
+
+16.2 Pins, abstract and clock arrival
+-------------------------------------
+
+The ports, pins, pin order (the same file), outline, SRAM places and
+orientations, power grid and supply pins are release 2.x's. The abstract
+was compared line by line with release 2.0's, rebuilt from its own commit:
+every line that differs is an antenna figure of a pin, and no shape, pin or
+obstruction differs.
+
+The mean clock arrival at the registers, which the port budgets count from
+(section 5), moved as listed below. The chip's tree should be balanced to
+release 3.0's figures.
+
+=========  =======  ===================  ===================
+Clock      Corner   Release 2.x          Release 3.0
+=========  =======  ===================  ===================
+``clk``    Slow     1.980 ns             2.032 ns
+``clk``    Typical  1.314 ns             1.325 ns
+``clk``    Fast     0.931 ns             0.921 ns
+``aclk``   Slow     0.560 ns             0.516 ns
+``aclk``   Typical  0.360 ns             0.337 ns
+``aclk``   Fast     0.249 ns             0.239 ns
+=========  =======  ===================  ===================
+
+16.3 Port arcs
+--------------
+
+Every arc of the three Liberty models was compared with release 2.1's
+(``scripts/port_arcs.py``, run by ``make views``): 9,096 records, of which
+6,712 moved by more than 2 ps (or 1% on transitions and capacitances), and
+none was added or removed. The changes are stated group by group, with the
+range of each shift, in ``doc/port_arc_changes.tsv``, which the comparison
+holds the views to. Every port budget of section 6 is still met in
+sign-off. The changes by port at the slow and fast corners are summarized
+below (shifts of the arc's values; a positive setup or hold figure asks
+more of the chip).
+
+=================  ==========================================  ================  ================
+Ports              Arc                                         Slow              Fast
+=================  ==========================================  ================  ================
+``clk``            Earliest and latest arrival in the model    +0.07, -0.20 ns   -0.04, -0.16 ns
+``clk``            Minimum pulse width                         -0.17 to -0.22    -0.21 ns
+                                                               ns
+``aclk``           Longest internal path (minimum period)      +0.98 ns, to      +0.33 ns
+                                                               5.68 ns
+``in_*``           Setup                                       -0.34 to +0.66    -0.20 to +0.39
+                                                               ns                ns
+``in_*``           Hold                                        -0.30 to +0.18    -0.14 to +0.04
+                                                               ns                ns
+``out_ready``      Setup                                       -0.08 to +0.11    -0.14 to +0.01
+                                                               ns                ns
+``out_ready``      Hold                                        -0.08 to +0.10    0 to +0.08 ns
+                                                               ns
+``out_*``          Clock to output                             -0.49 to +0.29    -0.19 to +0.11
+                                                               ns                ns
+``axi_*`` inputs   Setup                                       -0.79 to +0.40    -0.31 to +0.15
+                                                               ns                ns
+``axi_*`` inputs   Hold                                        -0.55 to +0.22    -0.17 to +0.09
+                                                               ns                ns
+``axi_*`` outputs  Clock to output                             -0.31 to +0.54    -0.10 to +0.16
+                                                               ns                ns
+``scan_out``       Clock to output                             -0.26 to +0.39    -0.18 to +0.12
+                                                               ns                ns
+``rst_n``,         Recovery at the pin                         -0.17, -0.50 ns   -0.02, -0.21 ns
+``aresetn``
+``rst_n``,         Pin capacitance                             -0.037, -0.060    -0.029, -0.048
+``aresetn``                                                    pF                pF
+``scan_en``        Pin capacitance, limit on its transition    +0.024 pF,        +0.019 pF,
+                                                               -0.24 ns          -0.19 ns
+Other inputs       Pin capacitance                             within 0.005 pF   within 0.005 pF
+=================  ==========================================  ================  ================
+
+The port paths change with the new tree and placement. ``out_ready`` now
+reaches the enables of the merge's output and skid gates as well as its
+registers (Specification, section 5.5), so its setup and hold arcs move by
+themselves and not only with the clock arrival. The reset pins feed reset
+trees rebuilt after placement, and ``scan_en`` now also reaches the test
+enables of the 29 new gates; both change the pins' capacitance. The longest
+internal path on ``aclk`` grew by 0.98 ns at slow and stays 9.7 ns inside
+its 15.384 ns period.
+
+16.4 Power
+----------
+
+The workload power at the typical corner falls from release 2.1's 99.79 mW
+to 81.31 mW (Specification, section 13.3). The supply pins and the grid
+are unchanged, and the static IR drop in sign-off is 0.12% (release 2.1:
+0.07%).
+
+16.5 Views
+----------
+
+For the chip, release 3.0 changes only what is listed below, against the
+views of release 2.1.
+
+=====================  ================================================================
+View                   Change from release 2.1
+=====================  ================================================================
+Ports, pins, outline   None. The pin order is the same file, and the SRAMs keep their
+                       places (section 1)
+Abstract               Antenna figures of the pins only; no shape, pin or obstruction
+                       (section 16.2)
+GDS, netlists          Placed and routed anew, with the 86 spare clusters placed afresh
+                       with the same contents
+Liberty                New, from release 3.0's final database; the clock arrival and
+                       the port arcs move (sections 16.2 and 16.3)
+SPEF                   New, from release 3.0's final database
+SDC                    Unchanged
+Software               Unchanged from release 2.1
+=====================  ================================================================
+

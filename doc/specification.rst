@@ -20,11 +20,16 @@ registers and numerics are specified in the Stonefish-COADD Interface
 Description, and the signals between units in the Stonefish-COADD
 Microarchitecture. Figures below are for ``LANES`` = 3 unless stated.
 
-This is the specification of release 2.0, which holds change 1 (section
-11) in the RTL, each lane's logic in its own column (section 8.2) and
-spare cells for metal-only changes (section 8.7). Release 2.1 adds change
-2 (section 12), which turns the spike test off at a threshold of 0, to
-release 2.0's layout on the metal and via masks alone. Measured figures name
+This is the specification of release 3.0. It holds change 1 (section 11)
+and change 2 (section 12) in the RTL, each lane's logic in its own column
+(section 8.2), spare cells for metal-only changes (section 8.7), clock
+gates on the idle enable registers (section 5.5) and SRAM clocks fed from
+beside their taps in the clock tree (section 8.6). The plan's upper clock
+tree designed for the floorplan was built in three attempts and is not in
+the release. Section 13 gives the power analysis behind the measures.
+Releases 2.0 and 2.1 made the same function on another clock structure,
+release 2.1 with change 2 on release 2.0's layout on the metal and via
+masks alone. Measured figures name
 the run that made them, by the title of its record in ``runs/`` or by a bench
 run's ``+test`` entry. Figures that name no run are plan estimates, and the
 plan's budgets are kept beside the measured figures for comparison.
@@ -549,28 +554,99 @@ through every chain of a routed netlist.
 5.5 Clock gating
 ----------------
 
-Idle datapaths are stopped by ``clock_gate`` instances (``sg13g2_slgcp_1``,
-test enable on ``scan_en``), which are listed below as built.
+Idle registers are stopped by ``clock_gate`` instances (``sg13g2_slgcp_1``,
+test enable on ``scan_en``). Each enable is the load condition of its
+registers in the same cycle, made combinationally from registers, and from
+``out_ready`` at the merge. An enable that came from a register would load
+the group one cycle late, so a condition that is itself registered is
+computed one cycle ahead. Release 3.0 holds 71 gates: the 14 of each lane
+that release 2.x had, and 29 that release 3.0 adds on enable-register
+groups of the free clock. They hold 8,452 of the 9,831 registers, and 1,274
+stay on the free ``clk`` and 105 on ``aclk`` (synthesis of release 3.0's
+RTL).
 
-=============================  ==========  =========================================
-Gated registers                Per lane    Enabled
-=============================  ==========  =========================================
-Lag unit                       4           During the unit's passes, one gate each
-Interpolator pipeline          1           During a pass that reads a buffer, while
-                                           stage B advances
-Interpolator buffer word       1           In the cycle after each buffer read
-Spike test                     1           During a pass that reads a buffer,
-                                           while stage B advances
-Accumulator sequence           1           During a pass, while stage B advances
-Accumulator read data          2           When a read's data is taken, and when
-                                           the first word of a sum beat is kept
-Output buffer entry            4           One per entry, only to write it
-=============================  ==========  =========================================
+Load shares below are the share of the 46,936 cycles of the workload run
+(``+test=workload``) in which the enable is high. The gates of each lane are
+listed first, with the prefix ``g_lane[k].u_lane`` left out.
 
-That is 14 gates per lane and 42 with three lanes, as counted in the first
-synthesis. Each gate stands in the
-unit that it stops and drives that unit's leaf buffers, so the wire from the
-trunk to each gate is trunk wire (section 8.6).
+======================================  =========  ==========  ========================================
+Gate                                    Registers  Load share  Enabled
+======================================  =========  ==========  ========================================
+``u_correlator.g_lag[0..3].u_lag``      4 x 102    0.44, 0.35  During the unit's passes
+``u_interp.u_gate_main``                723        0.707       During a pass that reads a buffer, while
+                                                               stage B advances
+``u_interp.u_gate_word``                64         0.175       In the cycle after each buffer read
+``u_spike.u_gate``                      105        0.708       While stage B advances
+``u_accum.u_gate_main``                 165        0.731       During a pass, while stage B advances
+``u_accum.u_gate_take``                 40         0.349       When a read's data is taken
+``u_accum.u_gate_keep``                 40         0.044       When the first word of a sum beat is kept
+``u_outbuf.g_entry[0..3].u_gate``       4 x 82     0.011       One per entry, only to write it
+``u_gate_beat`` (new)                   89         0.175       A beat or a start for this lane
+``u_ingest.u_gate_write`` (new)         64         0.175       A buffer write
+``u_ctrl.u_gate_arrival`` (new)         36         0.026       A start, a window beat, an accepted
+                                                               interferogram or FLUSH
+``u_ctrl.u_gate_descriptor`` (new)      96         0.001       An accepted start, or registration's end
+``u_ctrl.u_gate_pass`` (new)            172        0.001       A pass or a drain starts, or a pass ends
+``u_correlator.u_gate_address`` (new)   8          0.109       The next reference word is read
+``u_correlator.u_gate_hand`` (new)      125        0.018       A lag's sum is handed over, picked or
+                                                               settled
+``u_peak_fit.u_gate_fit`` (new)         181        0.029       Search cycles with a new sum, and the
+                                                               sums, pick and divide states
+======================================  =========  ==========  ========================================
+
+The shared gates are all new.
+
+==========================  =========  ==========  ==============================================
+Gate                        Registers  Load share  Enabled
+==========================  =========  ==========  ==============================================
+``u_merge.u_gate_output``   132        0.131       The output register loads (``out_ready`` and a
+                                                   beat waiting)
+``u_merge.u_gate_skid``     132        0.000       A beat lands while the output is held
+``u_regs.u_gate_access``    32         0.001       A register access of the core side
+``u_regs.u_gate_counters``  192        0.003       A counter clear or a nonzero event total
+``u_axi.u_gate_hold``       32         0.004       The core answers an access
+==========================  =========  ==========  ==============================================
+
+The write data of ``u_ingest.u_gate_write`` launches straight into the
+ping, pong and window SRAMs' ``A_DIN`` pins, whose hold at the fast corner
+is the block's tightest, so that gate's branch of the clock tree is
+balanced at the fast corner as well as at the slow one (section 8.6).
+
+The enable-register groups of the free clock that stay ungated are listed
+below.
+
+============================================  ======  ==========  ==========================================
+Registers                                     Count   Load share  Reason
+============================================  ======  ==========  ==========================================
+``u_correlator.ref_q[3]`` (each lane)         16      0.109       The word shares an array with three
+                                                                  samples that shift every cycle
+``u_reference.pend_*``                        46      0.003       Launches into the reference SRAM's pins,
+                                                                  and 0.25 mW does not pay for a branch
+                                                                  balanced at the fast corner
+``u_regs.cfg_zpd_nominal``,                   10, 16  0.000       Reset value not 0, see below
+``cfg_spike_threshold``
+Other ``u_regs.cfg_*``                        1 to 5  0.000       Fewer than 8 registers on one enable
+``u_peak_fit`` carries and bits               5       0.47        Busy and small
+``u_correlator`` state, phase and pass        13      0.45        Busy
+``u_dispatch.count_q``                        8       0.52        Busy
+``u_ctrl.pass_buf_q``                         1       0.001       Selects the ping or pong SRAM with no
+                                                                  register between
+Output buffer pointers, ingest select,        1 to 7  0.001 to    Fewer than 8 registers on one enable
+control flags, window address                         0.175
+============================================  ======  ==========  ==========================================
+
+A gated register with an asynchronous reset takes its reset in a two-state
+simulation only from a falling reset edge, and the synchronized core reset
+gives none at power-up. Silicon resets the register from the level of its
+reset pin. The two configuration registers with a reset value other than 0
+therefore stay on the free clock, so that the testbench reads their reset
+values as silicon does.
+
+Each gate stands in the unit that it stops. Its output net gets its own
+subtree from the tree builder, and its clock pin is a sink of the ``clk``
+tree like a register's. The plan fed each gate's clock pin at the point of
+a designed tree whose arrival is the leaf target less its subtree's delay;
+that tree is not in the release (section 8.6).
 
 6 Memories
 ==========
@@ -680,18 +756,27 @@ Hold                 Clock tree,         +0.10 ns at both corners. Hold
                                          routed layout, because routed
                                          clock nets are slower than
                                          estimated
-Hold                 ECO                 Repaired to +0.06 ns where it
-                                         reads below +0.04 ns at either
-                                         corner. +0.04 ns covers the 11 ps
-                                         hold difference with 29 ps to
-                                         spare. Release 1.1 signed off with
-                                         +0.020 ns under the earlier
-                                         target of +0.02 ns
-Setup                ECO                 Repaired to +0.10 ns where it
-                                         reads below +0.05 ns at slow. The
-                                         flow reads setup lower than
-                                         sign-off, so +0.05 ns in the flow
-                                         is at least +0.05 ns in sign-off
+Hold                 ECO                 Repaired to +0.075 ns where it
+                                         reads below +0.07 ns at either
+                                         corner, which covers sign-off's
+                                         +0.06 ns and the 11 ps hold
+                                         difference. Outputs are checked
+                                         with 0.03 ns more in hand, since
+                                         they read 0.023 ns better in the
+                                         flow than in sign-off on release
+                                         3.0's layout, and an output short
+                                         of it takes a delay cell in place
+                                         of its port buffer
+Hold, scan inputs    Routing, ECO        0.12 ns in hand. The flow's port
+                                         reference arrives 0.11 ns later at
+                                         fast than sign-off's, and a scan
+                                         input reaches its first register
+                                         through one buffer
+Setup                ECO                 Repaired to +0.85 ns where it
+                                         reads below +0.80 ns at slow, to
+                                         keep release 2.1's +0.75 ns in
+                                         sign-off. The flow reads setup
+                                         lower than sign-off
 ===================  ==================  ==================================
 
 The flow times the functional constraints with the scan enable left free,
@@ -909,12 +994,57 @@ do not check density, which is not judged for this block (Sign-off Runs).
 
 The clocks enter on the west edge. Trunks, from the root to the level above
 the leaf buffers, are routed on Metal4 and Metal5 only, at double spacing.
-Over the SRAMs only Metal5 is free, so vertical trunk segments run in the
-strips beside the stacks. Each SRAM clock pin has its own buffer fed from the
-trunk, so that it arrives about 1 ns before the registers' leaves at the
-slow corner. The closure layout measures 0.62 to 1.08 ns at slow and 0.22
-to 0.51 ns at fast, the least at lane 2's pong SRAM and the reference SRAM
-(Closure on the Fixed Outline, section 3).
+In release 3.0 the tree builder builds the ``clk`` tree from the pin to the
+free registers and the 71 gates' clock pins, and one subtree behind each
+gate. The plan's designed upper tree (a trunk from a root buffer at the pin
+to a distribution point, and branches of equal levels to one tap a lane
+column and one a shared zone, with the gated subtrees measured first and
+each gate fed at the node whose arrival is the leaf target less its
+subtree's delay) was built in three attempts, and none met the clock
+targets below after routing with a clean rule check (Release 3.0, section
+4).
+
+Each SRAM clock pin has a buffer of its own (``sg13g2_buf_16``), fed from
+the tree net whose arrival, with the buffer's delay, leaves the SRAM clock
+about 1 ns before the mean arrival at the ``clk`` registers at the slow
+corner. The buffer stands beside the driver of that net and drives the wire
+to the SRAM's clock pin, so the tree net stays short. Over the SRAMs only
+Metal5 is free, and a wire to a clock pin inside a stack routes round the
+stacks at two to three times its straight length, so the buffer's delay is
+measured on global routes and the tap chosen again until the advance stays
+within 0.08 ns of the aim or six rounds have passed; a buffer that keeps
+moving ends on the tap of its best round. Release 2.x put the buffer at the
+SRAM pin and measured it on the placement estimate: the tree nets that fed
+the buffers carried 1.4 to 3.1 mm of routed wire (up to 0.41 pF), and the
+advance on the routed layout came out 0.3 ns below its aim at the SRAMs
+with the longest wires.
+
+The targets and the figures of the closure layouts of releases 2.1 and 3.0
+are listed below (``scripts/measure_clocks.tcl``, extracted at each
+corner).
+
+====================================  ===============  ================  ================
+Figure                                Target           Release 2.1       Release 3.0
+====================================  ===============  ================  ================
+``clk`` skew, slow / fast             0.35 / 0.25 ns   0.704 / 0.460 ns  0.378 / 0.231 ns
+Mean insertion, slow                  2.1 ns           2.035 ns          2.087 ns
+SRAM clock advance, slow              0.6 to 1.1 ns    0.620 to 1.045    0.742 to 1.030 ns
+                                                       ns
+SRAM clock advance, fast              (none)           0.24 to 0.42 ns   0.323 to 0.457 ns
+SRAM input hold, slow / fast          0 or more        +0.269 / +0.086   +0.216 / +0.119 ns
+                                                       ns
+Gate leaf mean against the free       (balanced)       (not measured)    -0.116 to +0.162
+mean, slow / fast                                                        / -0.072 to
+                                                                         +0.095 ns
+Largest upper-tree net, slow          0.25 pF          0.44 pF           0.304 pF
+====================================  ===============  ================  ================
+
+The skew at slow and the largest upper-tree net miss their targets; both
+stand open in the sign-off configuration's pending list. The tree builder
+balances the gates' subtrees on the placement estimate, where their leaf
+means lie within -0.04 to +0.07 ns of the free mean; routing and the later
+repairs spread them to -0.12 to +0.16 ns, and the least and greatest
+arrivals of the clock sit in those groups.
 
 The router holds the trunks to the rule in four steps of the routing stage.
 Each trunk net gets its own Metal4-Metal5 layer range, since the clock layer
@@ -962,9 +1092,11 @@ and ``spare_c12_tie_0``. The gates and tie cells are dont_touch and FIRM.
 The flop is left free, so that the tree builder takes it as a clock sink.
 It is padded like every other cell with five or more signal pins, and the
 cluster leaves its free site on each side. Its reset pin joins the nearest
-leaf of the reset tree with a load to spare, since a spare flop on the
-tree's root gets a long branch of its own and leads the recovery checks.
-The flops stand on no scan chain.
+leaf of the reset tree with a load to spare, or the nearest leaf of all
+where that one lies more than 150 um nearer, which repair then splits,
+since a spare flop on the tree's root, or on a leaf far away, gets a long
+branch of its own and leads the recovery checks. The flops stand on no
+scan chain.
 
 The clusters are placed by row area, so that a fix anywhere finds one
 near. The rule is that no row site lies more than about 150 um from a
@@ -989,9 +1121,13 @@ side's synchronizer, so that a fix in the bridge has a flop in its own
 domain. Every other spare flop is a ``clk`` sink on the core reset.
 
 The placement stage places the clusters after the first global placement
-and the scan chains, and before the reset trees and the timing-driven
-placement. The spares are 1.4% of the cell area and are counted in
-utilization.
+and the scan chains, and before the timing-driven placement. The reset
+trees are built after that placement, with the reset nets held untouched
+through it: built before it, as in release 2.x, the placement moved the
+trees' buffers and registers apart, leaf nets spread over up to 800 um, and
+repair strung 30 and more buffers along them to the farthest spare flops
+(Release 3.0, section 6). The spares are 1.4% of the cell area and are
+counted in utilization.
 
 The spare check (``scripts/check_spares.tcl``) reads the final layout and
 asserts the cluster count in each area, each cluster's contents, every
@@ -1195,6 +1331,13 @@ Run                      Stimulus, checks and figures
 
 12 Zero Threshold
 =================
+
+Change 2 was first made as release 2.1, a metal-only change on release
+2.0's spare cells, which sections 12.2 to 12.5 describe. Release 3.0 holds
+it in the RTL: the zero detect of ``cfg_spike_threshold`` and the gate on
+the test-count select stand in ``lane_ctrl`` as the patch wrote them, and
+synthesis builds them like the rest of the lane. The function of section
+12.1 and the runs of section 12.6 are unchanged.
 
 12.1 Function
 -------------
@@ -1424,10 +1567,88 @@ Run                   Stimulus and checks
 ====================  ======================================================
 
 A bench holds twelve runs, so ``spike_zero`` runs the four in sequence and
-the design file of ``coadd_eco2`` lists it with eleven of release 2.0's
-runs. ``spike_start`` runs unchanged in an extra bench, and release 2.0's
-unchanged bench runs its eleven other runs on the patched design as a
-second extra bench. ``spike_race`` needs ``aclk`` at exactly twice the
+the design file lists it with eleven of release 2.0's runs. ``spike_start``
+runs unchanged in an extra bench. At release 2.1 release 2.0's unchanged
+bench also ran its eleven other runs on the patched design as a second
+extra bench. ``spike_race`` needs ``aclk`` at exactly twice the
 core period (``+aclk_ns=15.384``). The sign-off configuration also plants
 the zero term's removal as a fault, which must turn ``spike_zero`` from
 pass to fail.
+
+13 Power
+========
+
+13.1 Analysis of release 2.1
+----------------------------
+
+The workload power of release 2.1's final layout is 99.79 mW at the typical
+corner (``+test=workload``, sign-off power). Its split by kind, from
+``scripts/power_split.py`` (Release 3.0, section 2), is listed below.
+
+=====================================  ========
+Kind                                   mW
+=====================================  ========
+Clock tree buffers and nets            20.34
+Register clock pins, free ``clk``      20.01
+Register clock pins, behind gates      12.29
+Register data and outputs              13.04
+Logic                                  16.94
+SRAMs                                  16.73
+Other (``aclk`` pins, gates, leakage)  0.44
+=====================================  ========
+
+A register's clock pin costs about 0.040 pJ a cycle in the power
+calculation whether or not the register loads, so the 4,107 registers of
+release 2.1 on the free ``clk`` cost 20.0 mW, and 3,176 of them only hold
+their value in most cycles. The upper levels of the free tree (112 nets,
+7.7 pF with pins) cost 2.5 mW, and its leaf nets and buffers 7.5 mW.
+
+13.2 Measures and budget
+------------------------
+
+The two measures of release 3.0 and their estimates, made from the
+analysis before either was built, are listed below. The goal on the
+workload power in the sign-off configuration is release 2.1's figure less
+their sum.
+
+==================================================  ========  ========
+Measure                                             Estimate  Measured
+==================================================  ========  ========
+Clock gates on 190 enable-register groups (5.5)     12.57 mW  12.90 mW
+Designed upper tree, 22 nets of about 0.20 pF       1.0 mW    (not built)
+(8.6)
+Goal on the workload power                          86.2 mW   81.31 mW
+==================================================  ========  ========
+
+13.3 Measured
+-------------
+
+Release 3.0's workload power at the typical corner is 81.31 mW, 18.48 mW
+below release 2.1's and 4.89 mW under the goal. Its split by kind, from the
+same script on the closure run of release 3.0 (Release 3.0, section 3), is
+listed below beside release 2.1's.
+
+=====================================  ===========  ===========
+Kind (mW)                              Release 2.1  Release 3.0
+=====================================  ===========  ===========
+Clock tree buffers and nets            20.34        15.21
+Clock gates                            0.12         0.19
+Register clock pins, free ``clk``      20.01        6.55
+Register clock pins, behind gates      12.29        12.85
+Register clock pins, ``aclk``          0.30         0.30
+Register data and outputs              13.04        12.60
+Logic                                  16.94        16.86
+SRAMs                                  16.73        16.73
+Leakage                                0.02         0.02
+Total                                  99.79        81.31
+=====================================  ===========  ===========
+
+The gates saved 12.90 mW of register clock pins, against the 12.57 mW
+estimated: the pins on the free ``clk`` fell by 13.46 mW, and those behind
+gates rose by 0.57 mW with the 29 new gates' registers. The clock tree's
+buffers and nets fell by 5.13 mW more, because the leaves behind the new
+gates switch only when their group loads; the estimate counted the pins
+alone. The designed upper tree was not built (section 8.6), so its 1.0 mW
+is not in the result. Logic and the SRAMs are within 0.1 mW of release
+2.1's.
+
