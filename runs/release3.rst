@@ -603,9 +603,11 @@ Closure run of release 3.0  ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 CI in a clean clone         ``.ci/run`` with an empty HOME on commit aab3b59 (the
                             closure commit with the extra bench and records),
                             beside nothing else: ``10 passed, 0 failed`` in 23
-                            minutes, the bench step 826 s of it. The same on
-                            commit 11b8a22 had failed on the floorplan check
-                            (63.20%), which led to the ECO change
+                            minutes, the bench step 826 s of it; again on commit
+                            265066d (records and documents added): ``10 passed,
+                            0 failed`` in 19 minutes. The same on commit 11b8a22
+                            had failed on the floorplan check (63.20%), which led
+                            to the ECO change
 ==========================  ==========================================================
 
 8 What Was Not Checked, and Weaknesses
