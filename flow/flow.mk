@@ -32,7 +32,7 @@ $(FLOW_BUILD)/grid/coadd.odb: $(call stamps,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_B
 	$(PNR) -exit -log $(@D)/grid.log flow/pdn.tcl
 
 $(FLOW_BUILD)/place/coadd.def $(FLOW_BUILD)/place/coadd.odb $(FLOW_BUILD)/place/scan_chains.rpt &: \
-    $(call stamps,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_common.tcl flow/spare_resets.tcl \
+    $(call stamps,flow/place.tcl flow/regions.tcl flow/sram_capture.tcl flow/spares.tcl flow/spare_common.tcl flow/spare_resets.tcl \
       $(FLOW_COMMON) $(FLOW_BUILD)/grid/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/place.log flow/place.tcl

@@ -10,6 +10,9 @@ load_stage grid
 create_placement_regions
 global_placement -density $place_density
 
+# ---------------------------------------------------------------- SRAM read capture
+source $flow_dir/sram_capture.tcl
+
 # ---------------------------------------------------------------- scan chains
 set chains [scan_stitch]
 file mkdir $build_dir/place
@@ -32,6 +35,9 @@ set_dont_touch [get_nets $reset_roots]
 join_regions
 global_placement -incremental -timing_driven -density $place_density
 unset_dont_touch [get_nets $reset_roots]
+foreach inst $capture_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------- reset trees
 # Built on the final global placement. Built before it, the timing-driven

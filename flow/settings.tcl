@@ -117,6 +117,8 @@ set zone_reference_depth  80.0
 
 # ---------------------------------------------------------------- placement
 set place_density         0.70
+set capture_sram_masters  {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set capture_rows          2
 set padding_pin_count     5
 set padding_sites         1
 set reset_pin             RESET_B
