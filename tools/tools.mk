@@ -37,3 +37,7 @@ EQUIVALENCE_GOLDEN = python3 tools/equiv.py --golden $(EQUIV_GOLDEN) --netlist $
 # ---------------------------------------------------------------- place and route
 # The layout scripts (flow/) are OpenROAD Tcl, which laypnr runs as it is.
 PNR           ?= $(LAYPNR) -no_splash -threads 8
+
+# laypnr's hold repair also pads ends that meet the margin narrowly; the ECO
+# stage repairs only the ends that miss it (flow/eco.tcl).
+export HOLD_REPAIR_FLAGS := -hold_missed_only
