@@ -236,9 +236,13 @@ if {"setup" in $kinds} {
 if {"hold" in $kinds} {
   note "eco: [delay_output_ports $output_ports] output port buffers made delay cells"
 }
-# The general repair runs only for what the port cells left.
+# The general repair runs only for what the port cells left. The router's
+# own flags in HOLD_REPAIR_FLAGS keep it to the ends that miss the margin:
+# padding the ends that met it narrowly as well, it once added 1,221
+# buffers for 7 missed ends and took the routed utilization over 63%.
+set hold_flags [expr {[info exists ::env(HOLD_REPAIR_FLAGS)] ? $::env(HOLD_REPAIR_FLAGS) : ""}]
 if {"hold" in [violation_kinds [violation_counts]]} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_flags
   # Hold buffers load the nets they join; limits they break go once more.
   if {"limits" in [violation_kinds [violation_counts]]} {
     note "eco: limits broken by the hold repair; repaired again"
