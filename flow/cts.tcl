@@ -28,6 +28,9 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none
 
+# ---------------------------------------------------------------- heavy tree nets
+source $flow_dir/clock_split.tcl
+
 # ---------------------------------------------------------------- trunk rule
 # Every clock net above the leaf buffers gets double spacing. The router's
 # clock layer range (Metal4 and Metal5) applies to these nets alone.
@@ -66,6 +69,13 @@ puts "cts: $trunk_nets trunk nets with rule $cts_trunk_rule"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/sram_clock.tcl
+
+# ---------------------------------------------------------------- tree balance
+# On global routes, which go round the SRAM stacks as the final routes do.
+measure_on_routes
+source $flow_dir/clock_balance.tcl
+unset_timing_derate
+balance_apply [balance_plan $cts_balance_aim $cts_balance_stop]
 
 # ---------------------------------------------------------------- repair
 set ::clock_tree_built 1

@@ -37,12 +37,12 @@ $(FLOW_BUILD)/place/coadd.def $(FLOW_BUILD)/place/coadd.odb $(FLOW_BUILD)/place/
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/place.log flow/place.tcl
 
-$(FLOW_BUILD)/cts/coadd.odb: $(call stamps,flow/cts.tcl flow/sram_clock.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb)
+$(FLOW_BUILD)/cts/coadd.odb: $(call stamps,flow/cts.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/sram_clock.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/route/coadd.v $(FLOW_BUILD)/route/coadd.odb &: \
-    $(call stamps,flow/route.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts/coadd.odb)
+    $(call stamps,flow/route.tcl flow/clock_trunks.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts/coadd.odb)
 	mkdir -p $(@D)
 	$(PNR) -exit -log $(@D)/route.log flow/route.tcl
 

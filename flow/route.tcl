@@ -27,6 +27,20 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
 
+# ---------------------------------------------------------------- tree balance
+# The repairs after the tree moved its skew on global routes by 0.08 ns,
+# so it is balanced again on the final global routes.
+estimate_parasitics -global_routing
+source $flow_dir/clock_balance.tcl
+unset_timing_derate
+set balance_moves [balance_plan $cts_balance_aim $route_balance_stop]
+setup_timing
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+balance_apply $balance_moves
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
+
 repair_antennas
 check_placement -verbose
 report_stage groute

@@ -160,6 +160,20 @@ set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_trunk_rule        clock_trunk
+set clock_split_bound     0.17
+set clock_split_sizes     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
+# Tree balance on global routes: the skew aim at each corner, a margin
+# inside the targets, and the share of it at which the balance of each
+# stage stops, then the bounds of one move. The routed skew came out about
+# 0.09 ns above its figure on the last global routes, so the routing stage
+# balances further.
+set cts_balance_aim       {slow 0.33 fast 0.235}
+set cts_balance_stop      0.8
+set route_balance_stop    0.6
+set clock_balance_rounds  30
+set clock_balance_edge    0.01
+set clock_balance_slew    0.12
+set clock_balance_cap     0.23
 set clock_gate_cell       sg13g2_slgcp_1
 
 # Clock targets of release 3.0 on the final layout (scripts/measure_clocks.tcl).

@@ -32,7 +32,7 @@ proc um {value} {
 set shared_units {u_dispatch u_merge u_regs u_axi u_reference}
 set added_families {
   clkbuf_* clkload* clone* fanout* hold* input* output* load* max* rebuffer*
-  remap* split* wire* reset_tree_* scan_enable_* sram_clock_* test_mode_buffer*
+  remap* split* wire* reset_tree_* scan_enable_* sram_clock_* clock_split_* test_mode_buffer*
 }
 
 proc left_out {master} {
