@@ -533,7 +533,7 @@ trunk layers against the reserved tracks, and the SRAM clock advance window
 against release 2.0's figures.
 
 The runs and checks that cover these findings are listed below; the
-figures are from the closure run of release 3.0 (Release 3.0, section 6).
+figures are from the closure run of release 3.0 (Release 3.0, section 6.2).
 
 ===  ==============================================  ====================================
 ID   Covered by                                      State
@@ -547,14 +547,17 @@ H1   Sign-off's clock and electrical checks on       Open in part. Every gate's 
                                                      delay) was made in the designed
                                                      trees of attempts 2 and 3, which
                                                      missed other clock targets, and is
-                                                     not in the release: the tree
-                                                     builder's tree puts the gate leaf
-                                                     means at -0.116 to +0.162 ns of the
-                                                     free mean at slow and -0.072 to
-                                                     +0.095 ns at fast, and the skew at
-                                                     slow misses its target (0.378 ns)
+                                                     not in the release. The tree
+                                                     builder's tree, its heavy nets
+                                                     split and its buffers resized on
+                                                     global routes, meets the skew at
+                                                     both corners (0.337 and 0.183 ns);
+                                                     the gate leaf means lie at -0.044
+                                                     to +0.216 ns of the free mean at
+                                                     slow and -0.031 to +0.128 ns at
+                                                     fast, held only through the skew
 H2   Sign-off hold at fast in both modes. The        Closed. Hold at fast signs off at
-     SRAM input endpoints and the scan links         +0.0705 ns in both modes, against
+     SRAM input endpoints and the scan links         +0.0783 ns in both modes, against
      between gates, at fast, from                    +0.06 ns. The ECO stage repairs
      ``scripts/hold_links.tcl`` on sign-off's        below +0.07 ns, the outputs with
      parasitics                                      0.03 ns and the scan inputs with
@@ -564,10 +567,10 @@ H2   Sign-off hold at fast in both modes. The        Closed. Hold at fast signs 
                                                      ingest write data groups are gated
                                                      but not balanced at fast by a step
                                                      of their own; their SRAM inputs,
-                                                     and every other, sign off at +0.114
-                                                     ns or more at fast, and the 2,405
+                                                     and every other, sign off at +0.116
+                                                     ns or more at fast, and the 2,535
                                                      scan links across gates or from
-                                                     ports at +0.0705 ns or more (the
+                                                     ports at +0.0783 ns or more (the
                                                      worst is the block's worst hold),
                                                      listed in the record
 H3   ``make equiv-release``: the final netlist       Closed. The proof passed on the
@@ -581,20 +584,24 @@ H4   The capacitance of every upper-tree net at      Open in part. Each SRAM clo
      slow, the arrival at each tap and the SRAM      buffer stands beside its tap and
      clock advance per macro at both corners         drives its SRAM's wire, so no tree
      (``scripts/measure_clocks.tcl``)                net carries a stack's wire; the
-                                                     advance is 0.742 to 1.030 ns at
+                                                     advance is 0.666 to 0.959 ns at
                                                      slow, in the window. The buffers
                                                      have no branches of their own in a
                                                      designed tree (attempts 2 and 3 gave
                                                      them that, and missed other
-                                                     targets), and one upper net of the
-                                                     tree builder carries 0.304 pF
-                                                     against 0.25 pF
+                                                     targets). The tree builder's upper
+                                                     nets above 0.17 pF on the placement
+                                                     estimate are split between their
+                                                     driver and a copy, and the largest
+                                                     carries 0.238 pF against 0.25 pF
 H5   ``make views``, every port arc compared with    Closed. The comparison ran on the
-     release 2.1's by ``scripts/port_arcs.py``; the  views of the closure layout: 6,712
+     release 2.1's by ``scripts/port_arcs.py``; the  views of the closure layout: 6,705
      integration notes' release 3.0 section          of 9,096 records moved, each in one
-                                                     of 633 stated groups
+                                                     of 640 stated groups
                                                      (``doc/port_arc_changes.tsv``), and
                                                      the notes state them by port; it
                                                      failed once on a view with one arc
-                                                     changed and not stated
+                                                     changed and not stated, and again on
+                                                     the new layout's views against the
+                                                     first closure's statement
 ===  ==============================================  ====================================

@@ -736,12 +736,12 @@ release 3.0's figures.
 =========  =======  ===================  ===================
 Clock      Corner   Release 2.x          Release 3.0
 =========  =======  ===================  ===================
-``clk``    Slow     1.980 ns             2.032 ns
-``clk``    Typical  1.314 ns             1.325 ns
-``clk``    Fast     0.931 ns             0.921 ns
-``aclk``   Slow     0.560 ns             0.516 ns
-``aclk``   Typical  0.360 ns             0.337 ns
-``aclk``   Fast     0.249 ns             0.239 ns
+``clk``    Slow     1.980 ns             1.767 ns
+``clk``    Typical  1.314 ns             1.157 ns
+``clk``    Fast     0.931 ns             0.804 ns
+``aclk``   Slow     0.560 ns             0.518 ns
+``aclk``   Typical  0.360 ns             0.338 ns
+``aclk``   Fast     0.249 ns             0.240 ns
 =========  =======  ===================  ===================
 
 16.3 Port arcs
@@ -749,7 +749,7 @@ Clock      Corner   Release 2.x          Release 3.0
 
 Every arc of the three Liberty models was compared with release 2.1's
 (``scripts/port_arcs.py``, run by ``make views``): 9,096 records, of which
-6,712 moved by more than 2 ps (or 1% on transitions and capacitances), and
+6,705 moved by more than 2 ps (or 1% on transitions and capacitances), and
 none was added or removed. The changes are stated group by group, with the
 range of each shift, in ``doc/port_arc_changes.tsv``, which the comparison
 holds the views to. Every port budget of section 6 is still met in
@@ -760,53 +760,59 @@ more of the chip).
 =================  ==========================================  ================  ================
 Ports              Arc                                         Slow              Fast
 =================  ==========================================  ================  ================
-``clk``            Earliest and latest arrival in the model    +0.07, -0.20 ns   -0.04, -0.16 ns
-``clk``            Minimum pulse width                         -0.17 to -0.22    -0.21 ns
+``clk``            Earliest and latest arrival in the model    -0.13, -0.48 ns   -0.12, -0.29 ns
+``clk``            Minimum pulse width                         -0.13 to -0.16    -0.12 to -0.13
+                                                               ns                ns
+``clk``            Longest internal path (minimum period)      -0.23 ns, to      +0.04 ns
+                                                               6.83 ns
+``clk``            Pin capacitance, limit on its transition    +0.087 pF,        +0.068 pF,
+                                                               -0.05 ns          -0.04 ns
+``aclk``           Longest internal path (minimum period)      +0.19 ns, to      +0.06 ns
+                                                               4.89 ns
+``in_*``           Setup                                       -0.05 to +0.49    -0.09 to +0.30
+                                                               ns                ns
+``in_*``           Hold                                        -0.33 to -0.14    -0.16 to -0.08
+                                                               ns                ns
+``out_ready``      Setup                                       +0.04 to +0.24    -0.09 to +0.07
+                                                               ns                ns
+``out_ready``      Hold                                        -0.21 to -0.04    -0.07 to 0 ns
                                                                ns
-``aclk``           Longest internal path (minimum period)      +0.98 ns, to      +0.33 ns
-                                                               5.68 ns
-``in_*``           Setup                                       -0.34 to +0.66    -0.20 to +0.39
+``out_*``          Clock to output                             -0.78 to +0.16    -0.32 to +0.04
                                                                ns                ns
-``in_*``           Hold                                        -0.30 to +0.18    -0.14 to +0.04
+``axi_*`` inputs   Setup                                       -0.79 to +0.74    -0.31 to +0.28
                                                                ns                ns
-``out_ready``      Setup                                       -0.08 to +0.11    -0.14 to +0.01
+``axi_*`` inputs   Hold                                        -0.46 to +0.27    -0.15 to +0.10
                                                                ns                ns
-``out_ready``      Hold                                        -0.08 to +0.10    0 to +0.08 ns
-                                                               ns
-``out_*``          Clock to output                             -0.49 to +0.29    -0.19 to +0.11
+``axi_*`` outputs  Clock to output                             -0.29 to +0.33    -0.09 to +0.11
                                                                ns                ns
-``axi_*`` inputs   Setup                                       -0.79 to +0.40    -0.31 to +0.15
+``scan_out``       Clock to output                             -0.59 to +0.63    -0.37 to +0.20
                                                                ns                ns
-``axi_*`` inputs   Hold                                        -0.55 to +0.22    -0.17 to +0.09
-                                                               ns                ns
-``axi_*`` outputs  Clock to output                             -0.31 to +0.54    -0.10 to +0.16
-                                                               ns                ns
-``scan_out``       Clock to output                             -0.26 to +0.39    -0.18 to +0.12
-                                                               ns                ns
-``rst_n``,         Recovery at the pin                         -0.17, -0.50 ns   -0.02, -0.21 ns
+``rst_n``,         Recovery at the pin                         +0.34, -0.43 ns   +0.19, -0.19 ns
 ``aresetn``
-``rst_n``,         Pin capacitance                             -0.037, -0.060    -0.029, -0.048
+``rst_n``,         Pin capacitance                             -0.037, -0.050    -0.029, -0.040
 ``aresetn``                                                    pF                pF
-``scan_en``        Pin capacitance, limit on its transition    +0.024 pF,        +0.019 pF,
-                                                               -0.24 ns          -0.19 ns
+``scan_en``        Limit on its transition                     -0.44 ns          -0.35 ns
 Other inputs       Pin capacitance                             within 0.005 pF   within 0.005 pF
 =================  ==========================================  ================  ================
 
-The port paths change with the new tree and placement. ``out_ready`` now
-reaches the enables of the merge's output and skid gates as well as its
-registers (Specification, section 5.5), so its setup and hold arcs move by
-themselves and not only with the clock arrival. The reset pins feed reset
-trees rebuilt after placement, and ``scan_en`` now also reaches the test
-enables of the 29 new gates; both change the pins' capacitance. The longest
-internal path on ``aclk`` grew by 0.98 ns at slow and stays 9.7 ns inside
-its 15.384 ns period.
+The port paths change with the new tree and placement. The ``clk`` pin now
+feeds the root buffer and its copy, which share the root net's loads
+(Specification, section 8.6), so its capacitance rose by 0.087 pF at slow
+and its arrivals came earlier. ``out_ready`` now reaches the enables of
+the merge's output and skid gates as well as its registers (Specification,
+section 5.5), so its setup and hold arcs move by themselves and not only
+with the clock arrival. The reset pins feed reset trees rebuilt after
+placement, which changes their capacitance and recovery arcs, and
+``scan_en`` now also reaches the test enables of the 29 new gates. The
+longest internal path on ``aclk`` grew by 0.19 ns at slow and stays 10.5
+ns inside its 15.384 ns period.
 
 16.4 Power
 ----------
 
 The workload power at the typical corner falls from release 2.1's 99.79 mW
-to 81.31 mW (Specification, section 13.3). The supply pins and the grid
-are unchanged, and the static IR drop in sign-off is 0.12% (release 2.1:
+to 81.80 mW (Specification, section 13.3). The supply pins and the grid
+are unchanged, and the static IR drop in sign-off is 0.14% (release 2.1:
 0.07%).
 
 16.5 Views

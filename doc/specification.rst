@@ -23,10 +23,11 @@ Microarchitecture. Figures below are for ``LANES`` = 3 unless stated.
 This is the specification of release 3.0. It holds change 1 (section 11)
 and change 2 (section 12) in the RTL, each lane's logic in its own column
 (section 8.2), spare cells for metal-only changes (section 8.7), clock
-gates on the idle enable registers (section 5.5) and SRAM clocks fed from
-beside their taps in the clock tree (section 8.6). The plan's upper clock
-tree designed for the floorplan was built in three attempts and is not in
-the release. Section 13 gives the power analysis behind the measures.
+gates on the idle enable registers (section 5.5), SRAM clocks fed from
+beside their taps in the clock tree, and a tree balanced on global routes
+(section 8.6). The plan's upper clock tree designed for the floorplan was
+built in three attempts and is not in the release. Section 13 gives the
+power analysis behind the measures.
 Releases 2.0 and 2.1 made the same function on another clock structure,
 release 2.1 with change 2 on release 2.0's layout on the metal and via
 masks alone. Measured figures name
@@ -705,7 +706,11 @@ SRAM input hold        0.85 to 1.05 ns at slow, 0.34 to 0.41 ns at fast. The
 512x64 read            6.48 x 1.05 = 6.80 ns. The RTL takes the data in the
                        cycle after it first appears (``lane_accum``). No
                        exception is set, so the path is still timed in one
-                       cycle, with the early clock's advance
+                       cycle, with the early clock's advance. The 40
+                       capture registers and their gate are placed in two
+                       rows along the pin edge and held there through the
+                       timing-driven placement, which had put them 560 to
+                       650 um away with their loads
 16x16 multiplies       Three stages in the interpolator, two in the spike
                        test (section 3.3). The lag units register the
                        carry-save product and accumulate in the next stage
@@ -1004,6 +1009,23 @@ subtree's delay) was built in three attempts, and none met the clock
 targets below after routing with a clean rule check (Release 3.0, section
 4).
 
+Two steps follow the tree builder. Every upper net whose placement
+estimate exceeds 0.17 pF has the far half of its loads, cut along the
+longer side of their box, moved to a copy of its driver placed beside it.
+Driver and copy take the next smaller size, so that the branch keeps its
+delay. Then tree buffers are resized on global routes, which go round the
+SRAM stacks as the final routes do. The tree builder balances its tree on
+straight wires, and a net whose loads lie on both sides of a stack routes
+at up to 3.6 times its half-perimeter, so its skew on the final routes was
+0.38 to 0.44 ns at slow where the builder reported 0.10 ns. The balance
+resizes, one at a time, the buffer above the earliest or latest registers
+whose new size lowers the skew most at the worse corner against an aim of
+0.33 ns at slow and 0.235 ns at fast, within a slew of 0.12 ns at the
+buffer and 0.23 pF on its input net. It runs after the SRAM clock buffers
+are placed and again on the routing stage's global routes after its
+repairs, which had moved the skew by 0.08 ns. The routed skew lies about
+0.09 ns above its last figure on global routes.
+
 Each SRAM clock pin has a buffer of its own (``sg13g2_buf_16``), fed from
 the tree net whose arrival, with the buffer's delay, leaves the SRAM clock
 about 1 ns before the mean arrival at the ``clk`` registers at the slow
@@ -1026,25 +1048,24 @@ corner).
 ====================================  ===============  ================  ================
 Figure                                Target           Release 2.1       Release 3.0
 ====================================  ===============  ================  ================
-``clk`` skew, slow / fast             0.35 / 0.25 ns   0.704 / 0.460 ns  0.378 / 0.231 ns
-Mean insertion, slow                  2.1 ns           2.035 ns          2.087 ns
-SRAM clock advance, slow              0.6 to 1.1 ns    0.620 to 1.045    0.742 to 1.030 ns
+``clk`` skew, slow / fast             0.35 / 0.25 ns   0.704 / 0.460 ns  0.337 / 0.183 ns
+Mean insertion, slow                  2.1 ns           2.035 ns          1.963 ns
+SRAM clock advance, slow              0.6 to 1.1 ns    0.620 to 1.045    0.666 to 0.959 ns
                                                        ns
-SRAM clock advance, fast              (none)           0.24 to 0.42 ns   0.323 to 0.457 ns
-SRAM input hold, slow / fast          0 or more        +0.269 / +0.086   +0.216 / +0.119 ns
+SRAM clock advance, fast              (none)           0.24 to 0.42 ns   0.290 to 0.413 ns
+SRAM input hold, slow / fast          0 or more        +0.269 / +0.086   +0.355 / +0.121 ns
                                                        ns
-Gate leaf mean against the free       (balanced)       (not measured)    -0.116 to +0.162
-mean, slow / fast                                                        / -0.072 to
-                                                                         +0.095 ns
-Largest upper-tree net, slow          0.25 pF          0.44 pF           0.304 pF
+Gate leaf mean against the free       (balanced)       (not measured)    -0.044 to +0.216
+mean, slow / fast                                                        / -0.031 to
+                                                                         +0.128 ns
+Largest upper-tree net, slow          0.25 pF          0.44 pF           0.238 pF
 ====================================  ===============  ================  ================
 
-The skew at slow and the largest upper-tree net miss their targets; both
-stand open in the sign-off configuration's pending list. The tree builder
-balances the gates' subtrees on the placement estimate, where their leaf
-means lie within -0.04 to +0.07 ns of the free mean; routing and the later
-repairs spread them to -0.12 to +0.16 ns, and the least and greatest
-arrivals of the clock sit in those groups.
+Every target is met, the skew at slow by 13 ps. The gates' leaf means are
+not held to the free mean, as the plan's tree would have held them, but
+only the skew over all registers: at slow they lie from -0.044 to +0.216 ns
+of it, the latest being lane 2's accumulator capture gate and the gates of
+two of its lag units.
 
 The router holds the trunks to the rule in four steps of the routing stage.
 Each trunk net gets its own Metal4-Metal5 layer range, since the clock layer
@@ -1126,7 +1147,7 @@ trees are built after that placement, with the reset nets held untouched
 through it: built before it, as in release 2.x, the placement moved the
 trees' buffers and registers apart, leaf nets spread over up to 800 um, and
 repair strung 30 and more buffers along them to the farthest spare flops
-(Release 3.0, section 6). The spares are 1.4% of the cell area and are
+(Release 3.0, section 4.3). The spares are 1.4% of the cell area and are
 counted in utilization.
 
 The spare check (``scripts/check_spares.tcl``) reads the final layout and
@@ -1617,38 +1638,39 @@ Measure                                             Estimate  Measured
 Clock gates on 190 enable-register groups (5.5)     12.57 mW  12.90 mW
 Designed upper tree, 22 nets of about 0.20 pF       1.0 mW    (not built)
 (8.6)
-Goal on the workload power                          86.2 mW   81.31 mW
+Goal on the workload power                          86.2 mW   81.80 mW
 ==================================================  ========  ========
 
 13.3 Measured
 -------------
 
-Release 3.0's workload power at the typical corner is 81.31 mW, 18.48 mW
-below release 2.1's and 4.89 mW under the goal. Its split by kind, from the
+Release 3.0's workload power at the typical corner is 81.80 mW, 17.99 mW
+below release 2.1's and 4.40 mW under the goal. Its split by kind, from the
 same script on the closure run of release 3.0 (Release 3.0, section 3), is
 listed below beside release 2.1's.
 
 =====================================  ===========  ===========
 Kind (mW)                              Release 2.1  Release 3.0
 =====================================  ===========  ===========
-Clock tree buffers and nets            20.34        15.21
+Clock tree buffers and nets            20.34        15.49
 Clock gates                            0.12         0.19
 Register clock pins, free ``clk``      20.01        6.55
 Register clock pins, behind gates      12.29        12.85
 Register clock pins, ``aclk``          0.30         0.30
-Register data and outputs              13.04        12.60
-Logic                                  16.94        16.86
-SRAMs                                  16.73        16.73
+Register data and outputs              13.04        12.73
+Logic                                  16.94        16.96
+SRAMs                                  16.73        16.71
 Leakage                                0.02         0.02
-Total                                  99.79        81.31
+Total                                  99.79        81.80
 =====================================  ===========  ===========
 
 The gates saved 12.90 mW of register clock pins, against the 12.57 mW
 estimated: the pins on the free ``clk`` fell by 13.46 mW, and those behind
 gates rose by 0.57 mW with the 29 new gates' registers. The clock tree's
-buffers and nets fell by 5.13 mW more, because the leaves behind the new
+buffers and nets fell by 4.85 mW more, because the leaves behind the new
 gates switch only when their group loads; the estimate counted the pins
-alone. The designed upper tree was not built (section 8.6), so its 1.0 mW
-is not in the result. Logic and the SRAMs are within 0.1 mW of release
-2.1's.
+alone. The split nets' copies and the balance's larger buffers (section
+8.6) are in that figure. The designed upper tree was not built (section
+8.6), so its 1.0 mW is not in the result. Logic and the SRAMs are within
+0.1 mW of release 2.1's.
 
