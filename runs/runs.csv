@@ -39,3 +39,18 @@ r7_cts_hold_margin_0p05,eco,0.655,0.000,0.103,0,0,
 closure_3.0_8cf77f4,signoff,0.684,0.000,0.129,0,0,
 eco_output_port_cells,eco,0.690,0.000,0.071,0,0,
 closure_3.0,signoff,0.692,0.000,0.071,0,0,2656328
+r8_capture_registers,eco,0.796,0.000,0.102,0,0,
+r8_eco_hold_missed_only,eco,0.864,0.000,0.080,0,0,
+r8_signoff_slack,signoff,0.953,0.000,0.080,,,
+r9_cts_clock_wire_rc,eco,0.864,0.000,0.080,0,0,
+r10_cts_cap_derate,eco,0.797,0.000,0.078,0,0,
+r11_split_same_size,eco,0.813,0.000,0.073,0,0,
+r12_split_half_size,eco,0.905,0.000,0.077,0,0,
+r13_eco_balance_all_nets,eco,0.937,0.000,0.029,0,0,
+r13_eco_balance_reach_1000,eco,0.771,0.000,-0.005,0,0,
+r14_cts_balance_estimate,eco,0.900,0.000,0.075,0,0,
+r15_cts_balance_routes,eco,0.861,0.000,0.072,0,0,
+r16_route_balance,eco,0.846,0.000,0.070,0,0,
+r16_signoff_slack,signoff,0.914,0.000,0.074,,,
+r17_route_balance_0p6,eco,0.878,0.000,0.078,0,0,
+r17_signoff_slack,signoff,0.965,0.000,0.078,,,
