@@ -6,20 +6,20 @@ coadd,bench_registration_cycles,710
 coadd,bench_stall_overruns,7
 coadd,bench_truncate_overruns,5
 coadd,bench_window_hold_cycles,916
-coadd,cell_area_um2,1.40229e+06
+coadd,cell_area_um2,1.39878e+06
 coadd,core_area_um2,4.22439e+06
 coadd,die_area_um2,4.32427e+06
 coadd,die_aspect,2
 coadd,excepted_endpoints,6056
 coadd,exceptions,18
-coadd,hold_slack_ns,0.070566
+coadd,hold_slack_ns,0.07832
 coadd,max_delays_ns,17.692
 coadd,period_ns,7.692
-coadd,power_mw,81.3115
-coadd,setup_slack_ns,0.692279
+coadd,power_mw,81.7986
+coadd,setup_slack_ns,0.964541
 coadd,synth_cells,70483
 coadd,timed_endpoints,45992
-coadd,wire_length_um,5.65152e+06
+coadd,wire_length_um,5.70025e+06
 coadd_eco2,bench_buffer_hold_cycles,2168
 coadd_eco2,bench_cycles,46936
 coadd_eco2,bench_interferogram_cycles,427
