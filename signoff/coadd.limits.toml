@@ -14,11 +14,12 @@ top_supply_layer = "TopMetal1"
 
 [timing]
 
-# functional clocks
+# functional clocks: the 150 MHz speed grade of release 4.0; the
+# specification's 130 MHz (7.692 ns) is met with the same layout
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.692
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.23]
 
 [[timing.clock]]
