@@ -26,7 +26,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.692, "target_ns": 7.692},
+    {"port": "clk", "period_ns": 6.667, "target_ns": 6.667},
     {"port": "aclk", "period_ns": 15.384, "target_ns": 15.384}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -47,7 +47,7 @@
     "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +period_ns=6.667",
       "+test=stall +seed=2",
       "+test=spread +seed=3",
       "+test=truncate +seed=4",

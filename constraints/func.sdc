@@ -3,7 +3,7 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- clocks
-set core_period     7.692
+set core_period     6.667
 set register_period 15.384
 
 create_clock -name clk  -period $core_period     [get_ports clk]

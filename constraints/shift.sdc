@@ -95,9 +95,9 @@ set_false_path -hold -from $reset_inputs
 # register bridge keep the bound of functional mode.
 
 # Core to register side: bounded to the functional core period.
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk]
 # Register to core side: bounded to the functional core period.
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]
 # Core to register side: no hold check across the asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
 # Register to core side: no hold check across the asynchronous clocks.

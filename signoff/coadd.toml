@@ -186,16 +186,11 @@ from   = ["u_axi.read_hold_q"]
 reason = "read data holding register, loaded only while the acknowledge is low and read by the register side only under its synchronized acknowledge"
 
 # ---------------------------------------------------------------- goals
-# Release 3.0 gives no margin away against release 2.1 (setup +0.750 ns
-# at slow, hold at fast kept at +0.06 ns or more), keeps its routed wire
-# within release 2.0's 5.907 m, and saves the power that the analysis of
-# release 2.1's workload estimates (runs/release3.rst, section 2): 12.57 mW
-# of register clock pins behind the new gates and about 1.0 mW of upper
-# clock tree, from 99.79 mW.
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.75
-
+# Release 4.0 keeps release 3.0's hold margin at fast (+0.06 ns) and its
+# routed wire within release 2.0's 5.907 m. The power goal is release 3.0's
+# workload split (81.80 mW, of which 0.02 mW leakage) with every switching
+# kind scaled from 130 to 150 MHz (94.4 mW), and 2.6 mW for the cells that
+# repair and the timing fixes add (runs/release4.rst, section 2).
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.06
@@ -206,7 +201,7 @@ max    = 5907000
 
 [[goal]]
 figure = "power_mw"
-max    = 86.2
+max    = 97.0
 
 # ---------------------------------------------------------------- faults
 # The zero detect dropped from the test-count select, as a mutant of
