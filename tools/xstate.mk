@@ -91,3 +91,28 @@ ifneq ($(SPARES_LEDGER),)
 	@! grep -q 'sdfrbp' $(SPARES_LEDGER) || { echo "scan: FAIL, a spare flop is in use and no chain holds it" >&2; exit 1; }
 	@echo "scan: $$(($$(wc -l < $(SPARES_LEDGER)) - 1)) spare gates in use ($(SPARES_LEDGER)), no flop among them, so the chains are the release's"
 endif
+
+# ---------------------------------------------------------------- accumulator read window
+# The SRAM pin-check bench with the accumulator window checks on the RTL,
+# running the workload at the core period of the layout's constraints.
+WINDOW_DIR    ?= build/coadd/accum_window
+WINDOW_BENCH  := tb/memory_watch.sv tests/accum_window.sv tests/memory_binds.sv tb/coadd_model.sv \
+                 tb/coadd_stimulus.sv tb/axi_master.sv tb/coadd_tb.sv
+WINDOW_PERIOD ?= $(shell sed -n 's/^set core_period *\([0-9.]*\).*/\1/p' constraints/func.sdc)
+
+.PHONY: accum-window
+
+accum-window:
+	@for file in $(XSTATE_RTL) $(WINDOW_BENCH) $(XSTATE_MODELS); do \
+	  test -f $$file || { echo "window: missing $$file" >&2; exit 1; }; \
+	done
+	@test -n "$(WINDOW_PERIOD)" || { echo "window: no core period in constraints/func.sdc" >&2; exit 1; }
+	mkdir -p $(WINDOW_DIR)
+	printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(XSTATE_RTL) $(WINDOW_BENCH) \
+	  $(addprefix -v ,$(XSTATE_MODELS)) > $(WINDOW_DIR)/files.f
+	$(POPPY) sim -f $(WINDOW_DIR)/files.f --top coadd_tb +test=workload +seed=1 +memory_watch \
+	  +period_ns=$(WINDOW_PERIOD) > $(WINDOW_DIR)/run.log 2>&1 || { grep -m 20 ERROR $(WINDOW_DIR)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(WINDOW_DIR)/run.log || { grep -m 20 ERROR $(WINDOW_DIR)/run.log; echo "window: FAIL" >&2; exit 1; }
+	@test "$$(grep -c '^accumulator window .*: [1-9][0-9]* takes checked' $(WINDOW_DIR)/run.log)" -eq 3 || \
+	  { echo "window: FAIL, not every lane's accumulator took read data" >&2; exit 1; }
+	@echo "window: PASS, $$(grep '^accumulator window' $(WINDOW_DIR)/run.log | awk '{sum += $$(NF-2)} END {print sum}') takes of three accumulators, each two cycles after its read"
