@@ -81,6 +81,23 @@ set_false_path -from [get_ports scan_in*]
 # scan_out carries data only in shift mode, which times it.
 set_false_path -to [get_ports scan_out*]
 
+# ---------------------------------------------------------------- accumulator reads
+# The accumulator reads word w in step 2w + 7 and takes it in step 2w + 9.
+# No read falls in the even step between, and the SRAM keeps its read data
+# through a write or an idle cycle, so the data stands for two cycles before
+# the capture registers load it. The SRAM pin-check bench asserts it.
+set accumulator_srams   [get_cells -quiet {g_lane[*].u_lane.u_accum.u_sums.g_512x64.u_macro}]
+set accumulator_capture [get_cells -quiet {g_lane[*].u_lane.u_accum.taken*}]
+# Synthesis reads these lines while the names still carry the hierarchy.
+if {![llength $accumulator_srams]} {
+  set accumulator_srams   [get_cells -hierarchical u_sums.g_512x64.u_macro]
+  set accumulator_capture [get_cells -hierarchical taken*]
+}
+# Two cycles from read to capture, by the schedule above.
+set_multicycle_path -setup 2 -from $accumulator_srams -to $accumulator_capture
+# Hold stays on the read edge: the next read's data must not reach the capture edge.
+set_multicycle_path -hold 1 -from $accumulator_srams -to $accumulator_capture
+
 # ---------------------------------------------------------------- resets
 set reset_inputs [get_ports {rst_n aresetn}]
 

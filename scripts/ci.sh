@@ -11,6 +11,7 @@ cd "$(dirname "$0")/.."
 steps=(
   coadd:bench
   coadd:xstate
+  coadd:accum-window
   coadd:synth
   coadd:eco
   coadd:check-route

@@ -24,11 +24,13 @@ sdc  = ["constraints/shift.sdc"]
 # The main bench stays at the ports. This bench binds checkers to the SRAM
 # models (tests/memory_binds.sv): no write with the read enable high, no
 # word read twice in a row, and reference writes equal to the register
-# writes (runs/mutants.rst).
+# writes (runs/mutants.rst). It also holds each accumulator's read data
+# still from the cycle after the read until it is taken, which the
+# constraints time as two cycles (tests/accum_window.sv).
 [[extra_bench]]
 top       = "coadd_tb"
-files     = ["tb/memory_watch.sv", "tests/memory_binds.sv", "tb/coadd_model.sv", "tb/coadd_stimulus.sv", "tb/axi_master.sv", "tb/coadd_tb.sv"]
-plusargs  = ["+test=workload +seed=1 +memory_watch", "+test=flush +seed=5 +memory_watch", "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +memory_watch", "+test=backlog +seed=11 +memory_watch"]
+files     = ["tb/memory_watch.sv", "tests/accum_window.sv", "tests/memory_binds.sv", "tb/coadd_model.sv", "tb/coadd_stimulus.sv", "tb/axi_master.sv", "tb/coadd_tb.sv"]
+plusargs  = ["+test=workload +seed=1 +memory_watch +period_ns=6.667", "+test=flush +seed=5 +memory_watch", "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +memory_watch", "+test=backlog +seed=11 +memory_watch"]
 timescale = "1ns/1ps"
 
 # ---------------------------------------------------------------- twelfth run
@@ -209,3 +211,11 @@ max    = 97.0
 [[fault]]
 patch = "tests/cases/zero_detect_dropped.patch"
 fails = "bench:run/test=spike_zero,seed=13,aclk_ns=15.384"
+
+# The accumulator taking its read data one step early, inside the window
+# that the constraints time as two cycles, which the window checks of the
+# SRAM pin-check bench must catch.
+[[fault]]
+patch   = "tests/cases/take_early.patch"
+command = "make accum-window"
+says    = "capture registers load at the edge after a read"

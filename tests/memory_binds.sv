@@ -1,5 +1,5 @@
 // ============================================================================
-// memory_binds.sv : memory checks bound to every SRAM macro
+// memory_binds.sv : memory checks bound to the SRAM macros and reads
 // ============================================================================
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist memory_watch #(.ADDR_BITS(8)) u_memory_watch (
@@ -24,4 +24,12 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist memory_watch #(.ADDR_BITS(9)) u_memory_watc
   .wen  (A_WEN),
   .ren  (A_REN),
   .addr (A_ADDR)
+);
+
+bind lane_accum accum_window u_accum_window (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .read  (sram_cs & ~write_now),
+  .take  (gate_take),
+  .rdata (sram_rdata)
 );
