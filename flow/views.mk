@@ -114,18 +114,18 @@ $(VIEW_MODES:%=$(VIEW_CHECKS)/sdc_%.ok): $(VIEW_CHECKS)/sdc_%.ok: scripts/views_
 	touch $@
 
 .PHONY: views view-checks
-# ---------------------------------------------------------------- port arcs against release 2.1
-# Every port arc of the Liberty views against release 2.1's, which a
-# committed table holds. A change passes only where the integration notes'
-# table of stated changes covers it.
-PORT_ARC_REFERENCE ?= runs/release2.1_port_arcs.tsv
+# ---------------------------------------------------------------- port arcs against release 3.0
+# Every value of every port arc of the Liberty views against release 3.0's,
+# which a committed table holds. A change passes only where the integration
+# notes' table of stated changes covers it.
+PORT_ARC_REFERENCE ?= runs/release3.0_port_arcs.tsv
 PORT_ARC_CHANGES   ?= doc/port_arc_changes.tsv
 PORT_ARC_MODELS     = $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(VIEW_DIR)/coadd_$(corner).lib=$(VIEW_DIR)/coadd_$(corner)_arrival.txt)
 
 $(VIEW_CHECKS)/port_arcs.ok: scripts/port_arcs.py $(PORT_ARC_REFERENCE) $(PORT_ARC_CHANGES) \
     $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/coadd_%_arrival.txt)
 	mkdir -p $(@D)
-	python3 scripts/port_arcs.py compare --reference $(PORT_ARC_REFERENCE) --new-release 3.0 --cell coadd \
+	python3 scripts/port_arcs.py compare --reference $(PORT_ARC_REFERENCE) --new-release 4.0 --cell coadd \
 	  $(PORT_ARC_MODELS) --changes $(PORT_ARC_CHANGES) --report $(@:.ok=.rpt)
 	touch $@
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import re
 import shlex
@@ -13,9 +14,11 @@ TIME_TOLERANCE        = 0.002
 CAPACITANCE_TOLERANCE = 0.0001
 RELATIVE_TOLERANCE    = 0.01
 
-KEY_COLUMNS    = ["pin", "related", "arc", "table"]
-CHANGE_COLUMNS = ["corner", "pin", "related", "arc", "table", "change", "low", "high", "statement"]
-FIGURES        = ["first", "max"]
+KEY_COLUMNS       = ["pin", "related", "arc", "table"]
+AXES              = ["index_1", "index_2"]
+REFERENCE_COLUMNS = ["corner"] + KEY_COLUMNS + AXES + ["values"]
+CHANGE_COLUMNS    = ["corner", "pin", "related", "arc", "table", "change", "low", "high", "statement"]
+LISTED_POINTS     = 3
 
 TABLES            = {"rise_constraint", "fall_constraint", "cell_rise", "cell_fall",
                      "rise_transition", "fall_transition"}
@@ -159,11 +162,9 @@ def numbers(text, path, line):
 
 
 # ================================================================ extraction
-# A table is held by its value at the first index point (an ideal clock
-# edge, the lightest load) and its largest value. A change inside a table
-# that moves neither is not seen, which a layout change, shifting whole
-# paths, does not give.
-def table_figures(table, templates, path):
+# A record holds its index points, one list an axis, and all its values,
+# row by row with the last axis running fastest.
+def table_record(table, templates, path):
     values = table.complex.get("values")
     if not values or len(values) != 1:
         fail(f"{path} line {table.line}: table {table.kind} without one values list")
@@ -171,14 +172,17 @@ def table_figures(table, templates, path):
     template = table.args[0] if table.args else ""
     if template == "scalar":
         shape = [1]
+        indexes = ()
     else:
         if template not in templates:
             fail(f"{path} line {table.line}: table {table.kind} on unknown template {template!r}")
-        shape = []
-        for name in ("index_1", "index_2", "index_3"):
+        indexes = []
+        for name in AXES + ["index_3"]:
             index = table.complex.get(name) or templates[template].get(name)
             if index:
-                shape.append(len(numbers(",".join(index[0]), path, table.line)))
+                indexes.append(tuple(numbers(",".join(index[0]), path, table.line)))
+        indexes = tuple(indexes)
+        shape = [len(index) for index in indexes]
     if len(shape) == 1:
         fits = len(rows) == 1 and len(rows[0]) == shape[0]
     elif len(shape) == 2:
@@ -187,7 +191,7 @@ def table_figures(table, templates, path):
         fits = False
     if not fits:
         fail(f"{path} line {table.line}: table {table.kind} does not fit the shape {shape} of {template}")
-    return rows[0][0], max(value for row in rows for value in row)
+    return indexes, tuple(value for row in rows for value in row)
 
 
 def pin_records(pin, name, templates, path):
@@ -204,11 +208,10 @@ def pin_records(pin, name, templates, path):
             for args in pin.complex.get(key, []):
                 sides.extend(float(value) for value in args)
         sides = sides or [float(pin.simple["capacitance"])]
-        records[("-", direction, "capacitance")] = (min(sides), max(sides))
+        records[("-", direction, "capacitance")] = ((), (min(sides), max(sides)))
         for limit in ("max_capacitance", "max_transition"):
             if limit in pin.simple:
-                value = float(pin.simple[limit])
-                records[("-", direction, limit)] = (value, value)
+                records[("-", direction, limit)] = ((), (float(pin.simple[limit]),))
     except (KeyError, ValueError) as error:
         fail(f"{path} line {pin.line}: pin {name} capacitance or limit unreadable ({error})")
 
@@ -231,7 +234,7 @@ def pin_records(pin, name, templates, path):
             key = (related, arc, table.kind)
             if key in records:
                 fail(f"{path} line {table.line}: pin {name} has two {arc} {table.kind} tables to {related}")
-            records[key] = table_figures(table, templates, path)
+            records[key] = table_record(table, templates, path)
     return records
 
 
@@ -270,8 +273,8 @@ def read_view(corner, liberty_path, arrival_path, cell_name):
         if name in names:
             fail(f"{liberty_path} line {pin.line}: pin {name} given twice")
         names.add(name)
-        for (related, arc, table), figures in pin_records(pin, name, templates, liberty_path).items():
-            records[(corner, name, related, arc, table)] = figures
+        for (related, arc, table), record in pin_records(pin, name, templates, liberty_path).items():
+            records[(corner, name, related, arc, table)] = record
     if not any(key[3] not in ("input", "output", "inout") for key in records):
         fail(f"{liberty_path}: cell {cell_name} has no timing arc")
 
@@ -292,7 +295,7 @@ def read_view(corner, liberty_path, arrival_path, cell_name):
                 value = float(words[1])
             except ValueError:
                 fail(f"{arrival_path} line {number}: cannot parse {line!r}")
-            records[(corner, words[0], "-", "clock", "mean_arrival")] = (value, value)
+            records[(corner, words[0], "-", "clock", "mean_arrival")] = ((), (value,))
     return records
 
 
@@ -322,6 +325,17 @@ def figure_text(table, value):
     return f"{value:.6f}" if table in CAPACITANCES else f"{value:.4f}"
 
 
+# Index points are written in full, as they compare exactly.
+def index_text(index):
+    return ",".join(repr(value) for value in index)
+
+
+def value_count(table, indexes):
+    if indexes:
+        return math.prod(len(index) for index in indexes)
+    return 2 if table == "capacitance" else 1
+
+
 def extract(options):
     records, corners = read_views(options.model, options.cell)
     # The output is named from the checkout, where the table is kept.
@@ -329,32 +343,30 @@ def extract(options):
     output = os.path.abspath(options.output)
     if output.startswith(checkout + os.sep):
         output = os.path.relpath(output, checkout)
-    command = ["python3", "scripts/port_arcs.py", "extract", "--release", options.release,
-               "--cell", options.cell] + [word for model in options.model for word in ("--model", model)]
-    lines = [f"# release {options.release} port arcs of {options.cell}, written by: "
-             f"{shlex.join(command + ['--output', output])}",
-             "# Times in ns, capacitances in pF. first is the value at the first index point of every axis "
-             "and max the largest value of the table. A capacitance gives the smaller and larger of rise "
-             "and fall.",
-             "\t".join(KEY_COLUMNS + [f"{corner}_{figure}" for corner in corners for figure in FIGURES])]
-    for key in sorted({key[1:] for key in records}, key=sort_key):
-        fields = list(key)
-        for corner in corners:
-            figures = records.get((corner,) + key)
-            if figures:
-                fields.extend(figure_text(key[3], value) for value in figures)
-            else:
-                fields.extend(["-"] * len(FIGURES))
-        lines.append("\t".join(fields))
+    command = ["python3", "scripts/port_arcs.py", "extract", "--release", options.release, "--cell", options.cell,
+               "--source", options.source] + [word for model in options.model for word in ("--model", model)]
+    lines = [f"# release {options.release} port arcs of {options.cell}, generated by scripts/port_arcs.py; "
+             "do not edit",
+             f"# written by: {shlex.join(command + ['--output', output])}",
+             f"# extracted from {options.source}, the views named by their paths in its checkout",
+             "# Times in ns, capacitances in pF. One line a table of a corner: index_1 and index_2 are its index "
+             "points (- for an axis it does not have) and values all its values, row by row over index_1 with "
+             "index_2 running fastest. A capacitance gives the smaller and larger of rise and fall.",
+             "\t".join(REFERENCE_COLUMNS)]
+    for key in sorted(records, key=lambda key: (sort_key(key[1:]), corners.index(key[0]))):
+        indexes, values = records[key]
+        axes = [index_text(index) for index in indexes] + ["-"] * (len(AXES) - len(indexes))
+        lines.append("\t".join(list(key) + axes + [",".join(figure_text(key[4], value) for value in values)]))
     try:
         with open(options.output, "w") as stream:
             stream.write("\n".join(lines) + "\n")
     except OSError as error:
         fail(f"cannot write {options.output}: {error}")
     arcs = sum(1 for key in records if key[3] not in ("input", "output", "inout", "clock"))
+    values = sum(len(record[1]) for record in records.values())
     pins = len({key[1] for key in records if key[4] == "capacitance"})
-    print(f"port_arcs: {len(records)} records ({arcs} tables, {pins} pins) over {len(corners)} corners "
-          f"written to {options.output}")
+    print(f"port_arcs: {len(records)} records ({arcs} tables, {values} values, {pins} pins) over "
+          f"{len(corners)} corners written to {options.output}")
 
 
 # ================================================================ comparison
@@ -365,37 +377,39 @@ def read_reference(path):
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     records = {}
-    corners = None
-    seen = set()
+    corners = []
+    header = None
     for number, line in enumerate(lines, 1):
         if line.startswith("#"):
             continue
         fields = line.split("\t")
-        if corners is None:
-            figures = fields[len(KEY_COLUMNS):]
-            corners = [name.rsplit("_", 1)[0] for name in figures[::len(FIGURES)]]
-            expected = KEY_COLUMNS + [f"{corner}_{figure}" for corner in corners for figure in FIGURES]
-            if fields != expected or not corners:
-                fail(f"{path} line {number}: the column line is not {' '.join(KEY_COLUMNS)} "
-                     f"and {', '.join(FIGURES)} of each corner")
+        if header is None:
+            if fields != REFERENCE_COLUMNS:
+                fail(f"{path} line {number}: the column line is not {' '.join(REFERENCE_COLUMNS)}")
+            header = number
             continue
-        width = len(KEY_COLUMNS) + len(FIGURES) * len(corners)
-        if len(fields) != width or not all(fields):
-            fail(f"{path} line {number}: cannot parse {line!r}")
-        key = tuple(fields[:len(KEY_COLUMNS)])
-        if key in seen:
+        if len(fields) != len(REFERENCE_COLUMNS) or not all(fields):
+            fail(f"{path} line {number}: cannot parse {line[:80]!r}")
+        key = tuple(fields[:1 + len(KEY_COLUMNS)])
+        if key in records:
             fail(f"{path} line {number}: record given twice")
-        seen.add(key)
-        for position, corner in enumerate(corners):
-            start = len(KEY_COLUMNS) + position * len(FIGURES)
-            values = fields[start:start + len(FIGURES)]
-            if values == ["-"] * len(FIGURES):
-                continue
-            try:
-                records[(corner,) + key] = tuple(float(value) for value in values)
-            except ValueError:
-                fail(f"{path} line {number}: cannot parse {line!r}")
-    if corners is None or not records:
+        axes = fields[1 + len(KEY_COLUMNS):-1]
+        if "-" in axes and axes[axes.index("-"):] != ["-"] * (len(axes) - axes.index("-")):
+            fail(f"{path} line {number}: an index follows a missing one")
+        try:
+            indexes = tuple(tuple(float(value) for value in axis.split(",")) for axis in axes if axis != "-")
+            values = tuple(float(value) for value in fields[-1].split(","))
+        except ValueError:
+            fail(f"{path} line {number}: cannot parse {line[:80]!r}")
+        if not all(math.isfinite(value) for value in values + sum(indexes, ())):
+            fail(f"{path} line {number}: a value or index point is not a finite number")
+        if len(values) != value_count(key[4], indexes):
+            fail(f"{path} line {number}: {len(values)} values do not fit the index points "
+                 f"({value_count(key[4], indexes)} expected)")
+        records[key] = (indexes, values)
+        if key[0] not in corners:
+            corners.append(key[0])
+    if header is None or not records:
         fail(f"{path} holds no records")
     return records, corners
 
@@ -407,8 +421,8 @@ def glob_match(name, pattern):
 
 
 # A stated change names a group of records by patterns, one a key column,
-# and what happened to them: a shift of every figure (new less old) or the
-# new figures' range, both from low to high in ns or pF, or that the records
+# and what happened to them: a shift of every value (new less old) or the
+# new values' range, both from low to high in ns or pF, or that the records
 # were added or removed. The first statement that fits a record decides it,
 # so a narrow statement goes before a broad one.
 def read_changes(path):
@@ -459,22 +473,86 @@ def tolerance(table, old):
     return TIME_TOLERANCE
 
 
+def point_name(indexes, position, count):
+    if not indexes:
+        return "value" if count == 1 else ("smaller", "larger")[position]
+    steps = []
+    for index in reversed(indexes):
+        position, step = divmod(position, len(index))
+        steps.insert(0, step)
+    places = ", ".join(f"{axis} {index[step]!r}" for axis, index, step in zip(AXES, indexes, steps))
+    return f"point {','.join(str(step + 1) for step in steps)} ({places})"
+
+
+# Two tables compare point by point only on the same index points. The
+# first difference names the moved point, else None.
+def moved_points(old, new):
+    old_indexes, new_indexes = old[0], new[0]
+    if len(old_indexes) != len(new_indexes):
+        return f"{len(new_indexes)} index axes, were {len(old_indexes)}"
+    for axis, before, after in zip(AXES, old_indexes, new_indexes):
+        if len(before) != len(after):
+            return f"{axis} has {len(after)} points, had {len(before)}"
+        moved = [(point, a, b) for point, (a, b) in enumerate(zip(before, after), 1) if a != b]
+        if moved:
+            point, a, b = moved[0]
+            more = f" and {len(moved) - 1} more" if len(moved) > 1 else ""
+            return f"{axis} point {point} {a!r} -> {b!r}{more}"
+    if len(old[1]) != len(new[1]):
+        return f"{len(new[1])} values, were {len(old[1])}"
+    return None
+
+
+def changes_of(table, old, new):
+    return [(position, a, b) for position, (a, b) in enumerate(zip(old[1], new[1]))
+            if abs(b - a) > tolerance(table, a)]
+
+
+def value_range(table, values):
+    if len(values) == 1:
+        return figure_text(table, values[0])
+    return f"{len(values)} values {figure_text(table, min(values))} to {figure_text(table, max(values))}"
+
+
 def applies(statement, key, state):
     kinds = {"added": ("added",), "removed": ("removed",), "both": ("shift", "value")}[state]
     return statement["kind"] in kinds and all(glob_match(part, pattern)
                                               for part, pattern in zip(key, statement["patterns"]))
 
 
-# A bound is widened by the figure's tolerance, which also covers the
-# rounding of the committed table.
-def holds(statement, table, old, new):
+# A bound is widened by the value's tolerance, which also covers the
+# rounding of the committed table. A table whose index points moved has no
+# shift, so only a statement of its new values can hold it. The first value
+# outside the bounds is named, else None.
+def breach(statement, table, old, new):
     if statement["bounds"] is None:
-        return True
+        return None
     low, high = statement["bounds"]
     if statement["kind"] == "shift":
-        return all(low - tolerance(table, a) <= b - a <= high + tolerance(table, a)
-                   for a, b in zip(old, new))
-    return all(low - tolerance(table, b) <= b <= high + tolerance(table, b) for b in (new or old))
+        moved = moved_points(old, new)
+        if moved:
+            return f"no shift, as {moved}"
+        for position, (a, b) in enumerate(zip(old[1], new[1])):
+            if not low - tolerance(table, a) <= b - a <= high + tolerance(table, a):
+                return f"{point_name(new[0], position, len(new[1]))} shifts {b - a:+.4f}"
+        return None
+    indexes, values = new or old
+    for position, b in enumerate(values):
+        if not low - tolerance(table, b) <= b <= high + tolerance(table, b):
+            return f"{point_name(indexes, position, len(values))} is {figure_text(table, b)}"
+    return None
+
+
+def describe(table, old, new, moved, changes):
+    if moved:
+        return f"index points differ, {moved}; not compared point by point, new {value_range(table, new[1])}"
+    shifts = [b - a for a, b in zip(old[1], new[1])]
+    text = f"{len(changes)} of {len(shifts)} values beyond tolerance, shift {min(shifts):+.4f} to {max(shifts):+.4f}"
+    listed = [f"{point_name(new[0], position, len(new[1]))} {figure_text(table, a)} -> {figure_text(table, b)} "
+              f"({b - a:+.4f})" for position, a, b in changes[:LISTED_POINTS]]
+    if len(changes) > LISTED_POINTS:
+        listed.append(f"{len(changes) - LISTED_POINTS} more")
+    return "; ".join([text] + listed)
 
 
 def compare(options):
@@ -486,53 +564,58 @@ def compare(options):
     # records of either release
     rows = []
     failures = []
-    counts = {"compared": 0, "changed": 0, "added": 0, "removed": 0}
+    counts = {"compared": 0, "values": 0, "changed": 0, "moved": 0, "added": 0, "removed": 0}
     keys = sorted(set(reference) | set(current), key=lambda key: (order.index(key[0]), sort_key(key[1:])))
     for key in keys:
         old = reference.get(key)
         new = current.get(key)
         state = "both" if old and new else ("added" if new else "removed")
+        moved = moved_points(old, new) if state == "both" else None
+        changes = changes_of(key[4], old, new) if state == "both" and not moved else []
         if state == "both":
             counts["compared"] += 1
+            counts["values"] += len(new[1])
         else:
             counts[state] += 1
         statement = next((item for item in statements if applies(item, key, state)), None)
-        changed = state != "both" or any(abs(b - a) > tolerance(key[4], a) for a, b in zip(old, new))
+        changed = state != "both" or bool(moved) or bool(changes)
         if statement:
             statement["matched"] += 1
-        if not changed and (statement is None or holds(statement, key[4], old, new)):
+        outside = breach(statement, key[4], old, new) if statement else None
+        if not changed and (statement is None or outside is None):
             continue
-        if statement and holds(statement, key[4], old, new):
+        if statement and outside is None:
             statement["held"] += 1
             verdict = f"stated, line {statement['line']}"
         elif statement:
-            verdict = f"NOT AS STATED, line {statement['line']}"
+            verdict = f"NOT AS STATED, line {statement['line']}: {outside}"
             failures.append(key)
         else:
             verdict = "NOT STATED"
             failures.append(key)
         if changed and state == "both":
             counts["changed"] += 1
+            counts["moved"] += bool(moved)
         name = " ".join(key)
         if state == "both":
-            figures = "  ".join(f"{figure} {figure_text(key[4], a)} -> {figure_text(key[4], b)} ({b - a:+.4f})"
-                                for figure, a, b in zip(FIGURES, old, new))
-            rows.append(f"{'changed' if changed else 'unchanged'}  {name}  {figures}  {verdict}")
+            rows.append(f"{'changed' if changed else 'unchanged'}  {name}  "
+                        f"{describe(key[4], old, new, moved, changes)}  {verdict}")
         else:
-            figures = " ".join(figure_text(key[4], value) for value in (new or old))
-            rows.append(f"{state}  {name}  {figures}  {verdict}")
+            rows.append(f"{state}  {name}  {value_range(key[4], (new or old)[1])}  {verdict}")
 
     unused = [item for item in statements if item["held"] == 0]
 
     # report
 
-    summary = (f"{counts['compared']} records compared, {counts['changed']} changed, {counts['added']} added, "
-               f"{counts['removed']} removed, {len(statements)} stated changes")
+    summary = (f"{counts['compared']} records ({counts['values']} values) compared, {counts['changed']} changed "
+               f"({counts['moved']} in their index points), {counts['added']} added, {counts['removed']} removed, "
+               f"{len(statements)} stated changes")
     lines = [f"port_arcs: release {options.new_release} against {options.reference}",
              f"stated changes: {options.changes}",
              f"tolerance: {TIME_TOLERANCE * 1000:.0f} ps on delays and checks, the larger of "
              f"{TIME_TOLERANCE * 1000:.0f} ps and {RELATIVE_TOLERANCE:.0%} on transitions, the larger of "
-             f"{CAPACITANCE_TOLERANCE * 1000:.1f} fF and {RELATIVE_TOLERANCE:.0%} on capacitances",
+             f"{CAPACITANCE_TOLERANCE * 1000:.1f} fF and {RELATIVE_TOLERANCE:.0%} on capacitances, "
+             "none on index points",
              summary, ""] + rows
     if rows:
         lines.append("")
@@ -561,14 +644,15 @@ def compare(options):
 # ================================================================ statements
 # The changes of a new release's views, stated by group for the integration
 # notes: one line a corner, bus, related pin, arc and table, with the range
-# of its shift rounded outward to a picosecond (0.1 fF for a capacitance).
-# A group whose records all lie within tolerance gets no line.
+# of the shift of all its values rounded outward to a picosecond (0.1 fF for
+# a capacitance). A group whose values all lie within tolerance gets no
+# line. A group with a table whose index points moved has no shift and is
+# stated by the range of its new values.
 def bus(name):
     return re.sub(r"\[\d+\]", "[*]", name)
 
 
 def state(options):
-    import math
     reference, reference_corners = read_reference(options.reference)
     current, corners = read_views(options.model, options.cell)
     groups = {}
@@ -578,18 +662,23 @@ def state(options):
         if not old or not new:
             fail(f"{' '.join(key)} is only in one release; state it by hand")
         group = (key[0], bus(key[1]), bus(key[2]), key[3], key[4])
-        entry = groups.setdefault(group, {"shifts": [], "changed": False})
-        entry["shifts"] += [b - a for a, b in zip(old, new)]
-        entry["changed"] |= any(abs(b - a) > tolerance(key[4], a) for a, b in zip(old, new))
+        entry = groups.setdefault(group, {"shifts": [], "values": [], "moved": False, "changed": False})
+        entry["values"] += new[1]
+        if moved_points(old, new):
+            entry["moved"] = entry["changed"] = True
+        else:
+            entry["shifts"] += [b - a for a, b in zip(old[1], new[1])]
+            entry["changed"] |= bool(changes_of(key[4], old, new))
     lines = ["\t".join(CHANGE_COLUMNS)]
     for group, entry in groups.items():
         if not entry["changed"]:
             continue
+        kind, figures = ("value", entry["values"]) if entry["moved"] else ("shift", entry["shifts"])
         step = 0.0001 if group[4] in CAPACITANCES else 0.001
-        low = math.floor(min(entry["shifts"]) / step) * step
-        high = math.ceil(max(entry["shifts"]) / step) * step
+        low = math.floor(min(figures) / step) * step
+        high = math.ceil(max(figures) / step) * step
         digits = 4 if step < 0.001 else 3
-        lines.append("\t".join([*group, "shift", f"{low:.{digits}f}", f"{high:.{digits}f}", options.statement]))
+        lines.append("\t".join([*group, kind, f"{low:.{digits}f}", f"{high:.{digits}f}", options.statement]))
     try:
         with open(options.output, "w") as stream:
             stream.write(f"# stated changes of release {options.new_release} against {options.reference}, written by:"
@@ -597,7 +686,9 @@ def state(options):
             stream.write("\n".join(lines) + "\n")
     except OSError as error:
         fail(f"cannot write {options.output}: {error}")
-    print(f"port_arcs: {len(lines) - 1} stated groups of {len(groups)} written to {options.output}")
+    by_value = sum(1 for line in lines[1:] if line.split("\t")[5] == "value")
+    print(f"port_arcs: {len(lines) - 1} stated groups of {len(groups)} ({by_value} by their new values, as their "
+          f"index points moved) written to {options.output}")
 
 
 def plural(count, noun):
@@ -621,6 +712,7 @@ def main():
     extract_parser = commands.add_parser("extract")
     extract_parser.add_argument("--release", required=True)
     extract_parser.add_argument("--cell", required=True)
+    extract_parser.add_argument("--source", required=True, help="the build the views come from")
     extract_parser.add_argument("--model", action="append", required=True, help="CORNER=LIBERTY[=ARRIVAL]")
     extract_parser.add_argument("--output", required=True)
 
