@@ -78,12 +78,14 @@ proc balance_read {pins} {
   return $values
 }
 
-# Skew at slow and fast over the arrivals, with some replaced.
+# Skew at slow and fast over the arrivals, with some replaced, and the
+# mean arrival at slow.
 proc balance_skew {arrivals {changed {}}} {
   set low_slow 1e9
   set high_slow -1e9
   set low_fast 1e9
   set high_fast -1e9
+  set total 0.0
   dict for {pin value} $arrivals {
     if {[dict exists $changed $pin]} {
       set value [dict get $changed $pin]
@@ -93,12 +95,19 @@ proc balance_skew {arrivals {changed {}}} {
     set high_slow [expr {max($high_slow, $slow)}]
     set low_fast  [expr {min($low_fast, $fast)}]
     set high_fast [expr {max($high_fast, $fast)}]
+    set total     [expr {$total + $slow}]
   }
-  return [list [expr {$high_slow - $low_slow}] [expr {$high_fast - $low_fast}] $low_slow $high_slow $low_fast $high_fast]
+  return [list [expr {$high_slow - $low_slow}] [expr {$high_fast - $low_fast}] $low_slow $high_slow $low_fast $high_fast \
+    [expr {$total / max(1, [dict size $arrivals])}]]
 }
 
+# The worst share of the aim. An aim may also bound the mean arrival.
 proc balance_score {skews aim} {
-  return [expr {max([lindex $skews 0] / [dict get $aim slow], [lindex $skews 1] / [dict get $aim fast])}]
+  set score [expr {max([lindex $skews 0] / [dict get $aim slow], [lindex $skews 1] / [dict get $aim fast])}]
+  if {[dict exists $aim mean]} {
+    set score [expr {max($score, [lindex $skews 6] / [dict get $aim mean])}]
+  }
+  return $score
 }
 
 # Plans the moves as {buffer master} pairs and leaves the sizes as found.
@@ -111,7 +120,8 @@ proc balance_plan {aim stop} {
   set arrivals [balance_read $balance_pins]
   set skews [balance_skew $arrivals]
   set score [balance_score $skews $aim]
-  puts [format "balance: start, skew %.3f ns at slow, %.3f ns at fast" {*}[lrange $skews 0 1]]
+  puts [format "balance: start, skew %.3f ns at slow, %.3f ns at fast, mean %.3f ns at slow" \
+    {*}[lrange $skews 0 1] [lindex $skews 6]]
   set original [dict create]
   set moves [dict create]
   set corner [sta::find_corner slow]
@@ -165,8 +175,8 @@ proc balance_plan {aim stop} {
     dict set moves $cell $master
     set arrivals [dict merge $arrivals $changed]
     set score $best_score
-    puts [format "balance: round %d, %s to %s, skew %.3f ns at slow, %.3f ns at fast" \
-      $round $cell $master {*}[lrange $skews 0 1]]
+    puts [format "balance: round %d, %s to %s, skew %.3f ns at slow, %.3f ns at fast, mean %.3f ns" \
+      $round $cell $master {*}[lrange $skews 0 1] [lindex $skews 6]]
   }
 
   dict for {cell master} $original {
@@ -186,4 +196,87 @@ proc balance_apply {plan} {
     replace_cell {*}$move
   }
   return [llength $plan]
+}
+
+# A plan is judged on the routes before it, and once applied its cells are
+# legalized and the global routes change with them: on release 4.0's first
+# layout a plan of 0.263 ns at slow read about 0.47 ns on the new routes.
+# Each pass here applies a plan, routes the whole design again and
+# measures. A pass that does not lower the score is taken back and ends the
+# balance. Derates must be off.
+proc balance_passes {aim stop passes} {
+  global balance_pins
+  balance_tree
+  set skews [balance_skew [balance_read $balance_pins]]
+  set score [balance_score $skews $aim]
+  for {set pass 1} {$pass <= $passes && $score > $stop} {incr pass} {
+    set plan [balance_plan $aim $stop]
+    if {![llength $plan]} {
+      break
+    }
+    set undo {}
+    foreach move $plan {
+      set cell [lindex $move 0]
+      lappend undo [list $cell [[[[ord::get_db_block] findInst $cell] getMaster] getName]]
+    }
+    balance_apply $plan
+    detailed_placement
+    balance_reroute
+    balance_tree
+    set skews [balance_skew [balance_read $balance_pins]]
+    set measured [balance_score $skews $aim]
+    puts [format "balance: pass %d, %d buffers resized, on new routes skew %.3f ns at slow, %.3f ns at fast, mean %.3f ns" \
+      $pass [llength $plan] {*}[lrange $skews 0 1] [lindex $skews 6]]
+    if {$measured >= $score} {
+      balance_apply $undo
+      detailed_placement
+      balance_reroute
+      puts "balance: pass $pass taken back"
+      break
+    }
+    set score $measured
+  }
+  return $score
+}
+
+proc balance_reroute {} {
+  global route_adjustments
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# ---------------------------------------------------------------- arrivals
+# Every pin on a clock net with its latest rising arrival and its net's
+# capacitance, for comparing the global-route estimate with extraction.
+proc write_clock_arrivals {path note} {
+  set block [ord::get_db_block]
+  set out [open $path w]
+  puts $out "# clock pin arrivals at slow, $note"
+  puts $out "net\tpin\tdirection\tmaster\tarrival_ns\tcapacitance_pf\tx_um\ty_um"
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    set cap [expr {[llength $sta_net] ? [get_property $sta_net capacitance] : ""}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin  [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      lassign [$inst getLocation] x y
+      puts $out [join [list [$net getName] [get_full_name $pin] [expr {[$iterm isOutputSignal] ? "out" : "in"}] \
+        [[$inst getMaster] getName] [expr {$arrival eq "" ? "" : [format %.4f $arrival]}] $cap \
+        [format %.2f [um $x]] [format %.2f [um $y]]] \t]
+      incr count
+    }
+  }
+  close $out
+  puts "clock arrivals: $count pins written to $path"
 }

@@ -30,6 +30,8 @@ clock_tree_synthesis \
 
 # ---------------------------------------------------------------- heavy tree nets
 source $flow_dir/clock_split.tcl
+estimate_parasitics -placement
+split_heavy_nets $clock_split_bound
 
 # ---------------------------------------------------------------- trunk rule
 # Every clock net above the leaf buffers gets double spacing. The router's
@@ -44,24 +46,28 @@ proc is_clock_sink {iterm} {
   return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL"}]
 }
 
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[is_clock_sink $iterm]} {
-      set leaf 1
-      break
+proc assign_trunk_rule {} {
+  global cts_trunk_rule
+  set trunk_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[is_clock_sink $iterm]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      assign_ndr -ndr $cts_trunk_rule -net [$net getName]
+      incr trunk_nets
     }
   }
-  if {!$leaf} {
-    assign_ndr -ndr $cts_trunk_rule -net [$net getName]
-    incr trunk_nets
-  }
+  puts "cts: $trunk_nets trunk nets given rule $cts_trunk_rule"
 }
-puts "cts: $trunk_nets trunk nets with rule $cts_trunk_rule"
+assign_trunk_rule
 
 # ---------------------------------------------------------------- early SRAM clocks
 # Each SRAM clock pin gets a buffer of its own, beside the tree net whose
@@ -72,10 +78,16 @@ source $flow_dir/sram_clock.tcl
 
 # ---------------------------------------------------------------- tree balance
 # On global routes, which go round the SRAM stacks as the final routes do.
+# An upper net that its detours make heavy there is split as well.
 measure_on_routes
+if {[split_heavy_nets $clock_split_route_bound]} {
+  assign_trunk_rule
+  detailed_placement
+  measure_on_routes
+}
 source $flow_dir/clock_balance.tcl
 unset_timing_derate
-balance_apply [balance_plan $cts_balance_aim $cts_balance_stop]
+balance_passes $cts_balance_aim $cts_balance_stop $clock_balance_passes
 
 # ---------------------------------------------------------------- repair
 set ::clock_tree_built 1

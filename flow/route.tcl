@@ -29,21 +29,22 @@ global_route -end_incremental -congestion_report_file $build_dir/groute/congesti
 
 # ---------------------------------------------------------------- tree balance
 # The repairs after the tree moved its skew on global routes by 0.08 ns,
-# so it is balanced again on the final global routes.
+# so it is balanced again on the final global routes, in passes that each
+# route the design again.
 estimate_parasitics -global_routing
 source $flow_dir/clock_balance.tcl
 unset_timing_derate
-set balance_moves [balance_plan $cts_balance_aim $route_balance_stop]
+balance_passes $cts_balance_aim $route_balance_stop $clock_balance_passes
 setup_timing
 set_propagated_clock [all_clocks]
 global_route -start_incremental
-balance_apply $balance_moves
-detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
 
 repair_antennas
 check_placement -verbose
 report_stage groute
+estimate_parasitics -global_routing
+write_clock_arrivals $build_dir/groute/clock_arrivals.tsv "global-route estimate"
 save_stage groute
 
 # ---------------------------------------------------------------- detailed routing

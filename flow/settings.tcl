@@ -161,16 +161,19 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_trunk_rule        clock_trunk
 set clock_split_bound     0.17
+# On global routes, which price upper nets 11% above extraction on average
+# and up to 6% below it.
+set clock_split_route_bound 0.25
 set clock_split_sizes     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 # Tree balance on global routes: the skew aim at each corner, a margin
-# inside the targets, and the share of it at which the balance of each
-# stage stops, then the bounds of one move. The routed skew came out about
-# 0.09 ns above its figure on the last global routes, so the routing stage
-# balances further.
+# inside the targets, the share of it at which the balance of each stage
+# stops, the moves a plan and the plans a stage (each measured on new
+# routes), then the bounds of one move.
 set cts_balance_aim       {slow 0.33 fast 0.235}
 set cts_balance_stop      0.8
 set route_balance_stop    0.6
 set clock_balance_rounds  30
+set clock_balance_passes  4
 set clock_balance_edge    0.01
 set clock_balance_slew    0.12
 set clock_balance_cap     0.23
@@ -195,11 +198,12 @@ set repair_margin         3
 
 # ---------------------------------------------------------------- eco
 # Slack below its target after extraction is repaired to the margin. The
-# targets keep release 2.1's sign-off setup (+0.75 ns) and a sign-off hold
-# of +0.06 ns at fast, which read up to 11 ps below the flow's inside the
-# block. Outputs take their own gap (flow/eco.tcl).
-set eco_setup_target      0.80
-set eco_setup_margin      0.85
+# setup target keeps 0.25 ns over sign-off's limit at the 6.667 ns period,
+# where the flow read within 5 ps of sign-off, and the hold target a
+# sign-off hold of +0.06 ns at fast, which read up to 11 ps below the flow's
+# inside the block. Outputs take their own gap (flow/eco.tcl).
+set eco_setup_target      0.25
+set eco_setup_margin      0.30
 set eco_hold_target       0.07
 set eco_hold_margin       0.075
 set eco_output_hold_gap   0.03
