@@ -200,7 +200,7 @@ proc balance_apply {plan} {
 
 # A plan is judged on the routes before it, and once applied its cells are
 # legalized and the global routes change with them: on release 4.0's first
-# layout a plan of 0.263 ns at slow read about 0.47 ns on the new routes.
+# layout a plan of 0.263 ns at slow read about 0.49 ns on the new routes.
 # Each pass here applies a plan, routes the whole design again and
 # measures. A pass that does not lower the score is taken back and ends the
 # balance. Derates must be off.

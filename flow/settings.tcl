@@ -161,8 +161,8 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_trunk_rule        clock_trunk
 set clock_split_bound     0.17
-# On global routes, which price upper nets 11% above extraction on average
-# and up to 6% below it.
+# On global routes, which price upper nets 13% above their extraction on
+# average, and some up to 10% below it.
 set clock_split_route_bound 0.25
 set clock_split_sizes     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 # Tree balance on global routes: the skew aim at each corner, a margin
