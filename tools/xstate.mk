@@ -116,3 +116,25 @@ accum-window:
 	@test "$$(grep -c '^accumulator window .*: [1-9][0-9]* takes checked' $(WINDOW_DIR)/run.log)" -eq 3 || \
 	  { echo "window: FAIL, not every lane's accumulator took read data" >&2; exit 1; }
 	@echo "window: PASS, $$(grep '^accumulator window' $(WINDOW_DIR)/run.log | awk '{sum += $$(NF-2)} END {print sum}') takes of three accumulators, each two cycles after its read"
+
+# ---------------------------------------------------------------- spike race at the core period
+# The main bench's spike_zero run at the core period of the constraints,
+# with aclk at twice it as its race needs.
+RACE_DIR    ?= build/coadd/spike_race
+RACE_BENCH  := tb/memory_watch.sv tb/coadd_model.sv tb/coadd_stimulus.sv tb/axi_master.sv tb/coadd_tb.sv
+
+.PHONY: spike-race
+
+spike-race:
+	@for file in $(XSTATE_RTL) $(RACE_BENCH) $(XSTATE_MODELS); do \
+	  test -f $$file || { echo "race: missing $$file" >&2; exit 1; }; \
+	done
+	@test -n "$(WINDOW_PERIOD)" || { echo "race: no core period in constraints/func.sdc" >&2; exit 1; }
+	mkdir -p $(RACE_DIR)
+	printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(XSTATE_RTL) $(RACE_BENCH) \
+	  $(addprefix -v ,$(XSTATE_MODELS)) > $(RACE_DIR)/files.f
+	$(POPPY) sim -f $(RACE_DIR)/files.f --top coadd_tb +test=spike_zero +seed=13 +period_ns=$(WINDOW_PERIOD) \
+	  +aclk_ns=$$(python3 -c 'print(round(2 * $(WINDOW_PERIOD), 3))') > $(RACE_DIR)/run.log 2>&1 || true
+	@grep -E '^(NOTE test|ERROR)' $(RACE_DIR)/run.log | head -8
+	@grep -q '^BENCH PASS' $(RACE_DIR)/run.log || { echo "race: FAIL, spike_zero at $(WINDOW_PERIOD) ns" >&2; exit 1; }
+	@echo "race: PASS, spike_zero at $(WINDOW_PERIOD) ns with aclk at twice it"
