@@ -178,7 +178,7 @@ signoff:
 	done; \
 	for level in $(LEVELS); do \
 	  echo "$$level: build/signoff_$$level.log"; \
-	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |window: |floorplan check|equiv: |clocks: )' \
+	  grep -E '^(SIGNOFF |rules: |xstate: |scan: |window: |race: |floorplan check|equiv: |clocks: )' \
 	    build/signoff_$$level.log || status=1; \
 	done; \
 	exit $$status
@@ -195,7 +195,8 @@ signoff-level: signoff-inputs
 # ---------------------------------------------------------------- own checks
 # The manufacturability rules, the clock figures at each corner, the
 # four-state reset run on the RTL and on the final netlist, the scan shift
-# through every chain, the accumulator read window and the floorplan targets.
+# through every chain, the accumulator read window, the spike race at the
+# core period and the floorplan targets.
 rules: $(FINAL_DEF)
 	RULES_DEF=$(FINAL_DEF) RULES_REPORT=$(FINAL_DIR)/rules.rpt $(PNR) -exit scripts/check_rules.tcl
 
@@ -209,7 +210,7 @@ clocks: $(FINAL_DEF)
 	done; \
 	exit $$status
 
-own-checks: rules clocks xstate xstate-netlist scan-shift accum-window check-floorplan equiv-release
+own-checks: rules clocks xstate xstate-netlist scan-shift accum-window spike-race check-floorplan equiv-release
 
 # The ten worst endpoints of each mode, setup at slow and hold at fast, with
 # the parasitics of the last sign-off run.

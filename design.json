@@ -58,7 +58,7 @@
       "+test=axi +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=backlog +seed=11",
-      "+test=spike_zero +seed=13 +aclk_ns=13.334"
+      "+test=spike_zero +seed=13 +aclk_ns=15.384 +period_ns=7.692"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,13 +37,10 @@ timescale = "1ns/1ps"
 # A bench holds twelve runs at most. The design file's bench keeps eleven
 # runs and spike_zero, which also takes the test-count select with
 # SPIKE_MIN_PIXELS at 1 and 2, so spike_start runs here, unchanged.
-# spike_zero's race needs aclk at twice the core period, and at 6.667 and
-# 13.334 ns its start no longer moves one cycle a delay step; it also runs
-# here at release 3.0's 7.692 and 15.384 ns, where it does.
 [[extra_bench]]
 top       = "coadd_tb"
 files     = ["tb/memory_watch.sv", "tb/coadd_model.sv", "tb/coadd_stimulus.sv", "tb/axi_master.sv", "tb/coadd_tb.sv"]
-plusargs  = ["+test=spike_start +seed=12", "+test=spike_zero +seed=13 +aclk_ns=15.384 +period_ns=7.692"]
+plusargs  = ["+test=spike_start +seed=12"]
 timescale = "1ns/1ps"
 
 # ---------------------------------------------------------------- request holding
@@ -213,7 +210,7 @@ max    = 97.0
 # change 2's logic that the run spike_zero must catch.
 [[fault]]
 patch = "tests/cases/zero_detect_dropped.patch"
-fails = "bench:run/test=spike_zero,seed=13,aclk_ns=13.334"
+fails = "bench:run/test=spike_zero,seed=13,aclk_ns=15.384,period_ns=7.692"
 
 # The accumulator taking its read data one step early, inside the window
 # that the constraints time as two cycles, which the window checks of the
