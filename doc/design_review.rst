@@ -605,3 +605,89 @@ H5   ``make views``, every port arc compared with    Closed. The comparison ran 
                                                      the new layout's views against the
                                                      first closure's statement
 ===  ==============================================  ====================================
+
+7 Review of Release 4.0
+=======================
+
+The plan of release 4.0 (Specification, sections 5.1, 7 and 7.2) was
+reviewed with the requirements and the rest of the plan, hunting faults at
+the budgets and at the limits and mode changes of the new speed grade: the
+SRAM windows with OCV, the clock-gate enables against early gate clocks,
+the port paths, the crossings, hold at fast, and area in the fixed outline.
+The kit's SRAM and cell Liberty, the constraints, the accumulator and merge
+RTL and release 3.0's records were read. The plan was then fixed.
+
+===  ========  ==================================  ==================================
+ID   Severity  Failing case                        Fix
+===  ========  ==================================  ==================================
+J1   High      The core is 4.2244 mm2 and release  Utilization stays within 61 to 63%
+               3.0 routes at 62.80%, so 63%        with the outline fixed. The area
+               leaves about 8,450 um2, about 122   that RTL changes and repair add is
+               scan flip-flops. Registering the    estimated for each class before it
+               interpolator's coefficients (384    is built, and moving logic across
+               flip-flops, 26,480 um2) would give  registers or a proved multicycle
+               63.43%, and release 3.0's hold      path comes before new register
+               repair once reached 63.20% alone.   banks.
+J2   High      At slow the SRAMs' ``A_ADDR`` hold  Addresses and data keep their
+               is 0.85 to 0.94 ns and ``A_DIN``    logic and wire from the launching
+               1.05 to 1.08 ns. An address         registers; only enables and write
+               register beside the pin gives hold  enables may come from registers
+               slack of about A - 0.79 ns, -0.11   beside each stack. SRAM input hold
+               to -0.19 ns at the advance floor    at least +0.06 ns at fast and 0 at
+               of 0.6 ns.                          slow.
+J3   Medium    The accumulator read needs A of at  The read from each accumulator
+               least 0.78 ns in one cycle (6.82    SRAM to its capture registers is
+               ns of access with derate, 0.31 ns   timed as two cycles, which the
+               of capture setup, 0.23 ns of        schedule allows, with its reason
+               uncertainty, 0.09 ns of clock       and a bench assertion that the
+               OCV); the earliest gate leaf and    read data stands until it is
+               the routed advance's spread take    taken.
+               it negative.
+J4   Medium    ``out_ready`` reaches the enables   The budget at the gate enables is
+               of the merge's output and skid      stated with the gate clock's lead
+               gates, whose clock pins lead the    and setup. The output stage may be
+               leaves by 0.7 to 1.1 ns, so of the  rebuilt so that ``out_ready``
+               port's 2.24 ns only 0.9 to 1.4 ns   loads only free-clock registers
+               are left for the input buffer and   beside its pin, keeping the
+               logic. Release 1.x's worst path,    protocol, beat order and
+               ``out_ready`` to ``out_data``,      registered outputs.
+               would be about -0.12 ns at 6.667
+               ns.
+===  ========  ==================================  ==================================
+
+The review also found sound the 256x64 and 64x64 reads (+1.1 ns at an
+advance of 0.6 ns), SRAM input setup at an advance of 1.1 ns, the SRAM and
+gate pulse widths, every other gate enable (4 ns or more), the input ports
+(about +2 ns), the outputs (about +0.9 ns), the ``aclk`` to ``clk``
+crossing at 6.667 ns (+0.61 ns), the reset's minimum length, hold at the
+read capture registers at fast, IR drop and the cycle contracts.
+
+The runs and checks that cover these findings are listed below; the
+figures are from the closure run of release 4.0 (Release 4.0, section 6).
+
+===  ==============================================  ==============================================
+ID   Covered by                                      State
+===  ==============================================  ==============================================
+J1   The floorplan check on the final layout, and    Met. No RTL change and no register bank was
+     the split of cell area by cause                 needed. The closure layout routes at 62.98%,
+     (``scripts/area_by_cause.py``)                  7,517 um2 above release 3.0 (synthesis at the
+                                                     new period and setup repair most), 0.02 points
+                                                     under the bound (Release 4.0, section 3)
+J2   Sign-off hold at both corners, with the SRAM    Met. Addresses and data keep release 3.0's
+     input endpoints in the record, and the clock    logic and wire, since no SRAM input fell short
+     script's SRAM input hold figures                of setup. SRAM input hold in sign-off is
+                                                     +0.072 ns at fast and +0.314 ns at slow
+                                                     (``scripts/hold_links.tcl``), and +0.076 and
+                                                     +0.328 ns by the clock script
+J3   Sign-off setup and hold of the accumulator      Closed. The reads sign off at +6.772 ns of
+     reads with the exception; the window checks of  setup and +1.752 ns of hold at fast. The
+     ``tests/accum_window.sv`` (``make               window checks passed on 49,152 captures and
+     accum-window``), failing on a schedule that     failed on ``tests/cases/take_early.patch``,
+     takes the data a step early                     which is also a sign-off fault
+J4   Sign-off setup on every ``out_ready`` path,     Met without rebuilding the output stage:
+     the locked bench's back-pressure runs and the   ``out_ready`` signs off at +0.339 ns into the
+     mutants                                         merge's pointer and +0.433 and +0.484 ns into
+                                                     the skid and output gates' enables; the bench
+                                                     passed, and the mutants were caught as at
+                                                     release 3.0 (30 of 30, 18 of 20)
+===  ==============================================  ==============================================

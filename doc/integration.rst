@@ -837,3 +837,118 @@ SDC                    Unchanged
 Software               Unchanged from release 2.1
 =====================  ================================================================
 
+
+17 Release 4.0
+==============
+
+Release 4.0 is a faster speed grade of release 3.0: the same function,
+RTL, ports, pins, outline, SRAM places and clocking, closed with ``clk``
+at 6.667 ns (150 MHz) at the slow corner, placed, clocked and routed anew.
+The chip may run the core clock at any rate up to 150 MHz; the cycle
+counts of sections 7 and 8 do not change with it. ``aclk`` stays at up to
+65 MHz and scan shift at 25 MHz. The Specification, sections 5.1 and 7,
+gives the budgets. For the chip it changes only what is listed below,
+against the views of release 3.0.
+
+17.1 Software
+-------------
+
+Nothing changes for software. The register map, reset values and
+counters are release 3.0's. At 150 MHz one interferogram is taken every
+427 cycles, 2.85 us.
+
+17.2 Pins, abstract and clock arrival
+-------------------------------------
+
+The ports, pins, pin order (the same file), outline, SRAM places and
+orientations, power grid and supply pins are release 3.0's. The abstract
+was compared line by line with release 3.0's: every line that differs is
+an antenna figure of a pin, and no shape, pin or obstruction differs.
+The mean clock arrival at the registers, which the port budgets count
+from (section 5), moved as listed below. The chip's tree should be
+balanced to release 4.0's figures.
+
+=========  =======  ===================  ===================
+Clock      Corner   Release 3.0          Release 4.0
+=========  =======  ===================  ===================
+``clk``    Slow     1.767 ns             2.070 ns
+``clk``    Typical  1.157 ns             1.332 ns
+``clk``    Fast     0.804 ns             0.906 ns
+``aclk``   Slow     0.518 ns             0.520 ns
+``aclk``   Typical  0.338 ns             0.336 ns
+``aclk``   Fast     0.240 ns             0.236 ns
+=========  =======  ===================  ===================
+
+17.3 Port arcs
+--------------
+
+Every value of every table of the three Liberty models was compared with
+release 3.0's (``scripts/port_arcs.py`` against
+``runs/release3.0_port_arcs.tsv``, run by ``make views``): 9,096 records
+and 224,477 values. 6,929 records changed, none was added or removed, and
+6,322 of the changes are tables whose index points moved. The index points
+of a constraint or delay table follow the transition limits of its pins,
+and the ``clk`` pin's limit rose by 0.045 ns at slow, so most of the
+models' tables are restated by their new values. The changes are stated
+group by group in ``doc/port_arc_changes.tsv``, as a range of shifts
+where the index points stayed and as the range of new values where they
+moved, and the comparison holds the views to it. The main changes for the
+chip are listed below.
+
+===================  ==========================================  ===================  ===================
+Ports                Arc                                         Slow                 Fast
+===================  ==========================================  ===================  ===================
+``clk``              Mean arrival                                +0.30 ns             +0.10 ns
+``clk``              Longest internal path (minimum period)      6.24 ns (6.83)       2.54 ns (2.91)
+``clk``              Pin capacitance                             0.010 pF (0.106)     0.011 pF (0.089)
+``clk``              Limit on its transition                     +0.045 ns            +0.040 ns
+``aclk``             Longest internal path (minimum period)      +0.46 ns             +0.21 ns
+``in_*``             Setup, new values                           -1.70 to +0.07 ns    -0.81 to +0.08 ns
+``in_*``             Hold, new values                            +0.49 to +2.06 ns    +0.15 to +0.97 ns
+``out_ready``        Setup, new values                           -0.87 to +0.22 ns    -0.46 to +0.11 ns
+``out_*``            Clock to output, new values                 2.55 to 4.87 ns      1.08 to 2.05 ns
+``axi_*`` inputs     Setup, new values                           -0.34 to +3.67 ns    -0.22 to +1.39 ns
+``scan_en``          Pin capacitance                             +0.065 pF            +0.051 pF
+Other inputs         Pin capacitance                             within 0.012 pF      within 0.009 pF
+===================  ==========================================  ===================  ===================
+
+The ``clk`` pin now feeds the root buffer alone, so its capacitance fell
+to a tenth. Its mean arrival rose by 0.30 ns at slow with the tree's
+balance, and the longest path inside the block is now 6.24 ns at slow,
+within the 6.667 ns period. Every port budget of section 6 is met in
+sign-off at 6.667 ns: the input ports with +0.34 ns or more (``out_ready``
+into the merge's pointer, +0.43 ns into its skid gate's enable) and the
+outputs with +0.94 ns or more.
+
+17.4 Power
+----------
+
+The workload power at the typical corner is 94.39 mW at 150 MHz, against
+release 3.0's 81.80 mW at 130 MHz; release 3.0's split, each switching
+kind scaled by the clock, gave 94.4 mW. The supply pins and the grid are
+unchanged. The static IR drop in sign-off is 0.16% (release 3.0: 0.14%).
+
+17.5 Views
+----------
+
+For the chip, release 4.0 changes only what is listed below, against the
+views of release 3.0.
+
+=====================  ================================================================
+View                   Change from release 3.0
+=====================  ================================================================
+Ports, pins, outline   None. The pin order is the same file, and the SRAMs keep their
+                       places (section 1)
+Abstract               Antenna figures of the pins only; no shape, pin or obstruction
+                       (1,398 lines differ from release 3.0's, every one an antenna
+                       figure)
+GDS, netlists          Placed and routed anew; the 86 spare clusters have the same
+                       contents
+Liberty                New, at 6.667 ns: the clock arrival and the port arcs move
+                       (sections 17.2 and 17.3)
+SPEF                   New, from release 4.0's final database
+SDC                    The ``clk`` period of 6.667 ns, the crossing and reset bounds
+                       with it, and the accumulator's two-cycle read, which stays
+                       inside the block
+Software               Unchanged
+=====================  ================================================================

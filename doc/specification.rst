@@ -14,8 +14,9 @@ the interferograms of 1 to 16 pixels of a super-pixel into one bin. The chip
 holds two instances, one per band, with the front-end decimator and the
 downlink formatter south of each.
 
-The block is built on IHP SG13G2 and closed at 130 MHz at the slow corner
-(1.08 V, 125 °C). It is implemented flat as one level. Port behaviour,
+The block is built on IHP SG13G2 and closed at 150 MHz at the slow corner
+(1.08 V, 125 °C), so that it serves the specification's 130 MHz and any
+core clock up to 150 MHz. It is implemented flat as one level. Port behaviour,
 registers and numerics are specified in the Stonefish-COADD Interface
 Description, and the signals between units in the Stonefish-COADD
 Microarchitecture. Figures below are for ``LANES`` = 3 unless stated.
@@ -345,6 +346,7 @@ Figure                                 2 lanes    3 lanes    4 lanes
 Start spacing S                        640        427        320
 Lane period ``LANES`` x S              1,280      1,281      1,280
 Interferograms per second at 130 MHz   203,125    304,450    406,250
+Interferograms per second at 150 MHz   234,375    351,288    468,750
 Input port use, 256 / S                40%        60%        80%
 Output port use, one pixel per bin     40%        60%        80%
 =====================================  =========  =========  =========
@@ -457,15 +459,19 @@ The block has two clocks, listed below. Uncertainty is 230 ps for setup and
 ========  ========  =======================  ==========  ========================
 Clock     Port      Functional               Scan shift  Registers
 ========  ========  =======================  ==========  ========================
-``clk``   ``clk``   7.692 ns (130 MHz)       40 ns       Core, chains 0 to 14
+``clk``   ``clk``   6.667 ns (150 MHz)       40 ns       Core, chains 0 to 14
 ``aclk``  ``aclk``  15.384 ns (65 MHz),      40 ns       AXI slave and the
                     asynchronous to ``clk``              ``aclk`` side of the
                                                          bridge, chain 15
 ========  ========  =======================  ==========  ========================
 
+Release 4.0 is closed with ``clk`` at 6.667 ns, so that the block runs at
+any core clock up to 150 MHz, the specification's 130 MHz (7.692 ns)
+included. Cycle counts do not change with the rate.
+
 The two clocks are asynchronous. The only paths between them are the bridge's
 synchronizer inputs and holding registers, and the core-reset flag. Those
-paths are limited to one ``clk`` period (7.692 ns, without clock latency),
+paths are limited to one ``clk`` period (6.667 ns, without clock latency),
 because the holding registers must settle before the request or acknowledge
 has passed the two-flop synchronizer. Hold is not checked on them, since the
 receiving side never samples the data while it changes. No other exception
@@ -533,7 +539,7 @@ The block has two modes, listed below.
 =========  =============  ===========  ===============================
 Mode       ``test_mode``  ``scan_en``  Clocks
 =========  =============  ===========  ===============================
-``func``   0              0            ``clk`` 130 MHz, ``aclk`` 65 MHz
+``func``   0              0            ``clk`` up to 150 MHz, ``aclk`` 65 MHz
 ``shift``  1              1            Both at 25 MHz
 =========  =============  ===========  ===============================
 
@@ -676,41 +682,59 @@ in the free slot.
 7 Timing Budgets
 ================
 
-The period is 7.692 ns, which leaves 7.46 ns after setup uncertainty and
-about 7.1 ns after the 5% derate. Logic between registers is kept to about
-3.5 to 4.5 ns of slow-corner gates. Port budgets count from the mean clock
-arrival at the block's registers. The budgets are listed below.
+The period is 6.667 ns, which leaves 6.437 ns after setup uncertainty and
+about 6.1 ns after the 5% derate. Port budgets count from the mean clock
+arrival at the block's registers, and the neighbours' delays stay in
+nanoseconds, so the block's share of a port path shrinks by the whole
+1.025 ns that the period lost. The budgets are listed below; U is the setup
+uncertainty (0.23 ns), A an SRAM clock's advance on the registers, and the
+clock OCV about 0.09 ns at slow.
 
 =====================  ========================================================
 Path                   Budget and plan
 =====================  ========================================================
-Input ports            7.692 - 3.1 - 0.23 = 4.36 ns from pin to the first
+Input ports            6.667 - 3.1 - 0.23 = 3.34 ns from pin to the first
                        register, which is placed by the pins
-Output ports           7.692 - 4.2 - 0.23 = 3.26 ns from clock to pin, driven
+Output ports           6.667 - 4.2 - 0.23 = 2.24 ns from clock to pin, driven
                        from registers by the pins
-``out_ready``          3.26 ns from pin into the merge's skid register
+``out_ready``          2.24 ns from the pin into the merge's pointer and skid
+                       registers on the free clock. Where it enters the
+                       enable of the merge's output and skid gates, the gate
+                       clock's lead (the gate and its subtree, 0.7 to 1.1 ns)
+                       and the enable setup (0.10 to 0.24 ns) come off, which
+                       leaves 0.9 to 1.4 ns for the input buffer and logic
 AXI4-Lite              15.384 - 7.7 - 0.23 = 7.45 ns each way
 Scan ports             40 - 10 - 0.23 = 29.77 ns each way in shift
-256x64, 64x64 reads    5.22 x 1.05 = 5.48 ns. Read data goes straight into a
-                       register beside the macro, about 1.7 ns to spare
+256x64, 64x64 reads    T + A - 1.05 t_access - t_setup - U - OCV. With access
+                       5.04 to 5.25 ns, a capture register setup of about
+                       0.31 ns and A = 0.6 ns: +1.1 ns. One cycle
+512x64 read            Access 6.31 to 6.50 ns at slow (load up to 10 fF,
+                       clock slew up to 0.19 ns). In one cycle the read would
+                       need A of about 0.78 ns, and the earliest gate leaf
+                       and the spread of the routed advance raise that to
+                       about 0.9 ns. The schedule takes the data two steps
+                       after the read (section 3.3, ``lane_accum``), so the
+                       read is timed as two cycles (section 7.2): about
+                       +6.5 ns at A = 0.6 ns. The 40 capture registers and
+                       their gate stay in two rows along the pin edge
 SRAM clocks            Each SRAM clock pin is fed from the trunk by its own
                        buffer, planned 1 ns (slow) before its registers'
-                       leaves. Measured in the first layout: 0.76 to 1.04 ns
-                       at slow, 0.27 to 0.42 ns at fast
-SRAM input setup       Setup is -0.2 to -0.74 ns, so the early clock costs
-                       the input paths about 1 ns of a wide budget
-SRAM input hold        0.85 to 1.05 ns at slow, 0.34 to 0.41 ns at fast. The
-                       early clock meets it at both corners: worst SRAM
-                       input hold +0.226 ns at slow and +0.100 ns at fast
-                       (Sign-off Runs, section 3)
-512x64 read            6.48 x 1.05 = 6.80 ns. The RTL takes the data in the
-                       cycle after it first appears (``lane_accum``). No
-                       exception is set, so the path is still timed in one
-                       cycle, with the early clock's advance. The 40
-                       capture registers and their gate are placed in two
-                       rows along the pin edge and held there through the
-                       timing-driven placement, which had put them 560 to
-                       650 um away with their loads
+                       leaves. Every advance stays within 0.6 to 1.1 ns at
+                       slow
+SRAM input setup       T - A - 1.05 (t_cq + logic) - t_setup - U - OCV. The
+                       SRAM's setup reaches 0.85 ns at slow, so at A = 1.1 ns
+                       about 4.4 ns stay for the launch and logic
+SRAM input hold        A + t_cq + logic - t_hold - OCV. At slow and sharp
+                       slews ``A_ADDR`` holds 0.85 to 0.94 ns, ``A_DIN`` 1.05
+                       to 1.08 ns, ``A_MEN`` and ``A_WEN`` 0.37 to 0.46 ns; at
+                       fast 0.34 to 0.42 ns. An address or data register
+                       beside the pin would fail hold below A of about 0.8
+                       ns, so addresses and data keep their logic and wire
+                       from the launching registers. Only enables and write
+                       enables may come from registers beside each stack.
+                       Hold is at least +0.06 ns at fast and 0 at slow
+Clock-gate enables     T less the gate's early clock and its enable setup:
+                       4 ns or more, but for ``out_ready`` (above)
 16x16 multiplies       Three stages in the interpolator, two in the spike
                        test (section 3.3). The lag units register the
                        carry-save product and accumulate in the next stage
@@ -719,7 +743,7 @@ SRAM input hold        0.85 to 1.05 ns at slow, 0.34 to 0.41 ns at fast. The
                        (section 3.2)
 Cross-die buses        Registered at both ends, with one more stage where a
                        bus runs over about 1.5 mm
-Clock-domain paths     7.692 ns without clock latency (section 5.1)
+Clock-domain paths     6.667 ns without clock latency (section 5.1)
 =====================  ========================================================
 
 The SRAM clock offset is measured at every corner, and the worst hold slack
@@ -777,17 +801,57 @@ Hold, scan inputs    Routing, ECO        0.12 ns in hand. The flow's port
                                          fast than sign-off's, and a scan
                                          input reaches its first register
                                          through one buffer
-Setup                ECO                 Repaired to +0.85 ns where it
-                                         reads below +0.80 ns at slow, to
-                                         keep release 2.1's +0.75 ns in
-                                         sign-off. The flow reads setup
-                                         lower than sign-off
+Setup                ECO                 Repaired to +0.30 ns where it
+                                         reads below +0.25 ns at slow. On
+                                         release 4.0's first layout the
+                                         flow read +0.500 ns and sign-off
+                                         +0.504 ns
 ===================  ==================  ==================================
 
 The flow times the functional constraints with the scan enable left free,
 so the scan chain paths, which sign-off times in shift mode, get the same
 hold repair. Every figure is after the 230 ps setup and 50 ps hold
 uncertainty of section 5 and the 5% derates.
+
+7.2 Timing Exceptions
+---------------------
+
+Every exception of the two modes is listed below with what holds it.
+
+==============================  ======  ==========================================
+Exception                       Mode    Reason and proof
+==============================  ======  ==========================================
+False path from ``scan_in*``    func    A scan input is read only with
+                                        ``scan_en`` high, which the mode holds
+                                        low by case analysis. Shift mode times
+                                        these paths
+False path to ``scan_out*``     func    A scan output carries data only in
+                                        shift, which times it
+Maximum delay of one core       both    Reset assertion into the reset
+period from ``rst_n`` and               synchronizers within a cycle (10 ns in
+``aresetn``, no hold                    shift). Release is synchronous in each
+                                        domain (section 5.2); sign-off's
+                                        crossing check and the reset runs of
+                                        the bench cover it
+Maximum delay of one core       both    The bridge's two-flop synchronizers
+period between ``clk`` and              and holding registers (section 5.1).
+``aclk``, no hold                       Sign-off's crossing check lists every
+                                        crossing; ``tests/bridge_hold_tb.sv``
+                                        changes the holding registers' inputs
+                                        as they are taken
+Two cycles from each            func    Word w is read in step 2w + 7 and
+accumulator SRAM to its                 taken in step 2w + 9; no read falls in
+capture registers (setup 2,             step 2w + 8, and a write or an idle
+hold 1)                                 cycle leaves the SRAM's read data as it
+                                        is. ``tests/accum_window.sv`` asserts
+                                        at every capture that no read fell at
+                                        the edge before and that the data
+                                        stood unchanged across it (``make
+                                        accum-window``, and the SRAM pin-check
+                                        bench in sign-off). It fails on
+                                        ``tests/cases/take_early.patch``, a
+                                        sign-off fault
+==============================  ======  ==========================================
 
 8 Floorplan
 ===========
@@ -1023,8 +1087,19 @@ whose new size lowers the skew most at the worse corner against an aim of
 0.33 ns at slow and 0.235 ns at fast, within a slew of 0.12 ns at the
 buffer and 0.23 pF on its input net. It runs after the SRAM clock buffers
 are placed and again on the routing stage's global routes after its
-repairs, which had moved the skew by 0.08 ns. The routed skew lies about
-0.09 ns above its last figure on global routes.
+repairs, which had moved the skew by 0.08 ns.
+
+A plan is judged on the routes that stand before it. Once its buffers are
+resized and legalized, the global routes of the clock nets move with them:
+on release 4.0's first layout a plan of 0.263 ns at slow read about 0.49
+ns on the new routes, and release 3.0's routed skew of about 0.09 ns above
+its last global-route figure came from there, not from detailed routing.
+From release 4.0 each stage applies a plan, routes the design again and
+measures, up to four passes, and takes back a pass that does not lower the
+skew. Upper nets above 0.25 pF on the clock stage's global routes are split
+as well as those above 0.17 pF on the placement estimate. The global routes
+of this block still move by 0.05 to 0.2 ns of skew whenever cells move, so
+the passes stop where that leaves them (Release 4.0, section 4).
 
 Each SRAM clock pin has a buffer of its own (``sg13g2_buf_16``), fed from
 the tree net whose arrival, with the buffer's delay, leaves the SRAM clock
@@ -1041,31 +1116,30 @@ the buffers carried 1.4 to 3.1 mm of routed wire (up to 0.41 pF), and the
 advance on the routed layout came out 0.3 ns below its aim at the SRAMs
 with the longest wires.
 
-The targets and the figures of the closure layouts of releases 2.1 and 3.0
+The targets and the figures of the closure layouts of releases 3.0 and 4.0
 are listed below (``scripts/measure_clocks.tcl``, extracted at each
 corner).
 
-====================================  ===============  ================  ================
-Figure                                Target           Release 2.1       Release 3.0
-====================================  ===============  ================  ================
-``clk`` skew, slow / fast             0.35 / 0.25 ns   0.704 / 0.460 ns  0.337 / 0.183 ns
-Mean insertion, slow                  2.1 ns           2.035 ns          1.963 ns
-SRAM clock advance, slow              0.6 to 1.1 ns    0.620 to 1.045    0.666 to 0.959 ns
-                                                       ns
-SRAM clock advance, fast              (none)           0.24 to 0.42 ns   0.290 to 0.413 ns
-SRAM input hold, slow / fast          0 or more        +0.269 / +0.086   +0.355 / +0.121 ns
-                                                       ns
-Gate leaf mean against the free       (balanced)       (not measured)    -0.044 to +0.216
-mean, slow / fast                                                        / -0.031 to
-                                                                         +0.128 ns
-Largest upper-tree net, slow          0.25 pF          0.44 pF           0.238 pF
-====================================  ===============  ================  ================
+====================================  ===============  ==================  ==================
+Figure                                Target           Release 3.0         Release 4.0
+====================================  ===============  ==================  ==================
+``clk`` skew, slow / fast             0.35 / 0.25 ns   0.337 / 0.183 ns    0.382 / 0.249 ns
+Mean insertion, slow                  2.1 ns           1.963 ns            2.108 ns
+SRAM clock advance, slow              0.6 to 1.1 ns    0.666 to 0.959 ns   0.678 to 1.108 ns
+SRAM clock advance, fast              (none)           0.290 to 0.413 ns   0.210 to 0.456 ns
+SRAM input hold, slow / fast          0 or more        +0.355 / +0.121 ns  +0.328 / +0.076 ns
+Gate leaf mean against the free       (balanced)       -0.044 to +0.216    -0.135 to +0.238
+mean, slow / fast                                      / -0.031 to         / -0.072 to
+                                                       +0.128 ns           +0.144 ns
+Largest upper-tree net, slow          0.25 pF          0.238 pF            0.231 pF
+====================================  ===============  ==================  ==================
 
-Every target is met, the skew at slow by 13 ps. The gates' leaf means are
-not held to the free mean, as the plan's tree would have held them, but
-only the skew over all registers: at slow they lie from -0.044 to +0.216 ns
-of it, the latest being lane 2's accumulator capture gate and the gates of
-two of its lag units.
+Release 3.0 met every target, the skew at slow by 13 ps. Release 4.0 misses
+the skew at slow, the mean insertion and the advance of two SRAMs; its late
+tail is two gated groups of lane 1 (the interpolator's word registers and
+the ingest's write registers, 0.23 ns behind the free mean). The gates'
+leaf means are not held to the free mean, as the plan's tree would have
+held them, but only through the skew over all registers.
 
 The router holds the trunks to the rule in four steps of the routing stage.
 Each trunk net gets its own Metal4-Metal5 layer range, since the clock layer
@@ -1393,8 +1467,8 @@ not 0, and the descriptor's count is written as m when the select is true
 and as 0 otherwise. The spike unit reads a count of 0 as untested, as it
 does for a pixel below the minimum, and is not changed. No flop is added.
 The path from the threshold register to the descriptor count stays within
-one 7.692 ns cycle, because no proof would cover a multicycle exception on
-it.
+one cycle (7.692 ns at release 2.1, 6.667 ns from release 4.0), because no
+proof would cover a multicycle exception on it.
 
 Release 2.0's RTL and bench stay as they are, so that make still rebuilds
 release 2.0. The RTL, model and bench changes of change 2 are the patch
@@ -1673,4 +1747,15 @@ alone. The split nets' copies and the balance's larger buffers (section
 8.6) are in that figure. The designed upper tree was not built (section
 8.6), so its 1.0 mW is not in the result. Logic and the SRAMs are within
 0.1 mW of release 2.1's.
+
+13.4 At 150 MHz
+---------------
+
+Release 4.0 runs the workload at the 6.667 ns period. The goal on the
+workload power was set before its first layout from release 3.0's split:
+every switching kind scaled by 7.692 / 6.667, which gives 94.4 mW from
+81.80 mW (0.02 mW of it leakage, which does not scale), and 2.6 mW for
+the cells that the repair at the new period would add, 97.0 mW in all.
+The closure layout measures 94.39 mW at the typical corner (Release 4.0,
+section 5).
 

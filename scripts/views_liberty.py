@@ -229,6 +229,9 @@ class Constraints:
             "get_ports": self.get_ports,
             "get_clocks": lambda *words: " ".join(words),
             "get_pins": lambda *words: words[-1],
+            # Cells inside the block take part only in exceptions between
+            # its registers, which no port arc sees.
+            "get_cells": lambda *words: "",
             "all_clocks": lambda: " ".join(self.clocks),
             "all_inputs": lambda: self.tcl_list([p for p, d in ports.items() if d == "input"]),
             "all_outputs": lambda: self.tcl_list([p for p, d in ports.items() if d == "output"]),
