@@ -270,10 +270,17 @@ proc misrouted_trunks {} {
       set taper [expr {[$path cget -rule] eq "NULL"}]
       while {[$paths getNextShape $item]} {
         set shape [$item cget -shape]
+        # A via down to Metal3 puts trunk metal there as well, which the rule
+        # check counts.
         if {[$shape isVia]} {
-          continue
-        }
-        if {!$taper && [[$item cget -layer] getRoutingLevel] >= $lowest} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[[$via getBottomLayer] getRoutingLevel] >= $lowest} {
+            continue
+          }
+        } elseif {!$taper && [[$item cget -layer] getRoutingLevel] >= $lowest} {
           continue
         }
         set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]

@@ -337,9 +337,25 @@ dict for {name pins} $nets_before {
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt -allow_congestion
 
 # ---------------------------------------------------------------- routing
+# Touched trunk nets leave their pins by stacks, and the trunks keep their
+# spacing from the grid and the macros, as in the routing stage. The router
+# also reroutes untouched trunks round new cells: 189 hold cells once left
+# one trunk with a Metal3 piece beyond pin access, so the trunks are
+# repaired after the route.
+source $flow_dir/clock_trunks.tcl
 set route_args [list \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]]
+set trunks  [trunk_nets]
+set stacked 0
+dict for {name net} $touched {
+  if {$net in $trunks} {
+    stack_net $net
+    incr stacked
+  }
+}
+note "eco: $stacked touched trunk nets start from their pin stacks"
+keep_trunk_spacing
 detailed_route -output_drc $eco_dir/drc.rpt {*}$route_args
 set antenna_nets [check_antennas -report_file $eco_dir/antenna.rpt]
 if {$antenna_nets > 0} {
@@ -348,6 +364,9 @@ if {$antenna_nets > 0} {
   detailed_route -output_drc $eco_dir/drc.rpt {*}$route_args
   set antenna_nets [check_antennas -report_file $eco_dir/antenna.rpt]
 }
+note "eco: [repair_trunks $route_args] trunk nets off the rule beyond pin access"
+detailed_route -output_drc $eco_dir/drc.rpt {*}$route_args -check_only
+remove_trunk_spacing
 note "eco: $antenna_nets antenna nets"
 set drc_left [drc_count $eco_dir/drc.rpt]
 note "eco: $drc_left router violations"

@@ -59,7 +59,7 @@ ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
 $(FLOW_BUILD)/eco/coadd.def $(FLOW_BUILD)/eco/coadd.odb $(FLOW_BUILD)/eco/coadd.v $(FLOW_BUILD)/eco/coadd_slow.spef $(FLOW_BUILD)/eco/coadd_typical.spef $(FLOW_BUILD)/eco/coadd_fast.spef &: \
-    $(call stamps,flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb)
+    $(call stamps,flow/eco.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(FLOW_BUILD)/finish/coadd.odb)
 	mkdir -p $(@D)
 	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(PNR) -exit -log $(@D)/eco.log flow/eco.tcl
 	touch $(@D)/coadd_slow.spef $(@D)/coadd_typical.spef $(@D)/coadd_fast.spef
