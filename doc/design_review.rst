@@ -685,7 +685,7 @@ J3   Sign-off setup and hold of the accumulator      Closed. The reads sign off 
      accum-window``), failing on a schedule that     failed on ``tests/cases/take_early.patch``,
      takes the data a step early                     which is also a sign-off fault
 J4   Sign-off setup on every ``out_ready`` path,     Met without rebuilding the output stage:
-     the locked bench's back-pressure runs and the   ``out_ready`` signs off at +0.339 ns into the
+     the locked bench's back-pressure runs and the   ``out_ready`` signs off at +0.340 ns into the
      mutants                                         merge's pointer and +0.433 and +0.484 ns into
                                                      the skid and output gates' enables; the bench
                                                      passed, and the mutants were caught as at

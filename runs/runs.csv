@@ -54,3 +54,16 @@ r16_route_balance,eco,0.846,0.000,0.070,0,0,
 r16_signoff_slack,signoff,0.914,0.000,0.074,,,
 r17_route_balance_0p6,eco,0.878,0.000,0.078,0,0,
 r17_signoff_slack,signoff,0.965,0.000,0.078,,,
+r40_release3_at_6667,signoff,-0.059,,,,,
+r40_release3_rtl_place_6667,place,-0.825,-8.735,,,,2595441
+r40_a1_first,eco,0.443,0.000,0.079,0,0,2656958
+r40_a1_signoff_slack,signoff,0.504,0.000,0.083,,,
+r40_e1_eco_balance,eco,,,,0,0,
+r40_a3_route_passes,eco,0.423,0.000,0.076,0,0,
+r40_b1_cts_max_skew,eco,0.359,0.000,0.063,0,0,
+r40_b2_cts_no_timing,eco,0.234,0.000,0.066,0,0,
+r40_c1_route_passes,eco,0.306,0.000,0.075,0,0,2660338
+r40_c4_short_passes,eco,0.267,0.000,0.076,0,0,
+r40_c6_sram_aim,eco,0.299,0.000,0.076,0,0,
+r40_closure_3a3469f_signoff,signoff,0.339,0.000,0.071,,0,2660338
+r40_closure_c487799_signoff,signoff,0.340,0.000,0.071,,0,2660338

@@ -1,25 +1,26 @@
 name,figure,value
 coadd,bench_buffer_hold_cycles,2168
-coadd,bench_cycles,46936
+coadd,bench_cycles,47114
 coadd,bench_interferogram_cycles,427
-coadd,bench_registration_cycles,710
+coadd,bench_registration_cycles,709
 coadd,bench_stall_overruns,7
 coadd,bench_truncate_overruns,5
 coadd,bench_window_hold_cycles,916
-coadd,cell_area_um2,1.39878e+06
+coadd,cell_area_um2,1.4063e+06
 coadd,core_area_um2,4.22439e+06
 coadd,die_area_um2,4.32427e+06
 coadd,die_aspect,2
-coadd,excepted_endpoints,6056
-coadd,exceptions,18
-coadd,hold_slack_ns,0.07832
-coadd,max_delays_ns,17.692
-coadd,period_ns,7.692
-coadd,power_mw,81.7986
-coadd,setup_slack_ns,0.964541
-coadd,synth_cells,70483
+coadd,excepted_endpoints,6296
+coadd,exceptions,20
+coadd,hold_slack_ns,0.071321
+coadd,max_delays_ns,16.667
+coadd,multicycles,3
+coadd,period_ns,6.667
+coadd,power_mw,94.3917
+coadd,setup_slack_ns,0.340271
+coadd,synth_cells,71420
 coadd,timed_endpoints,45992
-coadd,wire_length_um,5.70025e+06
+coadd,wire_length_um,5.71554e+06
 coadd_eco2,bench_buffer_hold_cycles,2168
 coadd_eco2,bench_cycles,46936
 coadd_eco2,bench_interferogram_cycles,427
