@@ -543,13 +543,15 @@ Closure run of commit       ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 c487799                     checkout with an empty build folder (section 6)
 CI of commit c487799        ``.ci/run`` in a clean clone with an empty HOME, beside
                             the closure run: ``11 passed, 0 failed`` in 24 minutes
-Views of the closure        ``make views`` on the closure build: every view check
-layout                      passed but the port arcs, which failed on release 3.0's
-                            statement (6,473 records not as stated); the statement
-                            was written anew by ``scripts/port_arcs.py state`` (693
-                            groups) and the check then passed. The Liberty check
-                            first stopped on the constraints' ``get_cells``, which
-                            its reader now takes as an empty list
+Views of the closure        ``make views`` on the build of commit 3a3469f: every
+layouts                     view check passed but the port arcs, which failed on
+                            release 3.0's statement (6,473 records not as stated);
+                            the statement was written anew by
+                            ``scripts/port_arcs.py state`` (693 groups) and the
+                            check then passed. The Liberty check first stopped on
+                            the constraints' ``get_cells``, which its reader now
+                            takes as an empty list. On the build of commit
+                            c487799 every view check passed with that statement
 ==========================  ==========================================================
 
 8 What Was Not Checked, and Weaknesses
