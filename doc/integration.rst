@@ -251,7 +251,8 @@ listed below.
 ============  ===========================================================
 Pin           Use
 ============  ===========================================================
-``clk``       Core clock, 130 MHz (7.692 ns), 25 MHz in scan shift
+``clk``       Core clock, from the ``aclk`` rate up to 150 MHz, 130 MHz
+              (7.692 ns) nominal, 25 MHz in scan shift
 ``aclk``      Register clock, 65 MHz (15.384 ns), asynchronous to
               ``clk``, 25 MHz in scan shift
 ``rst_n``     Core reset, asynchronous, active low
@@ -282,9 +283,10 @@ from the arrival file and not from the model.
 Each reset is asserted asynchronously and released inside the block through
 a synchronizer on its own clock, so the chip needs no release timing at the
 pins. The path from each reset pin to every clear pin is held to one core
-period. Each reset must be held for at least 8 ``aclk`` periods (123 ns)
-with both clocks running, and either may be asserted alone. The effect of
-each is stated in the Interface Description, section 7.
+period. Each reset must be held for at least 8 ``aclk`` periods and 16
+``clk`` periods, whichever is longer, with both clocks running, and either
+may be asserted alone. The effect of each is stated in the Interface
+Description, section 7.
 
 In operation ``test_mode`` and ``scan_en`` are tied low. In scan shift both
 are high, both clocks run at 25 MHz, and the 16 chains run from
@@ -844,11 +846,11 @@ Software               Unchanged from release 2.1
 Release 4.0 is a faster speed grade of release 3.0: the same function,
 RTL, ports, pins, outline, SRAM places and clocking, closed with ``clk``
 at 6.667 ns (150 MHz) at the slow corner, placed, clocked and routed anew.
-The chip may run the core clock at any rate up to 150 MHz; the cycle
-counts of sections 7 and 8 do not change with it. ``aclk`` stays at up to
-65 MHz and scan shift at 25 MHz. The Specification, sections 5.1 and 7,
-gives the budgets. For the chip it changes only what is listed below,
-against the views of release 3.0.
+The chip may run the core clock at any rate from the ``aclk`` rate up to
+150 MHz; the cycle counts of sections 7 and 8 do not change with it.
+``aclk`` stays at up to 65 MHz and scan shift at 25 MHz. The
+Specification, sections 5.1 and 7, gives the budgets. For the chip it
+changes only what is listed below, against the views of release 3.0.
 
 17.1 Software
 -------------

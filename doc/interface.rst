@@ -21,7 +21,7 @@ Integration Notes.
 =================  ===  ======  =====  ===============================================
 Port               Dir  Width   Clock  Function
 =================  ===  ======  =====  ===============================================
-``clk``            in   1              Core clock, 130 MHz
+``clk``            in   1              Core clock, from the ``aclk`` rate up to 150 MHz
 ``rst_n``          in   1              Core reset, asynchronous, active low
 ``aclk``           in   1              Register clock, 65 MHz, asynchronous to ``clk``
 ``aresetn``        in   1              Register reset, asynchronous, active low
@@ -312,24 +312,30 @@ Write to ``REFERENCE`` while a lane's correlation reads the same bank  Order fre
 7.1 Core reset (``rst_n``)
 --------------------------
 
-Minimum length: 8 ``aclk`` periods (123 ns). It clears every core register,
-buffer state, bin and counter. The contents of the reference memory are
-undefined afterwards, and software must load it again before setting
-``CONTROL.ENABLE``. Input beats are ignored while it is asserted and until
-``CONTROL.ENABLE`` is set again. ``out_valid`` is low from its assertion.
-An access to a core register from AXI during the reset, or one that the
-reset cuts, ends with SLVERR, and a cut write may or may not have taken
-effect. An access that arrives in the last 4 ``aclk`` cycles of the reset
-waits for its end and completes normally, so that an access in the first
-cycle after the release is not refused. ``RESET_STATUS`` shows the reset.
+Minimum length: 8 ``aclk`` periods and 16 ``clk`` periods, whichever is
+longer. It clears every core register, buffer state, bin and counter. The
+contents of the reference memory are undefined afterwards, and software
+must load it again before setting ``CONTROL.ENABLE``. Input beats are
+ignored while it is asserted and until ``CONTROL.ENABLE`` is set again.
+``out_valid`` is low from its assertion.
+
+An access to a core register from AXI that the reset cuts ends with
+SLVERR, and a cut write may or may not have taken effect. An access that
+arrives during the reset, before its last 4 ``aclk`` cycles, ends with
+SLVERR. An access that arrives after the release completes normally. One
+that arrives in the last 4 ``aclk`` cycles of the reset ends with SLVERR,
+or waits for the release and completes normally. An access arrives when
+the master raises ``axi_arvalid``, or the later of ``axi_awvalid`` and
+``axi_wvalid``. ``RESET_STATUS`` shows the reset.
 
 7.2 Register reset (``aresetn``)
 --------------------------------
 
-Minimum length: 8 ``aclk`` periods. It clears the AXI slave and the
-``aclk`` side of the bridge. The core keeps running, and its registers keep
-their values. An access cut by it gets no response. A core write that had
-reached the core completes; one that had not is not made.
+Minimum length: 8 ``aclk`` periods and 16 ``clk`` periods, whichever is
+longer. It clears the AXI slave and the ``aclk`` side of the bridge. The
+core keeps running, and its registers keep their values. An access cut by
+it gets no response. A core write that had reached the core completes; one
+that had not is not made.
 
 7.3 Both
 --------

@@ -40,7 +40,7 @@ The port list below is fixed. Every ``axi_*`` port is on ``aclk``; every
 =====================  ===  =====  ==========================================
 Port                   Dir  Width  Use
 =====================  ===  =====  ==========================================
-``clk``                in   1      Core clock, 130 MHz
+``clk``                in   1      Core clock, from the ``aclk`` rate up to 150 MHz
 ``rst_n``              in   1      Core reset, asynchronous, active low
 ``aclk``               in   1      AXI4-Lite clock, 65 MHz
 ``aresetn``            in   1      AXI4-Lite reset, asynchronous, active low

@@ -16,7 +16,8 @@ downlink formatter south of each.
 
 The block is built on IHP SG13G2 and closed at 150 MHz at the slow corner
 (1.08 V, 125 °C), so that it serves the specification's 130 MHz and any
-core clock up to 150 MHz. It is implemented flat as one level. Port behaviour,
+core clock from the ``aclk`` rate up to 150 MHz. It is implemented flat as
+one level. Port behaviour,
 registers and numerics are specified in the Stonefish-COADD Interface
 Description, and the signals between units in the Stonefish-COADD
 Microarchitecture. Figures below are for ``LANES`` = 3 unless stated.
@@ -280,9 +281,13 @@ two-flop synchronizers. The bridge keeps these rules:
 * After its own reset each side waits until the other side's synchronized
   handshake signal is low before it starts.
 * The slave ends an access with SLVERR when the synchronized core-reset flag
-  is set or rises during it, and answers SLVERR to core addresses while the
-  core is in reset. ``ID`` and ``RESET_STATUS`` are on the ``aclk`` side and
-  always answer.
+  rises during it. A core access taken while the flag is set waits up to 4
+  ``aclk`` cycles for the flag to clear, and ends with SLVERR if it does
+  not. As a result an access that arrives after the release of ``rst_n``
+  completes normally, and one that arrives in the last 4 ``aclk`` cycles of
+  the reset ends with SLVERR or waits for the release and completes
+  normally. ``ID`` and ``RESET_STATUS`` are on the ``aclk`` side and always
+  answer.
 
 3.7 Special cases
 -----------------
@@ -465,9 +470,10 @@ Clock     Port      Functional               Scan shift  Registers
                                                          bridge, chain 15
 ========  ========  =======================  ==========  ========================
 
-Release 4.0 is closed with ``clk`` at 6.667 ns, so that the block runs at
-any core clock up to 150 MHz, the specification's 130 MHz (7.692 ns)
-included. Cycle counts do not change with the rate.
+Release 4.0 is closed with ``clk`` at 6.667 ns, so that the block runs
+with ``clk`` from the ``aclk`` rate up to 150 MHz, the specification's
+130 MHz (7.692 ns) included. The lower limit is derived in section 5.2.
+Cycle counts do not change with the rate.
 
 The two clocks are asynchronous. The only paths between them are the bridge's
 synchronizer inputs and holding registers, and the core-reset flag. Those
@@ -495,11 +501,11 @@ Reset         Clears                              Keeps
               of the bridge and ``RESET_STATUS``  traffic, which runs on
 ============  ==================================  ================================
 
-Both resets have a minimum length of 8 ``aclk`` periods (123 ns, which is 16
-``clk`` periods), with both clocks running. The length is set by the longest
-core access, a read of the reference memory, followed from the core
-synchronizer back to the ``aclk`` side. Its steps are listed below for two or
-three lanes, where a slot is kept free for the bus.
+Both resets have a minimum length of 8 ``aclk`` periods and 16 ``clk``
+periods, whichever is longer, with both clocks running. The length is set by
+the longest core access, a read of the reference memory, followed from the
+core synchronizer back to the ``aclk`` side. Its steps are listed below at
+130 MHz for two or three lanes, where a slot is kept free for the bus.
 
 ================================================  ========  =========
 Step                                              ``clk``   ns
@@ -514,13 +520,27 @@ Acknowledge through the ``aclk`` synchronizer     4         30.8
 Total                                             16        123.1
 ================================================  ========  =========
 
-A reset of that length covers the two-flop synchronizers on both sides. A
-core reset is seen by the ``aclk`` side within 3 ``aclk`` periods, so an
-access in flight ends with SLVERR. A register reset outlasts any access that
-the core had begun, so that access has completed and its acknowledge has
-crossed back before the ``aclk`` side is released. The wait rule of section
-3.6 then returns the bridge to idle. The outcome of a transfer cut by either
-reset is given in the Interface Description, section 7.
+The access takes 12 ``clk`` periods and 2 ``aclk`` periods. With ``clk`` up
+to twice the ``aclk`` rate (130 MHz) 16 ``clk`` periods cover it, and above
+that 8 ``aclk`` periods do. A reset of that length also covers the two-flop
+synchronizers on both sides. A core reset is seen by the ``aclk`` side
+within 3 ``aclk`` periods, so an access in flight ends with SLVERR. A
+register reset outlasts any access that the core had begun, so that access
+has completed and its acknowledge has crossed back before the ``aclk`` side
+is released. The wait rule of section 3.6 then returns the bridge to idle.
+The outcome of a transfer cut by either reset is given in the Interface
+Description, section 7.
+
+The lower limit of the ``clk`` range comes from the bridge's start after a
+core reset. The core side becomes ready only if its synchronized request is
+still low two ``clk`` edges after its synchronized reset releases, while the
+slave can raise a request from the third ``aclk`` edge after that release,
+so with a ``clk`` period longer than about two ``aclk`` periods the bridge
+hangs. The core-reset flag clears two ``clk`` edges and two to three
+``aclk`` edges after the release of ``rst_n``, so once two ``clk`` periods
+exceed about three ``aclk`` periods it outlasts the slave's 4-cycle wait,
+and an access just after the release is refused. A ``clk`` at the ``aclk``
+rate or faster keeps a factor of two from the hang and 1.5 from the refusal.
 
 The core reset is asynchronous to the SRAM clocks. It can change a
 reference-memory select, write enable or address inside the macro's setup or
@@ -536,12 +556,13 @@ reference memory at every core reset and the bench reloads it.
 
 The block has two modes, listed below.
 
-=========  =============  ===========  ===============================
+=========  =============  ===========  ==============================================
 Mode       ``test_mode``  ``scan_en``  Clocks
-=========  =============  ===========  ===============================
-``func``   0              0            ``clk`` up to 150 MHz, ``aclk`` 65 MHz
+=========  =============  ===========  ==============================================
+``func``   0              0            ``clk`` from the ``aclk`` rate up to 150 MHz,
+                                       ``aclk`` 65 MHz
 ``shift``  1              1            Both at 25 MHz
-=========  =============  ===========  ===============================
+=========  =============  ===========  ==============================================
 
 With ``test_mode`` high both reset synchronizers pass their pins, so the
 tester controls both resets.

@@ -188,8 +188,8 @@ module coadd_axi
           end
         end
 
-        // A core reset released just before the access is still seen for up
-        // to four cycles through the synchronizers, so wait before SLVERR.
+        // The core-reset flag clears two clk edges and two to three aclk
+        // edges after rst_n is released, so wait four cycles before SLVERR.
         S_HOLD: begin
           hold_count_q <= hold_count_q - 2'd1;
           if (~core_reset) begin
