@@ -79,16 +79,18 @@ below.
 ==========================================================================  ================================================================================
 Case                                                                        Outcome
 ==========================================================================  ================================================================================
-Start while ``CONTROL.ENABLE`` is 0                                         Ignored with all its beats; one in reception is truncated
+Start while ``CONTROL.ENABLE`` is 0                                         Ignored with all its beats, which never count as stray, even once
+                                                                            ``CONTROL.ENABLE`` is set again; one in reception is truncated
 Start with the lane's two buffers in use                                    Dropped, ``OVERRUNS`` + 1, ``STATUS.OVERRUN``
 Window opens while the lane's registration of the previous one still runs   Dropped at that beat, ``OVERRUNS`` + 1, ``STATUS.OVERRUN``
 Start before beat 255 of the previous interferogram                         Previous one dropped, ``TRUNCATED`` + 1, ``STATUS.TRUNCATED``; the start is taken
 Beat after beat 255, or before any start, while enabled                     Ignored, ``STRAY_BEATS`` + 1, ``STATUS.STRAY``
-Beat 255 of a taken interferogram                                           Accepted, ``INTERFEROGRAMS`` + 1
+Beat 255 of a taken interferogram that was not dropped                      Accepted, ``INTERFEROGRAMS`` + 1
 ==========================================================================  ================================================================================
 
-A dropped interferogram still takes its lane's turn and its place in its
-bin (section 4.2).
+A dropped interferogram that the next start cuts short counts in both
+``OVERRUNS`` and ``TRUNCATED``. A dropped interferogram still takes its
+lane's turn and its place in its bin (section 4.2).
 
 3 Processing
 ============
@@ -224,15 +226,18 @@ Bits       Field             Value
 63:48      ``SPIKES``        Samples replaced in the bin, saturating at 65,535
 68:64      ``PIXELS``        Pixels added, 1 to 16
 69         ``DIR``           Direction of the bin
-70         ``DROPPED``       An interferogram of this lane was dropped since the
-                             previous header of the lane
+70         ``DROPPED``       An interferogram of this lane was dropped after the
+                             lane's previous header was formed. A header is
+                             formed when its bin's sending pass starts, before
+                             it leaves the port
 127:71     (zero)
 =========  ================  ========================================================
 
 5.2 Acceptance contract
 -----------------------
 
-A beat moves when ``out_valid`` and ``out_ready`` are both high. A lane
+A beat moves when ``out_valid`` and ``out_ready`` are both high. Once
+``out_valid`` is high, it and the beat hold until the beat moves. A lane
 makes at most one beat every four cycles, and each lane buffers four. Nothing
 is lost while ``out_ready`` is low for at most 236 cycles in any window of
 1,281 cycles (three or four lanes) or 166 in 1,280 (two lanes). Longer
@@ -261,8 +266,11 @@ through the clock-domain bridge.
 Address    Name                  Type  Reset       Function
 =========  ====================  ====  ==========  ==============================================
 0x000      ``ID``                RO    0x434F4144  Identification
-0x004      ``RESET_STATUS``      RW    LANES << 8  [0] core in reset (RO); [1] core reset seen,
-                                                   write 1 to clear; [11:8] LANES (RO)
+0x004      ``RESET_STATUS``      RW    LANES << 8  [0] core in reset (RO); [1] core reset seen
+                                                   since the register reset or the last clear,
+                                                   also one that ends 4 ``aclk`` cycles or more
+                                                   after the register reset, write 1 to clear;
+                                                   [11:8] LANES (RO)
 0x010      ``CONTROL``           RW    0           [0] ENABLE; [1] FLUSH, [2] CLEAR: write 1,
                                                    read 0
 0x014      ``COADD_PIXELS``      RW    1           [4:0], 1 to 16; 0 is stored as 1, above 16
@@ -273,18 +281,21 @@ Address    Name                  Type  Reset       Function
                                                    spike test off (section 3.3)
 0x020      ``REF_BANK``          RW    0           [1:0]
 0x024      ``STATUS``            W1C   0           [0] TRUNCATED, [1] STRAY, [2] OVERRUN
-0x028      ``LANE_BUSY``         RO    0           [k] lane k holds an interferogram or an unsent
-                                                   bin
-0x030      ``INTERFEROGRAMS``    RO    0           Accepted interferograms
+0x028      ``LANE_BUSY``         RO    0           [k] lane k holds an interferogram, a bin or a
+                                                   beat in its own output buffer. Up to two beats
+                                                   in the shared output stage are not shown
+0x030      ``INTERFEROGRAMS``    RO    0           Accepted interferograms (taken, not dropped,
+                                                   beat 255 reached)
 0x034      ``TRUNCATED``         RO    0           Truncated interferograms
 0x038      ``OVERRUNS``          RO    0           Interferograms dropped by a busy lane
 0x03C      ``STRAY_BEATS``       RO    0           Beats outside an interferogram
-0x040      ``BINS``              RO    0           Bins sent (headers)
+0x040      ``BINS``              RO    0           Bins whose sending has started (headers)
 0x044      ``SPIKES``            RO    0           Samples replaced
 0x04C      ``SPIKE_MIN_PIXELS``  RW    1           [3:0], 1 to 15; 0 is stored as 1. From
                                                    release 1.1 on: release 1.0 reads 0 here
-0x800      ``REFERENCE``         RW    undefined   0x800 + 8w + 4h: half h of reference word w,
-                                                   w = 0 to 255, up to 0xFFF
+0x800      ``REFERENCE``         RW    undefined   0x800 + 8w + 4h: bits 32h+31 to 32h of
+                                                   reference word w = 64 ``REF_BANK`` + 32d + j,
+                                                   up to 0xFFF
 =========  ====================  ====  ==========  ==============================================
 
 Counters are 32 bits, wrap, and are cleared by ``CONTROL.CLEAR`` and by a
@@ -293,18 +304,28 @@ core reset.
 6.3 Requests that meet
 ----------------------
 
-=====================================================================  ===================================================================================
-Case                                                                   Outcome
-=====================================================================  ===================================================================================
-Write to ``REFERENCE`` while a lane's correlation reads the same bank  Order free: the pass uses the old or the new word; write the unused bank instead
-``CONTROL.FLUSH`` within 8 cycles of a start at the pins                Order free: the start goes to the closed bin or to the next one
-``SPIKE_MIN_PIXELS`` written within 8 cycles of a start at the pins    Order free: the interferogram uses the old or the new value
-``SPIKE_THRESHOLD`` written within 8 cycles of a start at the pins     Order free at the pins. A write that reaches the core register at or before the start's sampling edge applies to that interferogram, a later one to the next. Its threshold and its test decision come from the same value
-``CONTROL.FLUSH`` while a bin drains                                   No effect on that bin; it closes the open bin
-``CONTROL.CLEAR`` with an event in the same cycle                      The counter reads 0 afterwards; the event is lost
-``STATUS`` write 1 with the event in the same cycle                    The bit stays set
-``CONTROL.ENABLE`` cleared during an interferogram                     The interferogram in reception completes
-=====================================================================  ===================================================================================
+====================================================================================================================  ========================================================================
+Case                                                                                                                  Outcome
+====================================================================================================================  ========================================================================
+Write to ``REFERENCE`` while a lane's correlation reads the same bank                                                 Order free: the pass uses the old or the new word; write the unused bank
+                                                                                                                      instead
+``CONTROL.FLUSH`` within 8 cycles of a start at the pins                                                              Order free: the start goes to the closed bin or to the next one
+``SPIKE_MIN_PIXELS`` written within 8 cycles of a start at the pins                                                   Order free: the interferogram uses the old or the new value
+``SPIKE_THRESHOLD`` written within 8 cycles of a start at the pins                                                    Order free at the pins. A write that reaches the core register at or
+                                                                                                                      before the start's sampling edge applies to that interferogram, a later
+                                                                                                                      one to the next. Its threshold and its test decision come from the same
+                                                                                                                      value
+``ZPD_NOMINAL``, ``REF_BANK``, ``COADD_PIXELS`` or ``CONTROL.ENABLE`` written within 8 cycles of a start at the pins  Order free: the start uses the old or the new value
+``CONTROL.FLUSH`` while a bin drains                                                                                  No effect on that bin; it closes the open bin
+``CONTROL.CLEAR`` with an event in the same cycle                                                                     The counter reads 0 afterwards; the event is lost
+``STATUS`` write 1 with the event in the same cycle                                                                   The bit stays set
+``CONTROL.ENABLE`` cleared during an interferogram                                                                    The interferogram in reception completes
+====================================================================================================================  ========================================================================
+
+Cycles are ``clk`` cycles from the access's address handshake.
+``CONTROL.CLEAR``, a ``STATUS`` write, or a read of a counter or ``STATUS``,
+within 8 cycles of an event at the pins is order free: the event counts or
+shows, or not.
 
 7 Resets
 ========
