@@ -18,8 +18,9 @@ file mkdir $build_dir/groute
 global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
-# that the flow estimates, so the limits keep 15% in hand.
+# The flow scales each corner's capacitance itself (corner_cap_scale).
+# repair_margin keeps 3% of each limit, above the 2.7% by which the flow's
+# extraction can read more than sign-off's.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
